@@ -1,0 +1,274 @@
+Interface
+=========
+
+Kimolos-ATC has one clock input, ``core_clk``, and derives ``reg_clk`` from it.
+All head, media, walk and firmware-command signals are on ``core_clk``.
+The AXI4-Lite slave is on ``reg_clk``.
+Widths and field positions below are the ones in ``rtl/atc_pkg.sv``.
+
+Entry format
+------------
+
+A cache way and a table entry share one 128-bit format.
+Bits 111:0 are protected by eight SEC-DED check bits in bits 119:112.
+
+============  =========  ==========================================================
+Bits          Field      Meaning
+============  =========  ==========================================================
+30:0          first      first 2 MB granule of the extent (host address bits 51:21)
+61:31         last       last 2 MB granule, inclusive
+86:62         base       media granule of ``first`` (media address bits 45:21)
+87            read       reads allowed
+88            write      writes allowed
+89            wdis       write-disable, stored and reported, not enforced in the base design
+101:90        id         extent ID
+102           present    table entries only; zero in an unused table slot
+111:103       reserved   written as zero
+119:112       check      SEC-DED check bits
+127:120       unused     written as zero, not covered by the code
+============  =========  ==========================================================
+
+The code is an extended Hamming code.
+Data bit ``i`` takes the ``i``-th Hamming position that is not a power of two, counting from position 3.
+Check bit ``k`` (0 to 6) is the XOR of the data bits whose position has bit ``k`` set.
+Check bit 7 is the XOR of all 112 data bits and check bits 6:0.
+An all-zero word is a valid codeword.
+The syndrome is the recomputed bits 6:0 XOR the stored ones, with the overall parity of the stored word as bit 7.
+A syndrome with bit 7 set is a single error at the position given by bits 6:0 (zero means check bit 7 itself).
+A syndrome with bit 7 clear and bits 6:0 nonzero is a double error.
+
+The media address of a host address ``A`` in extent ``E`` is
+``{E.base + (A[51:21] - E.first), A[20:0]}``, truncated to 46 bits.
+
+Status codes
+------------
+
+=====  ============  ==============================================================
+Code   Name          Meaning on a media port (``m*_status``, ``mc_*_status``)
+=====  ============  ==============================================================
+0      ok            translated; the address is the media address
+1      violation     the extent lacks the right: read for Req, write for RwD
+2      unmapped      no extent of the head's host covers the granule
+3      uncorrected   the table read an uncorrectable entry or key
+=====  ============  ==============================================================
+
+On every status but ok the media address is zero.
+Tag and opcode always pass through unchanged.
+Every Req header is a read access and every RwD header a write access.
+
+Slice partition (``atc_slice``)
+-------------------------------
+
+Parameter ``MISS_ENTRIES`` (8 to 32) sets the number of miss entries.
+
+=================  =====  ======  ==================================================
+Port               Dir    Width   Description
+=================  =====  ======  ==================================================
+core_clk           in     1       core clock
+rst_n              in     1       synchronous active-low reset from the top's reset pipe
+test_mode          in     1       test mode
+scan_en            in     1       scan shift enable, to every clock gate's test enable
+scan_in            in     4       scan chain inputs
+scan_out           out    4       scan chain outputs, tied low in the RTL
+hd_req_valid       in     1       a Req header is presented
+hd_req_ready       out    1       permit to send, registered (see below)
+hd_req_addr        in     52      host address
+hd_req_tag         in     16      tag
+hd_req_opcode      in     4       opcode, passed through
+hd_rwd_*           in/out         the same five signals for the RwD channel
+mc_req_valid       out    1       a translated Req header, registered
+mc_req_addr        out    46      media address, zero unless status is ok
+mc_req_tag         out    16      tag
+mc_req_opcode      out    4       opcode
+mc_req_status      out    2       status code
+mc_rwd_*           out            the same five signals for the RwD channel
+up_valid           out    1       a walk request
+up_key             out    31      the granule to walk (host address bits 51:21)
+up_entry           out    5       the miss entry that waits for it
+up_ack             out    1       one-cycle pulse: the current release is applied
+dn_valid           in     1       a fill or release from the table
+dn_kind            in     1       0 fill, 1 release
+dn_entry           in     5       fill: the miss entry named in the walk
+dn_data            in     128     fill: the entry; release: the media interval
+dn_status          in     2       fill: 0 found, 2 unmapped, 3 uncorrected
+st_ecc_error       out    2       one-cycle pulse per channel (bit 0 Req, bit 1 RwD) for each valid way seen with a nonzero syndrome
+st_wd_write        out    1       one-cycle pulse for each RwD header that leaves ok from a write-disabled extent
+=================  =====  ======  ==================================================
+
+Head flow control
+~~~~~~~~~~~~~~~~~
+
+``hd_*_ready`` is a registered permit, not a handshake.
+The sender presents a header in cycle ``t + 2`` only if ``hd_*_ready`` was high in cycle ``t``,
+because the top holds one ready register and one input register between the slice and the head port.
+The slice takes every header so presented.
+It lowers ``hd_*_ready`` early enough that its retry queue can hold every header that can still arrive,
+and it holds both ready outputs low while ``rst_n`` is low.
+A header presented without a permit is a protocol error, and the bench flags it.
+
+Walk channels
+~~~~~~~~~~~~~
+
+Each direction passes through one top station (one register) between the slice and the table.
+A slice has at most four walks outstanding.
+Each fill returns one credit, and a release returns none.
+``up_ack`` is a separate wire, needs no credit and is sent exactly once for each release.
+The down channel has no ready: the slice takes one message every cycle.
+Fills and releases arrive in the order the table sent them.
+
+A release carries the media interval in ``dn_data[24:0]`` (first media granule)
+and ``dn_data[49:25]`` (last media granule, inclusive).
+The slice applies every fill that arrived before the release, clears every valid way
+whose media range ``[base, base + last - first]`` overlaps the interval or whose syndrome is nonzero,
+and then pulses ``up_ack``.
+
+Table partition (``atc_table``)
+-------------------------------
+
+==================  =====  ======  =================================================
+Port                Dir    Width   Description
+==================  =====  ======  =================================================
+core_clk            in     1       core clock
+rst_n               in     1       synchronous active-low reset from the top's reset pipe
+test_mode           in     1       test mode
+scan_en             in     1       scan shift enable
+scan_in             in     4       scan chain inputs
+scan_out            out    4       scan chain outputs, tied low in the RTL
+s<s>_up_valid       in     1       walk request of slice ``s`` (0 to 3)
+s<s>_up_key         in     31      granule
+s<s>_up_entry       in     5       miss entry, echoed in the fill
+s<s>_up_ack         in     1       release applied by slice ``s``
+s<s>_dn_valid       out    1       fill or release to slice ``s``
+s<s>_dn_kind        out    1       0 fill, 1 release
+s<s>_dn_entry       out    5       echoed miss entry
+s<s>_dn_data        out    128     entry with fresh check bits, or the release interval
+s<s>_dn_status      out    2       0 found, 2 unmapped, 3 uncorrected
+fw_valid            in     1       firmware command
+fw_ready            out    1       the command is taken in this cycle
+fw_op               in     3       command (table below)
+fw_host             in     2       host, which is also the head and slice number
+fw_index            in     9       entry, group or level-1 slot
+fw_data             in     128     command data
+fw_done             out    1       one-cycle pulse: the command has taken effect
+fw_error            out    1       with ``fw_done``: the command was refused
+fw_rdata            out    128     with ``fw_done``: read data
+fw_hold             out    4       walk-hold bit of each host
+fw_release_busy     out    1       a release is in progress
+fw_release_done     out    1       one-cycle pulse: the release is complete
+==================  =====  ======  =================================================
+
+The table holds one command at a time: the sender waits for ``fw_done`` before the next ``fw_valid``.
+
+=====  ================  ===================================================================
+op     Name              Effect
+=====  ================  ===================================================================
+0      write entry       entry ``fw_index`` (0 to 511) of host ``fw_host`` gets ``fw_data[111:0]``;
+                         the table computes the check bits and zeroes bits 127:120
+1      write index key   key of group ``fw_index[5:0]`` of the host gets ``fw_data[30:0]``;
+                         the table sets bit 31 to the XOR of bits 30:0 (read-modify-write)
+2      write level-1     level-1 key ``fw_index[2:0]`` gets ``fw_data[30:0]`` and its valid bit ``fw_data[31]``
+3      set hold          walk-hold bit of the host gets ``fw_data[0]``
+4      release           release the media interval in ``fw_data[49:0]``, as on the down channel
+5      read entry        ``fw_rdata`` gets the stored 128 bits of the entry, uncorrected
+6      read index key    ``fw_rdata[31:0]`` gets the stored 32-bit key of the group
+7      (none)            refused
+=====  ================  ===================================================================
+
+Entry ``i`` of host ``h`` is in bank ``i mod 8``, row ``64h + i / 8``.
+Group ``g`` (extents ``8g`` to ``8g + 7``) has its key in index word ``8h + g / 8``, bits ``32 (g mod 8) + 31 : 32 (g mod 8)``.
+Level-1 key ``l`` of a host is the first granule of its extent ``64 l``.
+An unused index key is 0x7FFFFFFF with its parity bit, and an unused entry has ``present`` clear.
+
+A walk of host ``h`` for granule ``k``:
+
+1. selects the highest valid level-1 key ``l`` with key <= ``k``; with none the walk is unmapped,
+2. reads index word ``8h + l`` and selects the highest group ``g`` of those eight with key <= ``k``;
+   with none it is unmapped, and a key with wrong parity makes it uncorrected,
+3. reads row ``64h + 8l + g`` of all eight banks, corrects single errors, and returns the present entry with
+   ``first <= k <= last``; with none it is uncorrected if an entry of the row had a double error, else unmapped.
+
+Set hold completes only once no walk of that host is past the walk queue,
+so that firmware can edit the host's list as soon as ``fw_done`` arrives.
+While a host's hold bit is set its walks wait in the queue.
+A release while ``fw_release_busy`` is high is refused.
+
+Top (``atc_top``)
+-----------------
+
+===========================  =====  ======  ===========================================
+Port                         Dir    Width   Description
+===========================  =====  ======  ===========================================
+core_clk                     in     1       core clock, 909 ps
+core_rst_n                   in     1       core reset, asynchronous, active low
+reg_rst_n                    in     1       register reset, asynchronous, active low
+reg_clk_phase                out    1       high in the core cycle that ends on a ``reg_clk`` edge
+test_mode                    in     1       test mode
+scan_en                      in     1       scan shift enable
+scan_in                      in     24      chains: slice ``s`` on bits ``4s+3:4s``, table on 19:16, top on 23:20
+scan_out                     out    24      the same chains, tied low in the RTL
+h<h>_req_valid               in     1       head ``h`` (0 to 3) Req header valid
+h<h>_req_ready               out    1       Req ready (valid/ready handshake)
+h<h>_req_addr                in     52      host address
+h<h>_req_tag                 in     16      tag
+h<h>_req_opcode              in     4       opcode
+h<h>_rwd_*                   in/out         the same five for RwD
+m<h>_req_valid               out    1       translated Req header of head ``h``
+m<h>_req_addr                out    46      media address
+m<h>_req_tag                 out    16      tag
+m<h>_req_opcode              out    4       opcode
+m<h>_req_status              out    2       status code
+m<h>_rwd_*                   out            the same five for RwD
+axil_awvalid, axil_awready   in/out 1       write address handshake
+axil_awaddr                  in     16      write address
+axil_wvalid, axil_wready     in/out 1       write data handshake
+axil_wdata                   in     32      write data
+axil_wstrb                   in     4       byte strobes, ignored: every write is a full word
+axil_bvalid, axil_bready     out/in 1       write response handshake
+axil_bresp                   out    2       0 OKAY, 2 SLVERR
+axil_arvalid, axil_arready   in/out 1       read address handshake
+axil_araddr                  in     16      read address
+axil_rvalid, axil_rready     out/in 1       read data handshake
+axil_rdata                   out    32      read data
+axil_rresp                   out    2       0 OKAY, 2 SLVERR
+irq                          out    1       release-done interrupt, level
+===========================  =====  ======  ===========================================
+
+Head ports use a plain valid/ready handshake: a header is taken in a cycle in which valid and ready are both high.
+Media ports have no ready.
+The AXI4-Lite ports are timed on ``reg_clk``.
+The outside master runs on ``core_clk`` and changes or samples them only at the end of a core cycle in which ``reg_clk_phase`` is high.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits wide at word addresses; a bit not listed reads zero and ignores writes.
+Registers marked core live in the core domain.
+During a core reset an access to them completes with SLVERR and has no effect, while the others stay accessible.
+An address not listed reads zero and responds SLVERR.
+
+=======  ===========  ======  ====  ==============================================================
+Offset   Name         Access  Dom.  Fields
+=======  ===========  ======  ====  ==============================================================
+0x000    ID           RO      reg   0x41544331
+0x004    CONTROL      RW      reg   [0] irq_enable
+0x008    STATUS       RO      reg   [0] cmd_busy, [1] release_busy, [2] release_done, [3] cmd_error,
+                                    [7:4] hold, [8] core_in_reset; bits 3:0 and 7:4 read zero in core reset
+0x00C    IRQ_STATUS   W1C     core  [0] release_done, set when a release completes
+0x010    STAGE0       RW      reg   staging data bits 31:0 of the next command
+0x014    STAGE1       RW      reg   staging bits 63:32
+0x018    STAGE2       RW      reg   staging bits 95:64
+0x01C    STAGE3       RW      reg   staging bits 127:96
+0x020    COMMAND      WO      core  [2:0] op, [5:4] host, [24:16] index; a write starts the table command
+                                    with the staging registers as ``fw_data``
+0x030    RDATA0       RO      core  read data bits 31:0 of the last read command
+0x034    RDATA1       RO      core  bits 63:32
+0x038    RDATA2       RO      core  bits 95:64
+0x03C    RDATA3       RO      core  bits 127:96
+0x040    ECC_COUNT0   RO      core  syndrome errors seen by slice 0, 16 bits, saturating;
+0x044    ECC_COUNT1   RO      core  slice 1, and so on to 0x04C
+0x050    WDIS_COUNT0  RO      core  writes translated from a write-disabled extent by slice 0, 16 bits, saturating;
+                                    0x054 to 0x05C for slices 1 to 3
+=======  ===========  ======  ====  ==============================================================
+
+A COMMAND write while ``cmd_busy`` is set, or a release command while ``release_busy`` is set, completes with SLVERR and has no effect.
+``cmd_error`` is set when the table refuses a command and cleared by the next accepted COMMAND write.
