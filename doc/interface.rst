@@ -61,39 +61,39 @@ Slice partition (``atc_slice``)
 
 Parameter ``MISS_ENTRIES`` (8 to 32) sets the number of miss entries.
 
-=================  =====  ======  ==================================================
-Port               Dir    Width   Description
-=================  =====  ======  ==================================================
-core_clk           in     1       core clock
-rst_n              in     1       synchronous active-low reset from the top's reset pipe
-test_mode          in     1       test mode
-scan_en            in     1       scan shift enable, to every clock gate's test enable
-scan_in            in     4       scan chain inputs
-scan_out           out    4       scan chain outputs, tied low in the RTL
-hd_req_valid       in     1       a Req header is presented
-hd_req_ready       out    1       permit to send, registered (see below)
-hd_req_addr        in     52      host address
-hd_req_tag         in     16      tag
-hd_req_opcode      in     4       opcode, passed through
-hd_rwd_*           in/out         the same five signals for the RwD channel
-mc_req_valid       out    1       a translated Req header, registered
-mc_req_addr        out    46      media address, zero unless status is ok
-mc_req_tag         out    16      tag
-mc_req_opcode      out    4       opcode
-mc_req_status      out    2       status code
-mc_rwd_*           out            the same five signals for the RwD channel
-up_valid           out    1       a walk request
-up_key             out    31      the granule to walk (host address bits 51:21)
-up_entry           out    5       the miss entry that waits for it
-up_ack             out    1       one-cycle pulse: the current release is applied
-dn_valid           in     1       a fill or release from the table
-dn_kind            in     1       0 fill, 1 release
-dn_entry           in     5       fill: the miss entry named in the walk
-dn_data            in     128     fill: the entry; release: the media interval
-dn_status          in     2       fill: 0 found, 2 unmapped, 3 uncorrected
-st_ecc_error       out    2       one-cycle pulse per channel (bit 0 Req, bit 1 RwD) for each valid way seen with a nonzero syndrome
-st_wd_write        out    1       one-cycle pulse for each RwD header that leaves ok from a write-disabled extent
-=================  =====  ======  ==================================================
+=================  ======  ======  ==================================================
+Port               Dir     Width   Description
+=================  ======  ======  ==================================================
+core_clk           in      1       core clock
+rst_n              in      1       synchronous active-low reset from the top's reset pipe
+test_mode          in      1       test mode
+scan_en            in      1       scan shift enable, to every clock gate's test enable
+scan_in            in      4       scan chain inputs
+scan_out           out     4       scan chain outputs, tied low in the RTL
+hd_req_valid       in      1       a Req header is presented
+hd_req_ready       out     1       permit to send, registered (see below)
+hd_req_addr        in      52      host address
+hd_req_tag         in      16      tag
+hd_req_opcode      in      4       opcode, passed through
+hd_rwd_*           in/out          the same five signals for the RwD channel
+mc_req_valid       out     1       a translated Req header, registered
+mc_req_addr        out     46      media address, zero unless status is ok
+mc_req_tag         out     16      tag
+mc_req_opcode      out     4       opcode
+mc_req_status      out     2       status code
+mc_rwd_*           out             the same five signals for the RwD channel
+up_valid           out     1       a walk request
+up_key             out     31      the granule to walk (host address bits 51:21)
+up_entry           out     5       the miss entry that waits for it
+up_ack             out     1       one-cycle pulse: the current release is applied
+dn_valid           in      1       a fill or release from the table
+dn_kind            in      1       0 fill, 1 release
+dn_entry           in      5       fill: the miss entry named in the walk
+dn_data            in      128     fill: the entry; release: the media interval
+dn_status          in      2       fill: 0 found, 2 unmapped, 3 uncorrected
+st_ecc_error       out     2       one-cycle pulse per channel (bit 0 Req, bit 1 RwD) for each valid way seen with a nonzero syndrome
+st_wd_write        out     1       one-cycle pulse for each RwD header that leaves ok from a write-disabled extent
+=================  ======  ======  ==================================================
 
 Head flow control
 ~~~~~~~~~~~~~~~~~
@@ -195,48 +195,148 @@ A release while ``fw_release_busy`` is high is refused.
 Top (``atc_top``)
 -----------------
 
-===========================  =====  ======  ===========================================
-Port                         Dir    Width   Description
-===========================  =====  ======  ===========================================
-core_clk                     in     1       core clock, 909 ps
-core_rst_n                   in     1       core reset, asynchronous, active low
-reg_rst_n                    in     1       register reset, asynchronous, active low
-reg_clk_phase                out    1       high in the core cycle that ends on a ``reg_clk`` edge
-test_mode                    in     1       test mode
-scan_en                      in     1       scan shift enable
-scan_in                      in     24      chains: slice ``s`` on bits ``4s+3:4s``, table on 19:16, top on 23:20
-scan_out                     out    24      the same chains, tied low in the RTL
-h<h>_req_valid               in     1       head ``h`` (0 to 3) Req header valid
-h<h>_req_ready               out    1       Req ready (valid/ready handshake)
-h<h>_req_addr                in     52      host address
-h<h>_req_tag                 in     16      tag
-h<h>_req_opcode              in     4       opcode
-h<h>_rwd_*                   in/out         the same five for RwD
-m<h>_req_valid               out    1       translated Req header of head ``h``
-m<h>_req_addr                out    46      media address
-m<h>_req_tag                 out    16      tag
-m<h>_req_opcode              out    4       opcode
-m<h>_req_status              out    2       status code
-m<h>_rwd_*                   out            the same five for RwD
-axil_awvalid, axil_awready   in/out 1       write address handshake
-axil_awaddr                  in     16      write address
-axil_wvalid, axil_wready     in/out 1       write data handshake
-axil_wdata                   in     32      write data
-axil_wstrb                   in     4       byte strobes, ignored: every write is a full word
-axil_bvalid, axil_bready     out/in 1       write response handshake
-axil_bresp                   out    2       0 OKAY, 2 SLVERR
-axil_arvalid, axil_arready   in/out 1       read address handshake
-axil_araddr                  in     16      read address
-axil_rvalid, axil_rready     out/in 1       read data handshake
-axil_rdata                   out    32      read data
-axil_rresp                   out    2       0 OKAY, 2 SLVERR
-irq                          out    1       release-done interrupt, level
-===========================  =====  ======  ===========================================
+===========================  ======  ======  ===========================================
+Port                         Dir     Width   Description
+===========================  ======  ======  ===========================================
+core_clk                     in      1       core clock, 909 ps
+core_rst_n                   in      1       core reset, asynchronous, active low
+reg_rst_n                    in      1       register reset, asynchronous, active low
+reg_clk_phase                out     1       high in the core cycle that ends on a ``reg_clk`` edge
+test_mode                    in      1       test mode
+scan_en                      in      1       scan shift enable
+scan_in                      in      24      chains: slice ``s`` on bits ``4s+3:4s``, table on 19:16, top on 23:20
+scan_out                     out     24      the same chains, with the top's bits 23:20 tied low in the RTL
+h<h>_req_valid               in      1       head ``h`` (0 to 3) Req header valid
+h<h>_req_ready               out     1       Req ready (valid/ready handshake)
+h<h>_req_addr                in      52      host address
+h<h>_req_tag                 in      16      tag
+h<h>_req_opcode              in      4       opcode
+h<h>_rwd_*                   in/out          the same five for RwD
+m<h>_req_valid               out     1       translated Req header of head ``h``
+m<h>_req_addr                out     46      media address
+m<h>_req_tag                 out     16      tag
+m<h>_req_opcode              out     4       opcode
+m<h>_req_status              out     2       status code
+m<h>_rwd_*                   out             the same five for RwD
+axil_awvalid, axil_awready   in/out  1       write address handshake
+axil_awaddr                  in      16      write address
+axil_wvalid, axil_wready     in/out  1       write data handshake
+axil_wdata                   in      32      write data
+axil_wstrb                   in      4       byte strobes, ignored: every write is a full word
+axil_bvalid, axil_bready     out/in  1       write response handshake
+axil_bresp                   out     2       0 OKAY, 2 SLVERR
+axil_arvalid, axil_arready   in/out  1       read address handshake
+axil_araddr                  in      16      read address
+axil_rvalid, axil_rready     out/in  1       read data handshake
+axil_rdata                   out     32      read data
+axil_rresp                   out     2       0 OKAY, 2 SLVERR
+irq                          out     1       release-done interrupt, level
+===========================  ======  ======  ===========================================
 
 Head ports use a plain valid/ready handshake: a header is taken in a cycle in which valid and ready are both high.
 Media ports have no ready.
 The AXI4-Lite ports are timed on ``reg_clk``.
 The outside master runs on ``core_clk`` and changes or samples them only at the end of a core cycle in which ``reg_clk_phase`` is high.
+
+Header path
+~~~~~~~~~~~
+
+Each head channel has a ready register and an input register at the head's edge.
+The ready register copies the slice's ``hd_*_ready`` permit, and the input register takes a header in every cycle in which ``valid`` and ``ready`` are both high.
+The slice therefore sees each header two cycles after the permit that allowed it.
+On the way east each slice channel passes two stations and an output register.
+
+=====  =========================  ==========
+Cycle  Register                   Level
+=====  =========================  ==========
+1      input register             top
+2      slice input register       slice
+3      SRAM read                  slice
+4      match register             slice
+5      slice output register      slice
+6      station 0                  top
+7      station 1                  top
+8      output register            top
+=====  =========================  ==========
+
+A hit taken at a head port in cycle ``t`` leaves on the media port with ``m<h>_*_valid`` high in cycle ``t + 8``.
+While ``m<h>_*_valid`` is low, the other media outputs hold the values of the last header, or zero after a core reset.
+
+The walk channels pass one top station in each direction, so ``up_*``, ``up_ack`` and ``dn_*`` each arrive one cycle after they leave.
+The slices' ``st_*`` pulses pass one station before they are counted.
+
+Clocks
+~~~~~~
+
+``reg_clk`` is ``core_clk`` through a clock gate whose enable is a single ``core_clk`` flop.
+That flop toggles every cycle and is also the ``reg_clk_phase`` output, so the phase output and the gate never disagree.
+``reg_clk`` rises on every second ``core_clk`` edge, at the end of each cycle in which ``reg_clk_phase`` is high.
+In shift mode ``scan_en`` opens the gate on every edge.
+
+The phase flop is forced high while the register reset is asserted, and a core reset never touches it.
+During a register reset ``reg_clk`` therefore runs at the core rate and ``reg_clk_phase`` is high in every cycle, so the register block's flops take their synchronous reset.
+
+Every path between ``core_clk`` and ``reg_clk`` registers is timed in one core cycle, and none needs a multicycle path.
+A ``reg_clk`` register that a core register reads is sampled by the core side only in a cycle with ``reg_clk_phase`` high, so each register-domain pulse (two core cycles long) acts exactly once.
+When a register reset begins, one ``reg_clk`` cycle can be a single core cycle long.
+Every ``reg_clk`` register takes its reset at the end of that cycle, so no register-domain path needs to meet the shorter period.
+
+Resets
+~~~~~~
+
+Both reset inputs are synchronized on ``core_clk`` by two flops.
+A reset input must stay asserted for at least two core cycles, because a shorter pulse can fall between two samples and be missed.
+In ``test_mode`` the synchronizers' outputs are held inactive.
+
+The core reset is then stretched to at least 32 cycles and passes two more pipeline registers.
+The last of them drives ``rst_n`` of all four slices and the table, and resets the top's own core-side registers, so every level leaves reset in the same cycle.
+The head ready registers take their reset from the stage before the last.
+A head ``ready`` is therefore low in every cycle in which the partitions are in reset, and a header taken at a head port is never dropped by a reset that is already asserted.
+
+The register reset passes two pipeline registers after its synchronizer.
+The AXI4-Lite ready outputs are already held low by the synchronizer's output, because a register clock edge can follow the start of the reset by a single core cycle.
+
+The timing below is counted in core cycles from the first ``core_clk`` edge that samples the new level of the reset input.
+
+=========================================================  ===========
+Event                                                      Core cycles
+=========================================================  ===========
+core reset reaches the partitions and top after assertion  4
+core reset leaves the partitions and top after release     35
+shortest core reset at the partitions                      32
+register block enters reset after assertion                3
+register block leaves reset after release                  3
+AXI4-Lite ready outputs rise after release                 5
+=========================================================  ===========
+
+A core reset alone has these effects:
+
+* the slices, the table and the top's stations and command state are reset, and the head ``ready`` outputs are low,
+* an access to a register marked core completes with SLVERR and no effect, and the other registers stay accessible,
+* ``STATUS`` reads zero in bits 7:0 and one in bit 8,
+* ``reg_clk``, ``reg_clk_phase``, ``CONTROL`` and the staging registers are not affected.
+
+A register reset alone has these effects:
+
+* the AXI4-Lite slave, ``CONTROL``, the staging registers and ``irq`` are cleared, and the ready outputs stay low until it ends,
+* translation goes on, and a COMMAND write that has taken effect still goes to the table and completes there, even if the reset removes its response,
+* ``IRQ_STATUS``, ``RDATA``, the counters and the busy and error bits are kept, so a release written before the reset still sets ``IRQ_STATUS`` when it completes,
+* a release command while that release is busy is refused with SLVERR, so its completion is never reported as that of a later release.
+
+A core reset abandons the command in progress, including one whose COMMAND write completed with OKAY just before the reset.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The slave holds one write and one read at a time.
+The write address and write data may arrive in either order or together.
+The write takes effect one register cycle after both have been taken and the previous response has completed, and ``axil_bvalid`` rises in the same cycle.
+The read is sampled one register cycle after its address has been taken and the previous read response has completed.
+A read whose address is taken in or after the cycle of a write's response handshake returns the value after that write, for core registers as well.
+A read whose address is taken earlier may return the value before or after the write.
+Every access to an address not in the register map, including one that is not a multiple of four, responds SLVERR, and a read of it returns zero.
+A write to a read-only register and a read of ``COMMAND`` complete with OKAY and have no effect, except for core registers during a core reset.
+``irq`` is a register on ``reg_clk`` that follows ``CONTROL.irq_enable`` and ``IRQ_STATUS.release_done`` one register cycle later.
 
 Register map
 ~~~~~~~~~~~~
@@ -272,3 +372,18 @@ Offset   Name         Access  Dom.  Fields
 
 A COMMAND write while ``cmd_busy`` is set, or a release command while ``release_busy`` is set, completes with SLVERR and has no effect.
 ``cmd_error`` is set when the table refuses a command and cleared by the next accepted COMMAND write.
+
+Command path
+~~~~~~~~~~~~
+
+An accepted COMMAND write raises ``fw_valid`` at the next register clock edge, with ``fw_op``, ``fw_host`` and ``fw_index`` from the written word.
+``fw_data`` is copied from the staging registers at that edge and held in the core domain.
+Firmware may rewrite the staging registers as soon as the COMMAND write's response has arrived, and a register reset does not change a command in progress.
+``fw_valid`` stays high until the table raises ``fw_ready``, so each accepted COMMAND write gives exactly one transfer.
+
+* ``cmd_busy`` is set from the accepted COMMAND write until ``fw_done``.
+* ``cmd_error`` takes ``fw_error`` at ``fw_done``.
+* ``RDATA0`` to ``RDATA3`` take ``fw_rdata`` at the ``fw_done`` of a read command (op 5 or 6) that the table did not refuse. Every other command leaves them unchanged.
+* ``release_busy`` is high from an accepted release command until ``fw_release_done`` or until the table refuses that command, and whenever ``fw_release_busy`` is high.
+* ``IRQ_STATUS.release_done`` is set by ``fw_release_done``. When a completion and a write of one to the bit fall in the same cycle, the bit stays set.
+* Each ``ECC_COUNT`` adds both bits of its slice's ``st_ecc_error`` in every cycle, and each ``WDIS_COUNT`` adds ``st_wd_write``. Both stop at 0xFFFF and clear only on a core reset.

@@ -37,27 +37,42 @@ package atc_pkg;
   localparam logic DN_FILL    = 1'b0;
   localparam logic DN_RELEASE = 1'b1;
 
-  // Hamming position of data bit index, skipping the power-of-two positions
-  function automatic int ecc_position(input int index);
-    int position;
-    int count;
-    position = 0;
-    count = -1;
-    while (count < index) begin
-      position = position + 1;
-      if ((position & (position - 1)) != 0) count = count + 1;
+  // Hamming positions of the data bits, seven bits each, skipping powers of two
+  function automatic logic [ECC_DATA_W*7-1:0] ecc_positions();
+    logic [ECC_DATA_W*7-1:0] positions;
+    int index;
+    positions = '0;
+    index = 0;
+    for (int position = 3; position < 128; position++) begin
+      if ((position & (position - 1)) != 0 && index < ECC_DATA_W) begin
+        positions[index*7 +: 7] = 7'(position);
+        index++;
+      end
     end
-    return position;
+    return positions;
   endfunction
+
+  localparam logic [ECC_DATA_W*7-1:0] ECC_POSITIONS = ecc_positions();
+
+  // data bits covered by each Hamming check bit
+  function automatic logic [7*ECC_DATA_W-1:0] ecc_masks();
+    logic [7*ECC_DATA_W-1:0] masks;
+    masks = '0;
+    for (int i = 0; i < ECC_DATA_W; i++) begin
+      for (int k = 0; k < 7; k++) begin
+        masks[k*ECC_DATA_W + i] = ECC_POSITIONS[i*7 + k];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [7*ECC_DATA_W-1:0] ECC_MASKS = ecc_masks();
 
   // check bits 6:0 are Hamming parities, bit 7 is the overall parity
   function automatic logic [ECC_CHECK_W-1:0] ecc_encode(input logic [ECC_DATA_W-1:0] data);
     logic [ECC_CHECK_W-1:0] check;
-    check = '0;
-    for (int i = 0; i < ECC_DATA_W; i++) begin
-      for (int k = 0; k < 7; k++) begin
-        if ((ecc_position(i) >> k) & 1) check[k] = check[k] ^ data[i];
-      end
+    for (int k = 0; k < 7; k++) begin
+      check[k] = ^(data & ECC_MASKS[k*ECC_DATA_W +: ECC_DATA_W]);
     end
     check[7] = (^data) ^ (^check[6:0]);
     return check;
@@ -78,9 +93,8 @@ package atc_pkg;
   function automatic logic [ECC_DATA_W-1:0] ecc_correct(input logic [ECC_DATA_W-1:0] data,
                                                         input logic [ECC_CHECK_W-1:0] syndrome);
     logic [ECC_DATA_W-1:0] fixed;
-    fixed = data;
     for (int i = 0; i < ECC_DATA_W; i++) begin
-      if (syndrome[7] && syndrome[6:0] == 7'(ecc_position(i))) fixed[i] = ~data[i];
+      fixed[i] = data[i] ^ (syndrome[7] && syndrome[6:0] == ECC_POSITIONS[i*7 +: 7]);
     end
     return fixed;
   endfunction
