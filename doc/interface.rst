@@ -35,7 +35,7 @@ Check bit 7 is the XOR of all 112 data bits and check bits 6:0.
 An all-zero word is a valid codeword.
 The syndrome is the recomputed bits 6:0 XOR the stored ones, with the overall parity of the stored word as bit 7.
 A syndrome with bit 7 set is a single error at the position given by bits 6:0 (zero means check bit 7 itself).
-A syndrome with bit 7 clear and bits 6:0 nonzero is a double error.
+A syndrome with bit 7 clear and bits 6:0 nonzero is a double error, and so is one with bit 7 set and bits 6:0 above 119.
 
 The media address of a host address ``A`` in extent ``E`` is
 ``{E.base + (A[51:21] - E.first), A[20:0]}``, truncated to 46 bits.
@@ -387,3 +387,111 @@ Firmware may rewrite the staging registers as soon as the COMMAND write's respon
 * ``release_busy`` is high from an accepted release command until ``fw_release_done`` or until the table refuses that command, and whenever ``fw_release_busy`` is high.
 * ``IRQ_STATUS.release_done`` is set by ``fw_release_done``. When a completion and a write of one to the bit fall in the same cycle, the bit stays set.
 * Each ``ECC_COUNT`` adds both bits of its slice's ``st_ecc_error`` in every cycle, and each ``WDIS_COUNT`` adds ``st_wd_write``. Both stop at 0xFFFF and clear only on a core reset.
+
+Ordering and collisions
+-----------------------
+
+This section gives the outcome wherever two requests can meet on one granule,
+one cache set or one table resource. Where it says the order is free, a bench
+must accept either order.
+
+Headers of one head
+~~~~~~~~~~~~~~~~~~~
+
+- Headers of one channel to one 2 MB granule leave that channel's media port
+  in the order in which they were accepted, whatever mix of hits, misses,
+  replays and send-backs they take.
+- Headers of one channel to different granules are not ordered. A hit may
+  leave before an older miss.
+- The Req and RwD channels are not ordered against each other, even to one
+  granule and one address.
+- Headers of different heads are not ordered.
+
+Inside the slice this order rests on these rules:
+
+- One miss entry serves one granule. Misses on both channels to one granule
+  in one cycle open one shared entry, and an entry opened at the match stage
+  is seen by the next header of either channel in the next cycle.
+- An entry keeps its parked headers in acceptance order, at most four, and a
+  slot is freed only when its header leaves.
+- Until its fill is written, every header whose granule matches the entry
+  parks there, even if it hits. Once the fill is written, a new header parks
+  only if its own channel still has parked or replaying headers in the entry.
+  Otherwise it is looked up, and if it misses it parks and the entry walks
+  again.
+- Replays are not matched against their own entry. A replay leaves only when
+  no older header of its own channel is still in the entry. A replay that
+  misses goes back to its slot and the entry walks again.
+- A header that finds no free entry or no free slot goes back to the front of
+  its channel's input queue, and the header behind it in the input register
+  goes back with it, right after it. The channel then reads again from the
+  header that failed.
+- The entry stays outstanding until its last replay has passed the match
+  stage.
+
+Hit and fill in one set
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A fill takes two lookup cycles on both channels. In the first it reads the
+  set from all four macros, and in the second it writes the victim's macro in
+  both copies and updates the valid bits. No lookup reads the SRAM in either
+  cycle, so a header sees the set either wholly before or wholly after the
+  fill.
+- The fill writes nothing when a valid way whose syndrome is zero in both
+  copies already covers the missed granule.
+- Otherwise the fill clears every other valid way of the set whose host range
+  overlaps the new extent (a merged extent replaces the pieces it covers).
+- After a lookup has cleared a way on a nonzero syndrome, the next fill in that
+  set uses a different way, even though the failed way is now invalid.
+- A way with a nonzero syndrome never hits, and its valid bit is cleared for
+  both channels in the cycle after it was seen.
+- Fills to one slice are written in the order the table sent them. Parked
+  headers replay ahead of new headers once their fill is written.
+
+Fill and release
+~~~~~~~~~~~~~~~~
+
+- When a release is written the table stops starting walks. Every walk already
+  past the walk queue delivers its fill before the release on each down
+  channel, and walks requested meanwhile wait in the queues.
+- A slice writes every fill that arrived before the release, then scans, then
+  pulses ``up_ack``. No fill reaches a slice between a release and the
+  completion of that release.
+- A header accepted at a head port after ``fw_release_done`` is never
+  translated through the released interval. A header accepted before it may
+  be translated through the interval or may miss, and either outcome is
+  correct.
+- Translation goes on during the scan. The scan's reads take lookup cycles on
+  one copy only.
+
+Firmware edit and walk
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Firmware edits a host's list only while the host's walk-hold bit is set. Set
+  hold completes only once no walk of that host is past the walk queue, so no
+  walk reads a half-edited list. Walks of other hosts go on.
+- Table writes and reads take cycles from walks. The order between a command
+  and walks of a host that is not held is free, and a walk that reads an entry
+  in the cycle of its write sees either the old or the new entry.
+- Removing an extent from a list does not clear cached copies. Only the
+  release does, so firmware must remove the extent from every host's list
+  before it writes the release.
+- A release while ``fw_release_busy`` is high is refused, and its COMMAND write
+  completes with SLVERR. The completion of the release that is busy is never
+  reported as the completion of the refused one.
+
+Resets alone
+~~~~~~~~~~~~
+
+The Resets section above gives the timing and the effect on registers. For
+requests that meet a reset:
+
+- Core reset: headers accepted before the reset and not yet sent may be lost,
+  and every header accepted after it is translated. With no valid level-1 key
+  every walk answers unmapped, so a granule that was mapped before the reset
+  stays unmapped until firmware has rebuilt the table, even though the SRAM
+  still holds the old entries. A busy release is abandoned and never reports
+  completion.
+- Register reset: translation, walks and a busy release go on. The walk-hold
+  bits and ``fw_release_busy`` are core-domain state and survive, so a list
+  edit under hold stays protected until firmware clears the hold.

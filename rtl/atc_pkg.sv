@@ -99,8 +99,9 @@ package atc_pkg;
     return fixed;
   endfunction
 
+  // a single-error syndrome that points past the last position is taken as uncorrectable
   function automatic logic ecc_double(input logic [ECC_CHECK_W-1:0] syndrome);
-    return !syndrome[7] && (syndrome[6:0] != '0);
+    return (!syndrome[7] && (syndrome[6:0] != '0)) || (syndrome[7] && (syndrome[6:0] > 7'd119));
   endfunction
 
 endpackage
