@@ -1,6 +1,6 @@
 // Slice partition: the extent cache and miss handling of one head.
 `ifndef ATC_MISS_ENTRIES
-`define ATC_MISS_ENTRIES 16
+`define ATC_MISS_ENTRIES 8
 `endif
 
 module atc_slice
