@@ -1,0 +1,43 @@
+export DESIGN_NAME = atc_top
+LEVEL_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LEVEL_MACROS =
+LEVEL_SDC    = $(abspath $(LEVEL_DIR)/../../constraints/atc_top/func.sdc)
+export SCAN_NOT_LAST = *_sync.meta_n*
+
+include $(LEVEL_DIR)/../common/settings.mk
+
+export ATC_TOP_FLOW  = $(LEVEL_DIR)
+export ATC_TOP_WORK ?= $(WORK_HOME)
+
+# PARTITION VIEWS
+export ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
+export ATC_TABLE_VIEWS ?= $(ATC_ROOT)/build/atc_table/views
+ATC_PARTITIONS = $(ATC_SLICE_VIEWS)/atc_slice $(ATC_TABLE_VIEWS)/atc_table
+
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(ATC_PARTITIONS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(ATC_PARTITIONS))
+export ADDITIONAL_GDS  = $(wildcard $(addsuffix .gds,$(ATC_PARTITIONS)))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(ATC_PARTITIONS))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(ATC_PARTITIONS))
+
+# SYNTHESIS
+# The partitions are black boxes by their Liberty views, so only the top's own
+# modules and the register block are read.
+export VERILOG_FILES = $(addprefix $(ATC_ROOT)/rtl/,atc_pkg.sv atc_clock_gate.sv atc_reset_sync.sv) \
+  $(sort $(wildcard $(ATC_ROOT)/rtl/atc_top*.sv $(ATC_ROOT)/rtl/atc_regs*.sv))
+
+# FLOORPLAN
+# Die, core and partition places come from floorplan.py, which reads the partitions' LEFs.
+export ATC_FLOORPLAN_DATA = $(ATC_TOP_WORK)/floorplan/floorplan_data.tcl
+include $(ATC_TOP_WORK)/floorplan/floorplan.mk
+export FOOTPRINT_TCL       = $(ATC_TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL =
+export PDN_TCL             = $(ATC_TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+# Regions are applied after global placement, which diverges on them as fences.
+export POST_GLOBAL_PLACE_TCL = $(ATC_TOP_FLOW)/global_place.tcl
+export PLACE_DENSITY         = 0.55
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,42 @@
+ATC_SLICE_VIEWS ?= $(BUILD)/atc_slice/views
+ATC_TABLE_VIEWS ?= $(BUILD)/atc_table/views
+export ATC_SLICE_VIEWS ATC_TABLE_VIEWS
+
+TOP_WORK    := $(BUILD)/atc_top
+TOP_RESULTS := $(call orfs_results,atc_top)
+TOP_PLAN    := $(TOP_WORK)/floorplan/floorplan.mk
+
+.PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-early atc_top-check atc_top-picture atc_top-report
+
+atc_top-%: ORFS_THREADS = 4
+
+atc_top-plan: $(TOP_PLAN)
+
+$(TOP_PLAN): flow/atc_top/floorplan.py $(ATC_SLICE_VIEWS)/atc_slice.lef $(ATC_TABLE_VIEWS)/atc_table.lef
+	$(PYTHON) flow/atc_top/floorplan.py --slice-lef $(ATC_SLICE_VIEWS)/atc_slice.lef \
+	  --table-lef $(ATC_TABLE_VIEWS)/atc_table.lef --out $(dir $@)
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+
+atc_top-synth: $(TOP_PLAN)
+	$(call orfs,atc_top,synth)
+
+atc_top-floorplan: $(TOP_PLAN)
+	$(call orfs,atc_top,floorplan)
+
+atc_top-place: $(TOP_PLAN)
+	$(call orfs,atc_top,place)
+
+atc_top-check:
+	$(MAKE) check-floorplan CHECK_LEVEL=atc_top CHECK_DB=$(TOP_RESULTS)/3_place.odb
+
+atc_top-early:
+	signoff run signoff/atc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early \
+	  -D slice_views=$(ATC_SLICE_VIEWS) -D table_views=$(ATC_TABLE_VIEWS)
+
+atc_top-picture:
+	DUMP_ODB=$(TOP_RESULTS)/3_place.odb DUMP_FILE=$(TOP_WORK)/layout_dump.txt \
+	  openroad -no_init -exit flow/common/layout_dump.tcl
+	klayout -zz -r flow/common/layout_image.py -rd dump=$(TOP_WORK)/layout_dump.txt -rd png=runs/atc_top_trial.png
+
+atc_top-report:
+	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/atc_top/report_place.tcl RUN_LOG_NAME_STEM=report_place)

@@ -1,0 +1,41 @@
+source $::env(ATC_FLOORPLAN_DATA)
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5/M6 straps feed the top's own cells in the strips, channels and corridors.
+# M7 ties them and the partitions to M8, and the M9 straps carry the bumps, one rail
+# every half bump pitch.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+
+set core_x [lindex $::atc_floorplan(core) 0]
+set core_y [lindex $::atc_floorplan(core) 1]
+set m9_pitch $::atc_floorplan(m9_pitch)
+set wide 1.6
+add_pdn_stripe -grid top -layer M8 -width $wide -spacing [expr {$m9_pitch - $wide}] \
+  -pitch [expr {2 * $m9_pitch}] -offset [expr {$m9_pitch / 2 - $wide / 2 - $core_y}]
+add_pdn_stripe -grid top -layer M9 -width $wide -spacing [expr {$m9_pitch - $wide}] \
+  -pitch [expr {2 * $m9_pitch}] -offset [expr {$m9_pitch / 2 - $wide / 2 - $core_x}]
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their supply pins are M6 stripes, reached from M7 straps of their own.
+define_pdn_grid -macro -name partitions -cells {atc_slice atc_table} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}

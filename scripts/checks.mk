@@ -1,0 +1,27 @@
+CHECK_LEVEL ?= atc_slice
+CHECK_DB    ?= $(BUILD)/$(CHECK_LEVEL)/results/asap7/$(CHECK_LEVEL)/base/3_3_place_gp.odb
+CHECK_CASES  = $(wildcard tests/cases/floorplan_*.def)
+CHECK_LOGS   = $(BUILD)/checks
+
+.PHONY: check-floorplan check-floorplan-cases
+
+check-floorplan: check-floorplan-cases
+	python3 scripts/check_floorplan.py --level $(CHECK_LEVEL) --db $(CHECK_DB) \
+	  --config flow/$(CHECK_LEVEL)/config.mk
+
+# Each case names its level in its DESIGN line and the failure it must raise in its first line.
+check-floorplan-cases:
+	@mkdir -p $(CHECK_LOGS)
+	@test -n "$(CHECK_CASES)" || { echo "no floorplan cases"; exit 1; }
+	@for case in $(CHECK_CASES); do \
+	  level=$$(sed -n 's/^DESIGN \(.*\) ;/\1/p' $$case); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  log=$(CHECK_LOGS)/$$(basename $$case .def).log; \
+	  test -n "$$level" -a -n "$$expect" || { echo "$$case: no DESIGN or expect line"; exit 1; }; \
+	  if python3 scripts/check_floorplan.py --level $$level --def $$case > $$log 2>&1; then \
+	    echo "$$case: accepted, but must fail ($$log)"; exit 1; \
+	  fi; \
+	  grep -q "^$$expect" $$log || { echo "$$case: no '$$expect' ($$log)"; exit 1; }; \
+	  grep -q "^CHECK FLOORPLAN FAIL" $$log || { echo "$$case: check did not finish ($$log)"; exit 1; }; \
+	  echo "$$case: rejected, $$expect"; \
+	done
