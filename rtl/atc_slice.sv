@@ -75,6 +75,7 @@ module atc_slice
   logic [1:0]                    decide_hit;
   logic [1:0][4:0]               decide_entry;
   logic [1:0][1:0]               decide_slot;
+  logic [1:0]                    decide_failed;
   logic [1:0][HEADER_W-1:0]      decide_header;
   logic [1:0][MISS_ENTRIES-1:0]  decide_match;
   logic [1:0]                    out_enable;
@@ -173,6 +174,7 @@ module atc_slice
     .decide_hit       (decide_hit[0]),
     .decide_entry     (decide_entry[0]),
     .decide_slot      (decide_slot[0]),
+    .decide_failed    (decide_failed[0]),
     .decide_header    (decide_header[0]),
     .decide_match     (decide_match[0]),
     .out_enable       (out_enable[0]),
@@ -224,6 +226,7 @@ module atc_slice
     .decide_hit       (decide_hit[1]),
     .decide_entry     (decide_entry[1]),
     .decide_slot      (decide_slot[1]),
+    .decide_failed    (decide_failed[1]),
     .decide_header    (decide_header[1]),
     .decide_match     (decide_match[1]),
     .out_enable       (out_enable[1]),
@@ -244,6 +247,7 @@ module atc_slice
     .decide_header   (decide_header),
     .decide_entry    (decide_entry),
     .decide_slot     (decide_slot),
+    .decide_failed   (decide_failed),
     .decide_match    (decide_match),
     .out_enable      (out_enable),
     .bounce          (bounce),

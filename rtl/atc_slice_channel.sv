@@ -58,6 +58,7 @@ module atc_slice_channel
   output logic                               decide_hit,
   output logic [4:0]                         decide_entry,
   output logic [1:0]                         decide_slot,
+  output logic                               decide_failed,   // the replay carries an unmapped or uncorrected status
   output logic [OFFSET_W+TAG_W+OPCODE_W-1:0] decide_header,
   output logic [MISS_ENTRIES-1:0]            decide_match,
   input  logic                               out_enable,
@@ -371,6 +372,7 @@ module atc_slice_channel
   assign decide_hit      = decide_hit_q;
   assign decide_entry    = decide_entry_q;
   assign decide_slot     = decide_slot_q;
+  assign decide_failed   = decide_status != STATUS_OK;
   assign decide_header   = decide_header_q;
   assign decide_key      = decide_key_q;
   assign decide_match    = (decide_match_q & ~freed)

@@ -16,6 +16,7 @@ module atc_slice_miss
   input  logic [1:0][OFFSET_W+TAG_W+OPCODE_W-1:0] decide_header,
   input  logic [1:0][4:0]                         decide_entry,
   input  logic [1:0][1:0]                         decide_slot,
+  input  logic [1:0]                              decide_failed,  // the replay was staged after a failed walk
   input  logic [1:0][MISS_ENTRIES-1:0]            decide_match,
   output logic [1:0]                              out_enable,
   output logic [1:0]                              bounce,
@@ -132,11 +133,11 @@ module atc_slice_miss
   // ENTRY VIEWS
   logic [MISS_ENTRIES-1:0] replaying;
   logic [MISS_ENTRIES-1:0] room_one;               // at least one free slot
+  logic [SLOTS-1:0]        held [2][MISS_ENTRIES];  // slots parked or replaying, per channel
   logic [MISS_ENTRIES-1:0] pending [2];             // parked or replaying headers of a channel
   logic [MISS_ENTRIES-1:0] replay_ready;
   logic [SLOTS-1:0]        replay_slots [MISS_ENTRIES];  // parked slots outside a Req scan
   logic [MISS_ENTRIES-1:0] walk_ready;
-  logic [MISS_ENTRIES-1:0] failed;                  // the fill came back unmapped or uncorrected
   logic [MISS_ENTRIES-1:0] decide_one_hot [2];
   logic [MISS_ENTRIES-1:0] fill_one_hot;
 
@@ -147,17 +148,15 @@ module atc_slice_miss
 
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      failed[entry]     = status[entry] != STATUS_OK;
       replaying[entry]  = entry_valid[entry] && state[entry] == REPLAYING;
       room_one[entry]   = used[entry] < 3'd4;
       walk_ready[entry] = entry_valid[entry] && state[entry] == WAIT_WALK;
       for (int channel = 0; channel < 2; channel++) begin
-        pending[channel][entry] = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
-          pending[channel][entry] = pending[channel][entry]
-                                  | (slot_channel[entry][slot] == 1'(channel)
-                                     && (slot_state[entry][slot] == PARKED || slot_state[entry][slot] == ISSUED));
+          held[channel][entry][slot] = slot_channel[entry][slot] == 1'(channel)
+                                     && (slot_state[entry][slot] == PARKED || slot_state[entry][slot] == ISSUED);
         end
+        pending[channel][entry] = held[channel][entry] != '0;
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         replay_slots[entry][slot] = slot_state[entry][slot] == PARKED && (slot_channel[entry][slot] || !req_scan);
@@ -178,7 +177,13 @@ module atc_slice_miss
   // while its own channel still has headers there, or when it misses. A header that
   // misses with no entry opens one. One header a cycle parks or opens, alternating
   // between the channels when both want to. The other one, or one that finds no room,
-  // bounces.
+  // bounces. A fresh miss that parks on a replaying entry makes it walk again.
+  //
+  // A replay leaves only when no older header of its channel is left in the entry,
+  // because an older replay that missed may be parked there for the next walk.
+  // Otherwise it parks again without a walk. A failed replay leaves with the status
+  // it was staged with, since the entry's own status changes if it walks again while
+  // the replay is in flight.
   logic [1:0] fresh;
   logic [1:0] replay;
   logic [1:0] match_any;
@@ -192,8 +197,9 @@ module atc_slice_miss
   logic [1:0] write;
   logic       writer;                              // channel that parks or opens
   logic       rwd_first;                           // RwD wins the next conflict
+  logic [1:0] rewalk;                              // a fresh miss joins a replaying entry
   logic [1:0] replay_entry_ok;
-  logic [1:0] replay_failed;
+  logic [1:0] replay_behind;                       // an older header of the channel is still in the entry
   logic [1:0] replay_out;
   logic [1:0] replay_revert;
 
@@ -211,12 +217,21 @@ module atc_slice_miss
       want[channel]            = need_park[channel] || need_open[channel];
       room[channel]            = need_park[channel] ? match_room[channel] : free_any;
 
+      rewalk[channel]          = need_park[channel] && match_replaying[channel] && !match_pending[channel];
+
       replay_entry_ok[channel] = (decide_one_hot[channel] & replaying) != '0;
-      replay_failed[channel]   = (decide_one_hot[channel] & failed) != '0;
-      replay_out[channel]    = replay[channel] && replay_entry_ok[channel]
-                             && (replay_failed[channel] || decide_hit[channel]);
-      replay_revert[channel] = replay[channel] && replay_entry_ok[channel]
-                             && !replay_failed[channel] && !decide_hit[channel];
+      replay_behind[channel]   = 1'b0;
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        for (int slot = 0; slot < SLOTS - 1; slot++) begin
+          replay_behind[channel] = replay_behind[channel]
+                                 | (decide_one_hot[channel][entry] && held[channel][entry][slot]
+                                    && 2'(slot) < decide_slot[channel]);
+        end
+      end
+      replay_out[channel]      = replay[channel] && replay_entry_ok[channel] && !replay_behind[channel]
+                               && (decide_failed[channel] || decide_hit[channel]);
+      replay_revert[channel]   = replay[channel] && replay_entry_ok[channel] && !replay_behind[channel]
+                               && !decide_failed[channel] && !decide_hit[channel];
     end
 
     writer   = want[1] && (!want[0] || rwd_first);
@@ -378,6 +393,7 @@ module atc_slice_miss
       for (int channel = 0; channel < 2; channel++) begin
         if (replay_revert[channel] && decide_one_hot[channel][entry]) state_next[entry] = WAIT_WALK;
       end
+      if (write_here[entry] && !write_open && rewalk[writer]) state_next[entry] = WAIT_WALK;
 
       // slots
       busy = 1'b0;
