@@ -12,6 +12,7 @@ BUILD := $(ROOT)/build
 all: test
 
 include $(wildcard tb/bench.mk)
+include $(wildcard tb/partition_bench.mk)
 include $(wildcard model/model.mk)
 include $(wildcard flow/common/common.mk)
 include $(wildcard flow/atc_slice/level.mk)
@@ -21,3 +22,6 @@ include $(wildcard scripts/checks.mk)
 
 clean:
 	rm -rf $(BUILD)/*
+
+test:
+	bash scripts/ci.sh

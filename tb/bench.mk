@@ -6,7 +6,7 @@ BENCH_TOP_RTL    := rtl/atc_pkg.sv $(filter-out rtl/atc_pkg.sv,$(sort $(wildcard
 BENCH_TOP_FILES  := tb/atc_fault_pkg.sv tb/atc_top_tb.sv
 BENCH_TOP_MODELS := models/fakeram7_64x256.sv models/fakeram_256x128.sv
 BENCH_TOP_PERIOD := 0.909
-BENCH_TOP_VARIANTS := 8 32
+BENCH_TOP_VARIANTS := 16 32
 
 # Verilator settings as the sign-off build uses them, with four threads
 BENCH_TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -33,7 +33,7 @@ $(BENCH_TOP)/%/obj/bench: $(BENCH_TOP_RTL) $(BENCH_TOP_FILES) $(BENCH_TOP_MODELS
 
 bench-top-build: $(BENCH_TOP)/default/obj/bench $(foreach size,$(BENCH_TOP_VARIANTS),$(BENCH_TOP)/$(size)/obj/bench)
 
-# Every run of design.json's bench, then the workload and the miss storm at MISS_ENTRIES 8 and 32.
+# Every run of design.json's bench, then the workload and the miss storm at MISS_ENTRIES 16 and 32 (the design itself uses 8).
 # A run that prints no BENCH PASS fails the target.
 bench-top: bench-top-build
 	@runs="$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')"; \
