@@ -106,9 +106,11 @@ module atc_slice_tb;
   string test_name = "random";
   bit    verbose = 1'b0;
 
+  // The first error ends the run.
   task automatic fail(input string message);
     errors++;
-    if (errors <= 10) $display("ERROR cycle %0d: %s", cycle, message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    finish_bench();
   endtask
 
   task automatic finish_bench();
@@ -375,6 +377,7 @@ module atc_slice_tb;
   int       ecc_seen [2] = '{0, 0};
   int       latency_min = 1 << 30;
   int       latency_max = 0;
+  int       latency_worst [2] = '{0, 0};
   longint   left_total [2] = '{0, 0};
 
   task automatic check_media(input int channel, input logic [45:0] addr, input logic [15:0] tag,
@@ -432,6 +435,7 @@ module atc_slice_tb;
     latency = int'(cycle - h.accepted);
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
+    if (latency > latency_worst[channel]) latency_worst[channel] = latency;
   endtask
 
   task automatic monitor_media();
@@ -685,6 +689,23 @@ module atc_slice_tb;
     if (latency_min != 4 || latency_max != 4) begin
       fail($sformatf("hit latency %0d to %0d cycles, must be exactly 4", latency_min, latency_max));
     end
+
+    // one fill under a full Req stream
+    // The fill holds the Req input for its read and write cycles, so the two headers that
+    // queue behind it raise the latency of every later hit to 6 until the stream ends.
+    begin
+      int walks_before = walk_count;
+      latency_worst = '{0, 0};
+      for (int i = 0; i < 80; i++) offer(REQ, warm_address(8));
+      offer(RWD, address_of(granule_in(region_extents[9][2])));
+      wait_idle(2000, "fill under a Req stream");
+      if (walk_count != walks_before + 1) fail($sformatf("fill under a Req stream: %0d walks, expected one",
+                                                         walk_count - walks_before));
+      if (latency_worst[REQ] != 6) begin
+        fail($sformatf("Req hits around one fill took up to %0d cycles, expected 4 plus the fill's two",
+                       latency_worst[REQ]));
+      end
+    end
   endtask
 
   task automatic measure_throughput(input int window, input string figure, output real rate);
@@ -824,6 +845,31 @@ module atc_slice_tb;
       wait_idle(2000, "release over flipped copy");
       region++;
     end
+
+    // a flipped last granule in way 1 stretches it over the extent in way 0
+    // Both ways then match the key. Way 0 must be selected alone, and way 1 reported.
+    for (int channel = 0; channel < 2; channel++) begin
+      int flips = atc_fault_pkg::flips_done;
+      int stretched = 24 + 4 * channel;
+      int lower = region_extents[stretched][0];
+      int upper = region_extents[stretched][1];
+      int ecc_before;
+      offer(channel, address_of(granule_in(upper)));
+      wait_idle(2000, "stretched way, upper extent");
+      atc_fault_pkg::flip_instance = channel == REQ ? REQ_MACRO_A : RWD_MACRO_A;
+      atc_fault_pkg::flip_address = 32'(region_number(stretched) & 22'h3F);
+      atc_fault_pkg::flip_mask = '0;
+      atc_fault_pkg::flip_mask[128 + 38] = 1'b1;
+      atc_fault_pkg::flip_armed = 1'b1;
+      offer(1 - channel, address_of(granule_in(lower)));
+      wait_idle(2000, "stretched way, lower extent");
+      if (atc_fault_pkg::flips_done == flips) fail("stretched way: flip not applied");
+      if (extents[lower].last[8:0] != 9'd99) fail("stretched way: layout moved");
+      ecc_before = ecc_seen[channel];
+      offer(channel, address_of(granule_in(upper)));
+      wait_idle(2000, "stretched way");
+      if (ecc_seen[channel] != ecc_before + 1) fail("stretched way: the failed way was not reported once");
+    end
   endtask
 
   // A set whose copy of one channel has a stuck bit in one way, filled through the other
@@ -899,6 +945,40 @@ module atc_slice_tb;
     walk_latency_min = 4;
     walk_latency_max = 10;
 
+    // a Req lookup failure in way 0 while the pointer stands at way 2, in every set
+    // Six fills through RwD leave the pointer at 2, and the cell sticks before the sixth,
+    // which rewrites macro A. The refetch must not land in way 0 again.
+    for (int set = 0; set < 64; set++) begin
+      int errors_req = ecc_seen[REQ];
+      int errors_rwd = ecc_seen[RWD];
+      int filled [6];
+      for (int i = 0; i < 6; i++) begin
+        filled[i] = add_extent(granule_of(64 * (3 + i) + set, 0), granule_of(64 * (3 + i) + set, 99),
+                               1'b1, 1'b1, 1'b0);
+      end
+      for (int i = 0; i < 5; i++) begin
+        offer(RWD, address_of(granule_in(filled[i])));
+        wait_idle(1000, "pointer, first five fills");
+      end
+      atc_fault_pkg::stuck_instance = REQ_MACRO_A;
+      atc_fault_pkg::stuck_address = 32'(set);
+      atc_fault_pkg::stuck_mask = '0;
+      atc_fault_pkg::stuck_mask[105] = 1'b1;
+      atc_fault_pkg::stuck_value = '1;
+      atc_fault_pkg::stuck_enable = 1'b1;
+      offer(RWD, address_of(granule_in(filled[5])));
+      wait_idle(1000, "pointer, sixth fill");
+      for (int i = 0; i < 3; i++) offer(REQ, address_of(granule_in(filled[4])));
+      wait_idle(1000, "pointer, refetch");
+      atc_fault_pkg::stuck_enable = 1'b0;
+      if (ecc_seen[REQ] != errors_req + 1 || ecc_seen[RWD] != errors_rwd) begin
+        fail($sformatf("failure below the pointer in set %0d: %0d Req and %0d RwD errors, expected one Req error",
+                       set, ecc_seen[REQ] - errors_req, ecc_seen[RWD] - errors_rwd));
+      end
+    end
+    apply_reset(32);
+    wait_cycles(4);
+
     // a thrashing set with the stuck way, traffic on both channels
     region_extents[other] = {};
     region_extents[other].push_back(add_extent(granule_of(other, 0), granule_of(other, 511), 1'b1, 1'b1, 1'b0));
@@ -973,6 +1053,30 @@ module atc_slice_tb;
     expect_no_ecc("release under load");
   endtask
 
+  // An entry at a given index with one header of the channel in a given slot and the other
+  // channel's headers in the rest, then more headers of the channel that bounce on the full
+  // entry. When the fill is written these hit while the old header is staged for replay or
+  // in the pipeline, and they must still leave after it. Lower entries are held open by
+  // unmapped granules, which are never cached.
+  task automatic replay_in_flight(input int channel, input int entry, input int slot, input int scenario);
+    int other = 1 - channel;
+    logic [30:0] granule = granule_of(128 + scenario, 10);
+    void'(add_extent(granule_of(128 + scenario, 0), granule_of(128 + scenario, 63), 1'b1, 1'b1, 1'b0));
+    table_hold = 1'b1;
+    for (int lower = 0; lower < entry; lower++) begin
+      offer(other, address_of(granule_of(40 + lower, 205)));
+      wait_cycles(6);
+    end
+    for (int i = 0; i < 4; i++) begin
+      offer(i == slot ? channel : other, address_of(granule));
+      wait_cycles(6);
+    end
+    for (int i = 0; i < 6; i++) offer(channel, address_of(granule));
+    wait_cycles(20);
+    table_hold = 1'b0;
+    wait_idle(4000, $sformatf("replay in flight, entry %0d slot %0d", entry, slot));
+  endtask
+
   task automatic test_order();
     walk_latency_min = 20;
     walk_latency_max = 30;
@@ -1011,6 +1115,15 @@ module atc_slice_tb;
       wait_idle(4000, "simultaneous misses");
       if (walks_of_key[granule] - walks_before != 1) begin
         fail($sformatf("simultaneous misses to %h started %0d walks", granule, walks_of_key[granule] - walks_before));
+      end
+    end
+
+    // fresh hits behind a replay of their own channel
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        for (int slot = 0; slot < 4; slot++) replay_in_flight(channel, entry, slot, 32 * channel + 4 * entry + slot);
       end
     end
     expect_no_ecc("order");

@@ -131,9 +131,11 @@ module atc_table_tb;
   string  test_name = "walks";
   bit     verbose = 1'b0;
 
+  // The first error ends the run.
   task automatic fail(input string message);
     errors++;
-    if (errors <= 10) $display("ERROR cycle %0d: %s", cycle, message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    finish_bench();
   endtask
 
   task automatic finish_bench();
@@ -875,6 +877,31 @@ module atc_table_tb;
     if (error) fail("release refused after the last one completed");
     wait_release_done(4000);
     stop_and_drain("release");
+
+    // one walk on a quiet table, from three cycles before the release command to two after
+    // A walk granted while the command is decoded is past the queue, so its fill must come
+    // before the release message. The slow acknowledgements keep the release open for
+    // longer than a walk, so that a fill sent behind the message is seen.
+    ack_delay = '{20, 21, 22, 23};
+    for (int offset = -3; offset <= 2; offset++) begin
+      int slice = (offset + 3) % HOSTS;
+      logic [30:0] key = granule_in(slice, $urandom_range(0, lists[slice].size() - 1));
+      if (offset <= 0) begin
+        walk_source[slice].push_back(key);
+        wait_cycles(1 - offset);
+      end else begin
+        fork
+          begin
+            wait_cycles(offset - 1);
+            walk_source[slice].push_back(key);
+          end
+        join_none
+      end
+      start_release(interval + 50'(offset + 40), error);
+      if (error) fail("release refused on a quiet table");
+      wait_release_done(4000);
+      wait_walks_done(slice, 1000, "walk beside a release");
+    end
   endtask
 
   task automatic test_level1();
