@@ -21,7 +21,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=order",
-      "+test=storm"
+      "+test=storm",
+      "+test=sweep",
+      "+test=correct"
     ]
   },
   "spec": "doc/specification.rst",

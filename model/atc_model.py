@@ -303,12 +303,12 @@ class Firmware:
     def entry(self, host, index, extent):
         self.command(OP_WRITE_ENTRY, host, index, extent.data() if extent else EMPTY_WORD)
 
-    def program(self, host, extents):
+    def program(self, host, extents, entries=True):
         """Write a whole sorted list: entries of every used row, keys of every used index word, level-1 keys."""
         check_list(extents)
         groups = -(-len(extents) // 8)
         words = -(-groups // 8)
-        for index in range(groups * 8):
+        for index in range(groups * 8 if entries else 0):
             self.entry(host, index, extents[index] if index < len(extents) else None)
         for group in range(words * 8):
             key = extents[8 * group].first if group < groups else UNUSED_KEY
@@ -1063,6 +1063,158 @@ def case_storm(seed):
     return case
 
 
+def big_extents(media, host, count=4):
+    """Extents of 64 regions each, so that one extent has a granule in every cache set."""
+    start = (0x4000 + 0x400 * host) << 9
+    span = 64 << 9
+    return [Extent(start + span * number, start + span * (number + 1) - 1, media.take(span), 1, 1, 0,
+                   (host << 10 | number) & 0xFFF) for number in range(count)]
+
+
+def in_set(rng, extent, cache_set):
+    """An address of a big extent that falls in one cache set."""
+    return address_in(rng, extent, extent.first + (cache_set << 9) + rng.randrange(512))
+
+
+def case_sweep(seed):
+    case = Case("sweep", seed)
+    rng = case.rng
+    media = Media(0x24_0000)
+    lists = [big_extents(media, host, 5) for host in range(HOSTS)]
+    first = lists[0][0].base
+    last = lists[-1][-1].media_interval()[1]
+    firmware = case.firmware()
+    program_all(firmware, lists)
+    case.script("program", firmware)
+    mapped = copy_table(case.table)
+
+    # every way of sets 0 to 59, Req filling two extents and RwD two
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for cache_set in range(60):
+            for number, extent in enumerate(extents[:4]):
+                channel = REQ if number < 2 else RWD
+                headers[host][channel].append(case.header(host, channel, in_set(rng, extent, cache_set)))
+    case.streams("fill", headers)
+
+    # set 60 + w gets ways 0 to w, the bench corrupts the Req copy of way w
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for way in range(4):
+            for number in range(way + 1):
+                headers[host][RWD].append(case.header(host, RWD, in_set(rng, extents[number], 60 + way)))
+    case.streams("corrupt", headers)
+
+    # every list unmapped, then one release over all their media
+    def remove(name, ecc):
+        edit = case.firmware()
+        for host in range(HOSTS):
+            edit.hold(host, 1)
+            edit.command(OP_WRITE_LEVEL1, host, 0, lists[host][0].first)
+            edit.hold(host, 0)
+        edit.release(first, last, event=1)
+        edit.check_counters(ecc=ecc, wdis=[0] * HOSTS)
+        case.script(name, edit)
+
+    remove("remove", [4] * HOSTS)
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for channel in (REQ, RWD):
+            for cache_set in range(64):
+                for extent in extents[:4]:
+                    headers[host][channel].append(case.header(host, channel, in_set(rng, extent, cache_set)))
+            rng.shuffle(headers[host][channel])
+    case.streams("swept", headers)
+
+    # the same again over all 64 sets, with clean copies
+    rebuild = case.firmware()
+    for host in range(HOSTS):
+        rebuild.rebuild_level1(host, lists[host])
+    case.script("rebuild", rebuild)
+    case.table = copy_table(mapped)
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for cache_set in range(64):
+            for number, extent in enumerate(extents[:4]):
+                channel = REQ if number % 2 == 0 else RWD
+                headers[host][channel].append(case.header(host, channel, in_set(rng, extent, cache_set)))
+    case.streams("refill", headers)
+    remove("remove_again", [4] * HOSTS)
+    case.table = copy_table(mapped)
+
+    # a stuck cell in way 2 of the RwD copy of each set in turn, after ways 0 and 1 are filled
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for cache_set in range(64):
+            for number in range(3):
+                headers[host][RWD].append(case.header(host, RWD, in_set(rng, extents[number], cache_set)))
+    case.streams("stuck", headers)
+
+    # after a core reset, set s gets ways 0 to w + 1 (w = s mod 4) through the channel of
+    # the other copy, and the bench flips check bits of way w in copy s / 32 for syndrome 1 << (s / 4 mod 8)
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for cache_set in range(64):
+            channel = RWD if cache_set < 32 else REQ
+            for number in range(cache_set % 4 + 2):
+                headers[host][channel].append(case.header(host, channel, in_set(rng, extents[number], cache_set)))
+    case.streams("syndrome", headers)
+
+    # after another core reset, one channel alone: four headers in a row to each of eight cold
+    # granules, then seven single misses and four headers to an eighth granule, which parks them
+    # in the last entry
+    for channel in (REQ, RWD):
+        park = empty_streams()
+        crowd = empty_streams()
+        for host, extents in enumerate(lists):
+            for cache_set in range(16):
+                address = in_set(rng, extents[channel], cache_set)
+                target = park if cache_set < 8 else crowd
+                for _ in range(4 if cache_set < 8 or cache_set == 15 else 1):
+                    target[host][channel].append(case.header(host, channel, address))
+        case.streams(f"park_{CHANNEL_NAMES[channel]}", park)
+        case.streams(f"crowd_{CHANNEL_NAMES[channel]}", crowd)
+    return case
+
+
+def case_correct(seed):
+    case = Case("correct", seed)
+    rng = case.rng
+    media = Media(0x28_0000)
+    # entry i of host h holds a single error at code position 30 h + i / 8 of bank i mod 8,
+    # so every bank sees every position from 0 (check bit 7) to 119
+    firmware = case.firmware()
+    lists = []
+    for host in range(HOSTS):
+        extents = build_list(rng, media, host, 240, (0x5000 + 0x100 * host) << 9, (1, 2), gaps=(1, 5, 700))
+        for index, extent in enumerate(extents):
+            position = 30 * host + index // 8
+            if position == 0:
+                stored_bit = 119
+            elif position & (position - 1) == 0:
+                stored_bit = 112 + position.bit_length() - 1
+            else:
+                stored_bit = POSITIONS.index(position)
+            firmware.flip(index % 8, 64 * host + index // 8, 1 << stored_bit)
+            firmware.entry(host, index, extent)
+        firmware.program(host, extents, entries=False)
+        lists.append(extents)
+    case.script("program", firmware)
+
+    headers = empty_streams()
+    for host, extents in enumerate(lists):
+        for index, extent in enumerate(extents):
+            channel = REQ if index % 2 == 0 else RWD
+            headers[host][channel].append(case.header(host, channel, address_in(rng, extent)))
+        for channel in (REQ, RWD):
+            rng.shuffle(headers[host][channel])
+    case.streams("walk", headers)
+    counters = case.firmware()
+    counters.check_counters(ecc=[0] * HOSTS)
+    case.script("counters", counters)
+    return case
+
+
 CASES = {
     "directed": case_directed,
     "random": case_random,
@@ -1073,6 +1225,8 @@ CASES = {
     "reg_reset": case_reg_reset,
     "order": case_order,
     "storm": case_storm,
+    "sweep": case_sweep,
+    "correct": case_correct,
 }
 
 

@@ -25,3 +25,10 @@ check-floorplan-cases:
 	  grep -q "^CHECK FLOORPLAN FAIL" $$log || { echo "$$case: check did not finish ($$log)"; exit 1; }; \
 	  echo "$$case: rejected, $$expect"; \
 	done
+
+# Top netlist for the early sign-off run in CI
+.PHONY: atc_top-ci-synth
+atc_top-ci-synth:
+	mkdir -p $(BUILD)/atc_top/ci
+	TOP_CI_OUT=$(BUILD)/atc_top/ci yosys -c scripts/top_ci_synth.tcl > $(BUILD)/atc_top/ci/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/atc_top/ci/synth.log; exit 1; }

@@ -1,22 +1,8 @@
-include = "signoff/atc_top.limits.toml"
-design = "design.json"
+include = ["signoff/atc_top.limits.toml", "signoff/atc_top_base.toml"]
 
 [vars]
 slice_views = "build/atc_slice/views"
 table_views = "build/atc_table/views"
-
-[files]
-synth = "build/atc_top/results/asap7/atc_top/base/1_2_yosys.v"
-odb = "build/atc_top/results/asap7/atc_top/base/6_final.odb"
-gds = "build/atc_top/results/asap7/atc_top/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/atc_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/atc_top/shift.sdc"]
 
 # PARTITIONS
 [[macro]]
@@ -30,39 +16,3 @@ name = "atc_table"
 lef = "$table_views/atc_table.lef"
 gds = "$table_views/atc_table.gds"
 lib = { slow = "$table_views/atc_table_slow.lib", typical = "$table_views/atc_table_typical.lib", fast = "$table_views/atc_table_fast.lib" }
-
-# SRAMS INSIDE THE PARTITIONS
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's flops are swapped to scan flops after floorplan and stitched into scan_in[23:20] after global placement"
-
-# RESETS
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronizer outputs inactive in shift, so the raw resets reach no logic beyond the synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs from outside the block, each into a two-flop synchronizer on core_clk"
-
-# POWER
-# Bumps on the M9 straps, each rail's 50 um apart. The points are printed by
-# flow/atc_top/floorplan.py --sources from the same partition LEFs as the floorplan.
-[power]
-sources.VDD = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 12.5, 275.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 62.5, 275.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 112.5, 275.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 162.5, 275.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 212.5, 275.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 262.5, 125.0], ["M9", 262.5, 175.0], ["M9", 262.5, 225.0], ["M9", 262.5, 275.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0], ["M9", 312.5, 125.0], ["M9", 312.5, 175.0], ["M9", 312.5, 225.0], ["M9", 312.5, 275.0], ["M9", 362.5, 25.0], ["M9", 362.5, 75.0], ["M9", 362.5, 125.0], ["M9", 362.5, 175.0], ["M9", 362.5, 225.0], ["M9", 362.5, 275.0]]
-sources.VSS = [["M9", 37.5, 50.0], ["M9", 37.5, 100.0], ["M9", 37.5, 150.0], ["M9", 37.5, 200.0], ["M9", 37.5, 250.0], ["M9", 87.5, 50.0], ["M9", 87.5, 100.0], ["M9", 87.5, 150.0], ["M9", 87.5, 200.0], ["M9", 87.5, 250.0], ["M9", 137.5, 50.0], ["M9", 137.5, 100.0], ["M9", 137.5, 150.0], ["M9", 137.5, 200.0], ["M9", 137.5, 250.0], ["M9", 187.5, 50.0], ["M9", 187.5, 100.0], ["M9", 187.5, 150.0], ["M9", 187.5, 200.0], ["M9", 187.5, 250.0], ["M9", 237.5, 50.0], ["M9", 237.5, 100.0], ["M9", 237.5, 150.0], ["M9", 237.5, 200.0], ["M9", 237.5, 250.0], ["M9", 287.5, 50.0], ["M9", 287.5, 100.0], ["M9", 287.5, 150.0], ["M9", 287.5, 200.0], ["M9", 287.5, 250.0], ["M9", 337.5, 50.0], ["M9", 337.5, 100.0], ["M9", 337.5, 150.0], ["M9", 337.5, 200.0], ["M9", 337.5, 250.0], ["M9", 387.5, 50.0], ["M9", 387.5, 100.0], ["M9", 387.5, 150.0], ["M9", 387.5, 200.0], ["M9", 387.5, 250.0]]

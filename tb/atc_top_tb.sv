@@ -208,9 +208,12 @@ module atc_top_tb;
     $finish;
   endtask
 
+  // The first error ends the run, which keeps a failing mutant run short.
   function automatic void fail(string text);
     errors++;
     $display("ERROR at cycle %0d: %s", cycle, text);
+    $display("BENCH FAIL");
+    $finish;
   endfunction
 
   // STREAMS
@@ -913,6 +916,18 @@ module atc_top_tb;
     drain();
   endtask
 
+  // one header on one channel of every head, all at the same stream position
+  task automatic send_all(int channel, int position);
+    for (int head = 0; head < 4; head++) begin
+      drive_loop[2 * head + channel]   = 1'b0;
+      drive_sent[2 * head + channel]   = position;
+      drive_limit[2 * head + channel]  = position + 1;
+      gap_permille[2 * head + channel] = 0;
+      drive_on[2 * head + channel]     = 1'b1;
+    end
+    drain();
+  endtask
+
   task automatic read_counter(logic [15:0] base, int head, output int value);
     logic [31:0] data;
     read_value(base + 16'(4 * head), data);
@@ -1327,6 +1342,151 @@ module atc_top_tb;
     end
   endtask
 
+  // CACHE SWEEP
+  task automatic test_sweep();
+    int counts_start [4];
+    int counts_end [4];
+    int position [2];
+    watchdog_cycles = 150000;
+    run_script("program");
+    start_phase("fill", 0);
+    drain();
+
+    // the Req copy of way w in set 60 + w gets a media base error, so that only its syndrome can clear it
+    load_stream("corrupt");
+    for (int head = 0; head < 4; head++) begin
+      int channel;
+      int step;
+      channel = 2 * head + 1;
+      step    = 0;
+      for (int way = 0; way < 4; way++) begin
+        for (int number = 0; number <= way; number++) begin
+          int unsigned flips;
+          flips = atc_fault_pkg::flips_done;
+          if (number == way) begin
+            arm_flip(slice_macro(head, 0, way < 2 ? "a" : "b"), set_of(stream_mem[channel * STREAM_DEPTH + step]),
+                     256'd1 << (128 * (way % 2) + 82));
+          end
+          send_one(channel, step);
+          if (number == way && atc_fault_pkg::flips_done != flips + 1) begin
+            fail($sformatf("media base flip in way %0d of slice %0d was never written", way, head));
+          end
+          step++;
+        end
+      end
+    end
+    atc_fault_pkg::flip_armed = 1'b0;
+
+    // every list unmapped and its media released, so no way may hit afterwards
+    run_script("remove");
+    start_phase("swept", 0);
+    drain();
+
+    run_script("rebuild");
+    start_phase("refill", 0);
+    drain();
+    run_script("remove_again");
+    start_phase("swept", 0);
+    drain();
+
+    // a stuck cell in way 2 of the RwD copy, one set at a time on every slice
+    run_script("rebuild");
+    load_stream("stuck");
+    for (int head = 0; head < 4; head++) read_counter(REG_ECC_COUNT0, head, counts_start[head]);
+    for (int cache_set = 0; cache_set < 64; cache_set++) begin
+      atc_fault_pkg::stuck_instance = "u_rwd_b";
+      atc_fault_pkg::stuck_address  = cache_set;
+      atc_fault_pkg::stuck_mask     = 256'd1 << 105;
+      atc_fault_pkg::stuck_value    = '1;
+      atc_fault_pkg::stuck_enable   = 1'b1;
+      for (int number = 0; number < 3; number++) begin
+        if (set_of(stream_mem[STREAM_DEPTH + 3 * cache_set + number]) != cache_set) begin
+          fail($sformatf("stuck stream header %0d is not in set %0d", 3 * cache_set + number, cache_set));
+        end
+        send_all(1, 3 * cache_set + number);
+      end
+      atc_fault_pkg::stuck_enable = 1'b0;
+    end
+    for (int head = 0; head < 4; head++) begin
+      read_counter(REG_ECC_COUNT0, head, counts_end[head]);
+      $display("stuck cells: ECC_COUNT%0d rose by %0d", head, counts_end[head] - counts_start[head]);
+      if (counts_end[head] == counts_start[head]) fail($sformatf("no stuck cell was ever seen by slice %0d", head));
+    end
+
+    // A double error in check bit k and check bit 7 gives syndrome 1 << k, and check bit 7
+    // alone gives 0x80. The fill that follows must see the failed way and count it once.
+    // The flip is aimed at way w because fills into a set emptied by a core reset take ways
+    // 0 to 3 in turn. Another victim order makes the flip or the count check fail.
+    begin
+      int low_cycles;
+      core_reset_begin();
+      wait_cycles(20);
+      core_reset_end(low_cycles);
+    end
+    run_script("rebuild");
+    load_stream("syndrome");
+    for (int channel = 0; channel < 2; channel++) position[channel] = 0;
+    for (int cache_set = 0; cache_set < 64; cache_set++) begin
+      int           way;
+      int           syndrome_bit;
+      int           copy;
+      int           channel;
+      logic [127:0] half;
+      way          = cache_set % 4;
+      syndrome_bit = (cache_set / 4) % 8;
+      copy         = cache_set / 32;
+      channel      = 1 - copy;
+      half         = (128'd1 << 119) | (syndrome_bit < 7 ? 128'd1 << (112 + syndrome_bit) : 128'd0);
+      for (int number = 0; number < way + 2; number++) begin
+        if (number == way) begin
+          for (int head = 0; head < 4; head++) begin
+            int unsigned flips;
+            flips = atc_fault_pkg::flips_done;
+            arm_flip(slice_macro(head, copy, way < 2 ? "a" : "b"), cache_set, 256'(half) << (128 * (way % 2)));
+            send_one(2 * head + channel, position[channel]);
+            if (atc_fault_pkg::flips_done != flips + 1) begin
+              fail($sformatf("check bit flip in set %0d of slice %0d was never written", cache_set, head));
+            end
+          end
+        end else begin
+          send_all(channel, position[channel]);
+        end
+        position[channel]++;
+      end
+      for (int head = 0; head < 4; head++) begin
+        int count;
+        read_counter(REG_ECC_COUNT0, head, count);
+        if (count != cache_set + 1) begin
+          fail($sformatf("ECC_COUNT%0d is %0d after syndrome %h in way %0d of the %s copy of set %0d, expected %0d",
+                         head, count, syndrome_bit < 7 ? 1 << syndrome_bit : 8'h80, way, copy ? "RwD" : "Req",
+                         cache_set, cache_set + 1));
+        end
+      end
+    end
+
+    // every slot of every miss entry taken by one channel, then by the other
+    for (int channel = 0; channel < 2; channel++) begin
+      int low_cycles;
+      core_reset_begin();
+      wait_cycles(20);
+      core_reset_end(low_cycles);
+      run_script("rebuild");
+      start_phase(channel ? "park_rwd" : "park_req", 0);
+      drain();
+      start_phase(channel ? "crowd_rwd" : "crowd_req", 0);
+      drain();
+    end
+  endtask
+
+  // TABLE CORRECTION
+  task automatic test_correct();
+    watchdog_cycles = 150000;
+    run_script("program");
+    start_phase("walk", 0);
+    drain();
+    run_script("counters");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1344,6 +1504,8 @@ module atc_top_tb;
       "reg_reset":  test_reg_reset();
       "order":      test_order();
       "storm":      test_storm();
+      "sweep":      test_sweep();
+      "correct":    test_correct();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d cycles, headers accepted %0d", test_name, cycle,
