@@ -38,11 +38,19 @@ synchronizes both on ``core_clk``, and in ``test_mode`` it holds them inactive.
 
 - While the core domain is in reset, every head ``ready`` is low, so the link
   layer sends nothing. Headers in flight at the start of a core reset may be
-  lost, and the link layer must not expect their translations.
+  lost, and the link layer must not expect their translations. A header that
+  is waiting when ``ready`` falls has not been taken, and the link layer may
+  withdraw it.
+- Head ``ready`` is low from the fourth core cycle after the block samples
+  ``core_rst_n`` low, and high again 37 core cycles after it samples
+  ``core_rst_n`` high.
 - After a core reset the extent tables are unmapped until firmware writes
   them again, including the level-1 keys.
-- During a register reset the AXI4-Lite ready outputs stay low. Translation
-  and a release already written go on.
+- During a register reset the AXI4-Lite ready outputs stay low. They fall at
+  most four core cycles after ``reg_rst_n`` falls. A transfer taken in that
+  window may be abandoned without a response, so the master must drop its
+  outstanding accesses on a register reset. Translation and a release
+  already written go on.
 
 The Resets section of the Interface document gives the latency of each reset
 in core cycles, and the Ordering and collisions section what each reset alone

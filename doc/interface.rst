@@ -4,7 +4,7 @@ Interface
 Kimolos-ATC has one clock input, ``core_clk``, and derives ``reg_clk`` from it.
 All head, media, walk and firmware-command signals are on ``core_clk``.
 The AXI4-Lite slave is on ``reg_clk``.
-Widths and field positions below are the ones in ``rtl/atc_pkg.sv``.
+Widths and field positions below are the ones in the package ``atc_pkg``.
 
 Entry format
 ------------
@@ -35,7 +35,8 @@ Check bit 7 is the XOR of all 112 data bits and check bits 6:0.
 An all-zero word is a valid codeword.
 The syndrome is the recomputed bits 6:0 XOR the stored ones, with the overall parity of the stored word as bit 7.
 A syndrome with bit 7 set is a single error at the position given by bits 6:0 (zero means check bit 7 itself).
-A syndrome with bit 7 clear and bits 6:0 nonzero is a double error, and so is one with bit 7 set and bits 6:0 above 119.
+A syndrome with bit 7 clear and bits 6:0 nonzero is a double error, and so is one with bit 7 set and bits 6:0 above 119,
+the last position that holds a data bit.
 
 The media address of a host address ``A`` in extent ``E`` is
 ``{E.base + (A[51:21] - E.first), A[20:0]}``, truncated to 46 bits.
@@ -59,14 +60,15 @@ Every Req header is a read access and every RwD header a write access.
 Slice partition (``atc_slice``)
 -------------------------------
 
-Parameter ``MISS_ENTRIES`` (8 to 32) sets the number of miss entries.
+The slice has eight miss entries (``MISS_ENTRIES`` = 8).
+The parameter accepts 8 to 32, and no port or rule below depends on its value.
 
 =================  ======  ======  ==================================================
 Port               Dir     Width   Description
 =================  ======  ======  ==================================================
 core_clk           in      1       core clock
 rst_n              in      1       synchronous active-low reset from the top's reset pipe
-test_mode          in      1       test mode
+test_mode          in      1       test mode, not read inside the slice
 scan_en            in      1       scan shift enable, to every clock gate's test enable
 scan_in            in      4       scan chain inputs
 scan_out           out     4       scan chain outputs, tied low in the RTL
@@ -84,16 +86,20 @@ mc_req_status      out     2       status code
 mc_rwd_*           out             the same five signals for the RwD channel
 up_valid           out     1       a walk request
 up_key             out     31      the granule to walk (host address bits 51:21)
-up_entry           out     5       the miss entry that waits for it
+up_entry           out     5       the miss entry that waits for it (0 to 7)
 up_ack             out     1       one-cycle pulse: the current release is applied
 dn_valid           in      1       a fill or release from the table
 dn_kind            in      1       0 fill, 1 release
 dn_entry           in      5       fill: the miss entry named in the walk
 dn_data            in      128     fill: the entry; release: the media interval
 dn_status          in      2       fill: 0 found, 2 unmapped, 3 uncorrected
-st_ecc_error       out     2       one-cycle pulse per channel (bit 0 Req, bit 1 RwD) for each valid way seen with a nonzero syndrome
-st_wd_write        out     1       one-cycle pulse for each RwD header that leaves ok from a write-disabled extent
+st_ecc_error       out     2       syndrome events, bit 0 Req copy, bit 1 RwD copy (see below)
+st_wd_write        out     1       one-cycle pulse with each RwD header that leaves ok from a write-disabled extent
 =================  ======  ======  ==================================================
+
+While ``mc_*_valid`` is low, the other ``mc_*`` outputs hold the last header that left, and they are zero after a reset.
+``up_key`` and ``up_entry`` likewise hold the last walk request and are zero after a reset.
+``st_ecc_error``, ``st_wd_write``, ``up_valid`` and ``up_ack`` are low during and right after a reset.
 
 Head flow control
 ~~~~~~~~~~~~~~~~~
@@ -101,26 +107,73 @@ Head flow control
 ``hd_*_ready`` is a registered permit, not a handshake.
 The sender presents a header in cycle ``t + 2`` only if ``hd_*_ready`` was high in cycle ``t``,
 because the top holds one ready register and one input register between the slice and the head port.
-The slice takes every header so presented.
-It lowers ``hd_*_ready`` early enough that its retry queue can hold every header that can still arrive,
-and it holds both ready outputs low while ``rst_n`` is low.
-A header presented without a permit is a protocol error, and the bench flags it.
+The slice takes every header so presented, and it holds both ready outputs low while ``rst_n`` is low.
+A header presented without a permit is a protocol error, and the slice bench flags it.
+
+Each channel has an input queue of eight headers.
+A header holds its queue place from its arrival until it leaves the decide stage, either sent out or parked in a miss entry.
+With ``n(t)`` the number of headers held in cycle ``t``, counting one that arrives and one that leaves the decide stage in that cycle, the permit is
+
+``hd_ready(t + 1) = n(t) + hd_ready(t) + hd_ready(t - 1) < 8``
+
+so the queue always has room for the headers that the last two permits may still bring.
+A header that arrives on an empty queue, with no replay or fill taking its cycle, leaves as a hit with ``mc_*_valid`` high exactly four slice cycles after its ``hd_*_valid``.
 
 Walk channels
 ~~~~~~~~~~~~~
 
 Each direction passes through one top station (one register) between the slice and the table.
 A slice has at most four walks outstanding.
-Each fill returns one credit, and a release returns none.
+A walk's credit returns when its fill is applied, and a release takes no credit.
 ``up_ack`` is a separate wire, needs no credit and is sent exactly once for each release.
-The down channel has no ready: the slice takes one message every cycle.
+The down channel has no ready, and the slice takes one message every cycle.
 Fills and releases arrive in the order the table sent them.
+
+A found fill (status 0) is applied in three engine cycles.
+The input registers of both channels load nothing at the end of the first two, and the lookup SRAM reads of both channels are replaced by the fill's read and write in the second and third.
+An unmapped or uncorrected fill is applied in one cycle with no SRAM access, and ``dn_data`` is ignored.
+Its parked headers replay and leave with that status and media address 0.
+Fills queue in the slice (four deep, one per credit) and are applied in arrival order.
 
 A release carries the media interval in ``dn_data[24:0]`` (first media granule)
 and ``dn_data[49:25]`` (last media granule, inclusive).
-The slice applies every fill that arrived before the release, clears every valid way
-whose media range ``[base, base + last - first]`` overlaps the interval or whose syndrome is nonzero,
+Bits 127:50 and ``dn_entry`` and ``dn_status`` are ignored.
+The slice applies every fill that arrived before the release and then scans all 64 sets of the Req copy.
+It clears every valid way whose media range ``[base, base + last - first]`` overlaps the interval or whose syndrome is nonzero,
 and then pulses ``up_ack``.
+With no fill queued, ``up_ack`` is high 68 cycles after the cycle in which the release is on ``dn_valid``.
+A fill that arrives after a release is held until ``up_ack``.
+During the scan the Req channel loads no lookups (64 cycles), Req replays are not staged, and the RwD channel goes on.
+
+Syndrome events
+~~~~~~~~~~~~~~~
+
+``st_ecc_error[c]`` is high for one cycle for each cycle in which copy ``c`` shows at least one valid way with a nonzero syndrome.
+Several bad ways in one read give one pulse.
+The copies are read by:
+
+* a lookup of channel ``c``, which reads its own copy,
+* a fill, which reads the set in both copies, each copy counting on its own bit,
+* the release scan, which reads the Req copy and counts on bit 0.
+
+A way is valid here if its valid bit was set when it was read.
+The top's ``ECC_COUNT`` register counts these pulses.
+
+Cache SRAMs
+~~~~~~~~~~~
+
+The four macros sit behind the ``atc_sram_64x256`` wrapper, whose macro instance is ``u_macro``.
+The SRAM address is the set (host address bits 35:30).
+A bench reaches them only through the fault package, which matches a part of the macro's instance path.
+
+=================  ==========  ===================================================
+Instance           Copy        Contents of a 256-bit word
+=================  ==========  ===================================================
+``u_req_a``        Req         way 0 in bits 127:0, way 1 in bits 255:128
+``u_req_b``        Req         way 2 in bits 127:0, way 3 in bits 255:128
+``u_rwd_a``        RwD         way 0 in bits 127:0, way 1 in bits 255:128
+``u_rwd_b``        RwD         way 2 in bits 127:0, way 3 in bits 255:128
+=================  ==========  ===================================================
 
 Table partition (``atc_table``)
 -------------------------------
@@ -130,7 +183,7 @@ Port                Dir    Width   Description
 ==================  =====  ======  =================================================
 core_clk            in     1       core clock
 rst_n               in     1       synchronous active-low reset from the top's reset pipe
-test_mode           in     1       test mode
+test_mode           in     1       test mode, not read inside the table
 scan_en             in     1       scan shift enable
 scan_in             in     4       scan chain inputs
 scan_out            out    4       scan chain outputs, tied low in the RTL
@@ -140,9 +193,9 @@ s<s>_up_entry       in     5       miss entry, echoed in the fill
 s<s>_up_ack         in     1       release applied by slice ``s``
 s<s>_dn_valid       out    1       fill or release to slice ``s``
 s<s>_dn_kind        out    1       0 fill, 1 release
-s<s>_dn_entry       out    5       echoed miss entry
+s<s>_dn_entry       out    5       echoed miss entry, 0 in a release
 s<s>_dn_data        out    128     entry with fresh check bits, or the release interval
-s<s>_dn_status      out    2       0 found, 2 unmapped, 3 uncorrected
+s<s>_dn_status      out    2       0 found, 2 unmapped, 3 uncorrected, 0 in a release
 fw_valid            in     1       firmware command
 fw_ready            out    1       the command is taken in this cycle
 fw_op               in     3       command (table below)
@@ -151,46 +204,111 @@ fw_index            in     9       entry, group or level-1 slot
 fw_data             in     128     command data
 fw_done             out    1       one-cycle pulse: the command has taken effect
 fw_error            out    1       with ``fw_done``: the command was refused
-fw_rdata            out    128     with ``fw_done``: read data
+fw_rdata            out    128     with ``fw_done`` of a read: read data
 fw_hold             out    4       walk-hold bit of each host
 fw_release_busy     out    1       a release is in progress
 fw_release_done     out    1       one-cycle pulse: the release is complete
 ==================  =====  ======  =================================================
 
-The table holds one command at a time: the sender waits for ``fw_done`` before the next ``fw_valid``.
+While ``s<s>_dn_valid`` is low, the other ``s<s>_dn_*`` outputs hold the last message.
+After a reset ``dn_kind``, ``dn_entry`` and ``dn_status`` are zero, while ``dn_data`` and ``fw_rdata`` are not reset and are undefined until the first message or read.
+
+Walks
+~~~~~
+
+Each slice has a walk queue of four requests in the table.
+A push into a full queue is dropped, which can only happen if a slice breaks the credit rule.
+A reset empties the queues.
+Each cycle one walk is granted, round-robin starting from the slice after the last one granted, among queues that are not empty and whose host is not held.
+No walk is granted in a command slot or while a release is busy.
+A held host's walks wait in its queue while the others pass.
+
+Without contention a walk takes 11 cycles, from ``s<s>_up_valid`` high in cycle ``t`` to ``s<s>_dn_valid`` high in cycle ``t + 11``.
+The table answers one walk a cycle when every slice keeps its queue busy.
+
+A walk of host ``h`` for granule ``k``:
+
+1. selects the highest level-1 slot ``l`` whose key is valid and at or below ``k``, and with none the walk is unmapped,
+2. reads index word ``8h + l`` and selects the highest group slot ``g`` of the eight whose key is at or below ``k``,
+   and the walk is uncorrected if any of the eight keys has wrong parity, and otherwise unmapped if none qualifies,
+3. reads row ``64h + 8l + g`` of all eight banks, corrects single errors, and returns the entry with ``present`` set and ``first <= k <= last``.
+
+An entry with a double error never matches.
+When several entries match, the lowest bank wins.
+With no match the walk is uncorrected if an entry of the row had a double error, and unmapped otherwise.
+A syndrome with bit 7 set and bits 6:0 above 119 counts as a double error.
+A found fill carries the corrected entry with fresh check bits and bits 127:120 zero.
+An unmapped or uncorrected fill carries ``dn_data`` all zero.
+
+Both levels choose by slot index, not by comparing keys with each other, so firmware must write each host's level-1 keys and group keys in ascending order of slot.
+When two slots hold the same key the higher slot is taken.
+An unused group key is 0x7FFFFFFF with its parity bit, so granule 0x7FFFFFFF selects the highest unused group of its word and reads as unmapped unless all eight groups of that word are in use.
+
+Entry ``i`` of host ``h`` is in bank ``i mod 8``, row ``64h + i / 8``.
+Group ``g`` (extents ``8g`` to ``8g + 7``) has its key in index word ``8h + g / 8``, bits ``32 (g mod 8) + 31 : 32 (g mod 8)``.
+Index words 0 to 31 are used and words 32 to 63 are not.
+Level-1 key ``l`` of a host is the first granule of its extent ``64 l``.
+An unused entry has ``present`` clear.
+
+=====================  =====================  =============================================
+Instance               Macro                  Contents
+=====================  =====================  =============================================
+``g_bank[b].u_sram``   ``fakeram_256x128``    bank ``b`` (0 to 7), address = row
+``u_index``            ``fakeram7_64x256``    index words, address = word
+=====================  =====================  =============================================
+
+Firmware commands
+~~~~~~~~~~~~~~~~~
+
+The table holds one command at a time.
+``fw_ready`` is ``rst_n`` AND the command unit being idle, a short combinational path from ``rst_n``.
+``fw_op``, ``fw_host``, ``fw_index`` and ``fw_data`` are sampled in the cycle in which ``fw_valid`` and ``fw_ready`` are both high, and may change afterwards.
+The sender waits for ``fw_done`` before the next ``fw_valid``.
 
 =====  ================  ===================================================================
 op     Name              Effect
 =====  ================  ===================================================================
-0      write entry       entry ``fw_index`` (0 to 511) of host ``fw_host`` gets ``fw_data[111:0]``;
-                         the table computes the check bits and zeroes bits 127:120
-1      write index key   key of group ``fw_index[5:0]`` of the host gets ``fw_data[30:0]``;
-                         the table sets bit 31 to the XOR of bits 30:0 (read-modify-write)
+0      write entry       entry ``fw_index`` (0 to 511) of host ``fw_host`` gets ``fw_data[111:0]``,
+                         and the table computes the check bits and zeroes bits 127:120
+1      write index key   key of group ``fw_index[5:0]`` of the host gets ``fw_data[30:0]``,
+                         and the table sets bit 31 to the XOR of bits 30:0 (read-modify-write)
 2      write level-1     level-1 key ``fw_index[2:0]`` gets ``fw_data[30:0]`` and its valid bit ``fw_data[31]``
 3      set hold          walk-hold bit of the host gets ``fw_data[0]``
 4      release           release the media interval in ``fw_data[49:0]``, as on the down channel
 5      read entry        ``fw_rdata`` gets the stored 128 bits of the entry, uncorrected
-6      read index key    ``fw_rdata[31:0]`` gets the stored 32-bit key of the group
+6      read index key    ``fw_rdata[31:0]`` gets the stored 32-bit key of the group, bits 127:32 zero
 7      (none)            refused
 =====  ================  ===================================================================
 
-Entry ``i`` of host ``h`` is in bank ``i mod 8``, row ``64h + i / 8``.
-Group ``g`` (extents ``8g`` to ``8g + 7``) has its key in index word ``8h + g / 8``, bits ``32 (g mod 8) + 31 : 32 (g mod 8)``.
-Level-1 key ``l`` of a host is the first granule of its extent ``64 l``.
-An unused index key is 0x7FFFFFFF with its parity bit, and an unused entry has ``present`` clear.
+A command slot is a cycle in which no walk is granted.
+With the command taken in cycle ``A``, ``fw_done`` is high in the cycle given below.
 
-A walk of host ``h`` for granule ``k``:
+=====================================  ======  ==============
+Command                                Slots   ``fw_done``
+=====================================  ======  ==============
+write entry                            1       ``A + 7``
+write index key                        2       ``A + 6``
+write level-1                          0       ``A + 2``
+set hold, ``fw_data[0]`` = 0           0       ``A + 2``
+set hold, ``fw_data[0]`` = 1           0       ``A + 3`` or later
+release                                0       ``A + 2``
+read entry                             1       ``A + 8``
+read index key                         1       ``A + 6``
+op 7                                   0       ``A + 2``, refused
+=====================================  ======  ==============
 
-1. selects the highest valid level-1 key ``l`` with key <= ``k``; with none the walk is unmapped,
-2. reads index word ``8h + l`` and selects the highest group ``g`` of those eight with key <= ``k``;
-   with none it is unmapped, and a key with wrong parity makes it uncorrected,
-3. reads row ``64h + 8l + g`` of all eight banks, corrects single errors, and returns the present entry with
-   ``first <= k <= last``; with none it is uncorrected if an entry of the row had a double error, else unmapped.
-
-Set hold completes only once no walk of that host is past the walk queue,
-so that firmware can edit the host's list as soon as ``fw_done`` arrives.
+Setting a hold completes only once no walk of that host is past the walk queue, so firmware can edit the host's list as soon as ``fw_done`` arrives.
+The hold bit is visible on ``fw_hold`` from ``A + 2``.
 While a host's hold bit is set its walks wait in the queue.
+A reset clears every hold bit.
+
+A release is taken with ``fw_done`` at ``A + 2``, and ``fw_release_busy`` is already high in that cycle.
+The table grants no new walk, waits until every walk past the queue has sent its fill, and then sends the release to all four slices in one cycle.
+The release message has ``dn_kind`` 1, ``dn_entry`` 0, ``dn_status`` 0, the interval in ``dn_data[49:0]`` and zero in ``dn_data[127:50]``.
+Once all four ``up_ack`` have arrived, ``fw_release_done`` pulses in the next cycle and ``fw_release_busy`` is low from that cycle.
+A release completes even while a held host's walks wait in its queue.
 A release while ``fw_release_busy`` is high is refused.
+The top's register block refuses such a release first, so the table's own refusal cannot be seen from the top.
 
 Top (``atc_top``)
 -----------------
@@ -230,10 +348,12 @@ axil_araddr                  in      16      read address
 axil_rvalid, axil_rready     out/in  1       read data handshake
 axil_rdata                   out     32      read data
 axil_rresp                   out     2       0 OKAY, 2 SLVERR
-irq                          out     1       release-done interrupt, level
+irq                          out     1       release-done interrupt, level, on ``reg_clk``
 ===========================  ======  ======  ===========================================
 
 Head ports use a plain valid/ready handshake: a header is taken in a cycle in which valid and ready are both high.
+The top keeps no state for a header that has not been taken, so the sender may lower valid without a handshake.
+This is needed at the start of a core reset, when ready falls under a waiting header.
 Media ports have no ready.
 The AXI4-Lite ports are timed on ``reg_clk``.
 The outside master runs on ``core_clk`` and changes or samples them only at the end of a core cycle in which ``reg_clk_phase`` is high.
@@ -297,14 +417,18 @@ The register reset passes two pipeline registers after its synchronizer.
 The AXI4-Lite ready outputs are already held low by the synchronizer's output, because a register clock edge can follow the start of the reset by a single core cycle.
 
 The timing below is counted in core cycles from the first ``core_clk`` edge that samples the new level of the reset input.
+That edge comes at most one core cycle after the input changes, so the AXI4-Lite ready outputs are low at most four core cycles after ``reg_rst_n`` falls.
 
 =========================================================  ===========
 Event                                                      Core cycles
 =========================================================  ===========
 core reset reaches the partitions and top after assertion  4
+head ``ready`` outputs low after assertion                 4
 core reset leaves the partitions and top after release     35
+head ``ready`` outputs high again after release            37
 shortest core reset at the partitions                      32
 register block enters reset after assertion                3
+AXI4-Lite ready outputs low after assertion                2 or 3
 register block leaves reset after release                  3
 AXI4-Lite ready outputs rise after release                 5
 =========================================================  ===========
@@ -336,7 +460,8 @@ A read whose address is taken in or after the cycle of a write's response handsh
 A read whose address is taken earlier may return the value before or after the write.
 Every access to an address not in the register map, including one that is not a multiple of four, responds SLVERR, and a read of it returns zero.
 A write to a read-only register and a read of ``COMMAND`` complete with OKAY and have no effect, except for core registers during a core reset.
-``irq`` is a register on ``reg_clk`` that follows ``CONTROL.irq_enable`` and ``IRQ_STATUS.release_done`` one register cycle later.
+``irq`` is a register on ``reg_clk`` that takes ``CONTROL.irq_enable`` AND ``IRQ_STATUS.release_done`` one register cycle later.
+It is a level that stays high until firmware clears ``IRQ_STATUS`` or ``CONTROL``, or a reset clears them.
 
 Register map
 ~~~~~~~~~~~~
@@ -351,8 +476,9 @@ Offset   Name         Access  Dom.  Fields
 =======  ===========  ======  ====  ==============================================================
 0x000    ID           RO      reg   0x41544331
 0x004    CONTROL      RW      reg   [0] irq_enable
-0x008    STATUS       RO      reg   [0] cmd_busy, [1] release_busy, [2] release_done, [3] cmd_error,
-                                    [7:4] hold, [8] core_in_reset; bits 3:0 and 7:4 read zero in core reset
+0x008    STATUS       RO      reg   [0] cmd_busy, [1] release_busy, [2] release_done (the sticky
+                                    ``IRQ_STATUS`` bit), [3] cmd_error, [7:4] hold, [8] core_in_reset.
+                                    Bits 7:0 read zero in a core reset
 0x00C    IRQ_STATUS   W1C     core  [0] release_done, set when a release completes
 0x010    STAGE0       RW      reg   staging data bits 31:0 of the next command
 0x014    STAGE1       RW      reg   staging bits 63:32
@@ -406,46 +532,64 @@ Headers of one head
 - The Req and RwD channels are not ordered against each other, even to one
   granule and one address.
 - Headers of different heads are not ordered.
+- Every header leaves either as a hit or with the answer of a walk that was
+  made after the header was accepted. The answer of an older walk is never
+  reused.
 
 Inside the slice this order rests on these rules:
 
-- One miss entry serves one granule. Misses on both channels to one granule
-  in one cycle open one shared entry, and an entry opened at the match stage
-  is seen by the next header of either channel in the next cycle.
-- An entry keeps its parked headers in acceptance order, at most four, and a
-  slot is freed only when its header leaves.
+- One miss entry serves one granule. At most one header a cycle, over both
+  channels, parks in an entry or opens one. When both channels need to, they
+  take turns, and the other header is sent back. Misses on both channels to
+  one granule in one cycle therefore open one entry and start one walk, and
+  the header that was sent back parks in that entry when it returns.
+- An entry opened or parked into at the decide stage is seen by the next
+  header of either channel in the next cycle.
+- An entry takes at most four headers in its life. Slots are used in
+  acceptance order and are not reused until the entry closes, even after
+  their headers have left.
 - Until its fill is written, every header whose granule matches the entry
   parks there, even if it hits. Once the fill is written, a new header parks
   only if its own channel still has parked or replaying headers in the entry.
-  Otherwise it is looked up, and if it misses it parks and the entry walks
-  again.
+  Otherwise it is looked up. If it misses, it parks and the entry walks again
+  at once.
 - Replays are not matched against their own entry. A replay leaves only when
-  no older header of its own channel is still in the entry. A replay that
-  misses goes back to its slot and the entry walks again.
-- A header that finds no free entry or no free slot goes back to the front of
-  its channel's input queue, and the header behind it in the input register
-  goes back with it, right after it. The channel then reads again from the
-  header that failed.
-- The entry stays outstanding until its last replay has passed the match
+  no older header of its own channel is still in the entry, and otherwise it
+  parks again without a walk. A replay that misses goes back to its slot and
+  the entry walks again. A replay staged after an unmapped or uncorrected
+  fill leaves with the status of that fill, even if the entry has walked
+  again since.
+- A header that finds no free entry or no free slot rewinds its channel's
+  input queue. It and every later header of that channel, whatever their
+  granule, are read again from the queue in acceptance order. Hits on a
+  channel therefore stall only while entries or slots are exhausted.
+- The entry stays outstanding until its last replay has passed the decide
   stage.
 
 Hit and fill in one set
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- A fill takes two lookup cycles on both channels. In the first it reads the
-  set from all four macros, and in the second it writes the victim's macro in
-  both copies and updates the valid bits. No lookup reads the SRAM in either
-  cycle, so a header sees the set either wholly before or wholly after the
-  fill.
+- A found fill reads the set from all four macros in one cycle and writes the
+  victim's macro in both copies in the next, and no lookup reads the SRAM in
+  either cycle. A header therefore sees the set either wholly before or wholly
+  after the fill.
 - The fill writes nothing when a valid way whose syndrome is zero in both
   copies already covers the missed granule.
 - Otherwise the fill clears every other valid way of the set whose host range
-  overlaps the new extent (a merged extent replaces the pieces it covers).
-- After a lookup has cleared a way on a nonzero syndrome, the next fill in that
-  set uses a different way, even though the failed way is now invalid.
+  overlaps the new extent (a merged extent replaces the pieces it covers), and
+  every valid way with a nonzero syndrome in either copy.
+- The victim order is free. The only rule is that the next fill in a set after
+  a syndrome failure there does not use the failed way (the lowest one if a
+  read shows several), even though it is now invalid. The RTL takes the first
+  invalid way of three starting at the set's pointer, else the pointer's way.
+  A fill moves the pointer past its victim, and a syndrome failure in way
+  ``w`` moves it to ``w + 1``.
+- A lookup that sees the failed way in the same cycle as the fill's read of
+  that set does not stop that fill from using it. The header then walks once
+  more, and the fill after that avoids the way.
 - A way with a nonzero syndrome never hits, and its valid bit is cleared for
-  both channels in the cycle after it was seen.
-- Fills to one slice are written in the order the table sent them. Parked
+  both channels at the end of the cycle in which it was seen.
+- Fills to one slice are applied in the order the table sent them. Parked
   headers replay ahead of new headers once their fill is written.
 
 Fill and release
@@ -461,8 +605,10 @@ Fill and release
   translated through the released interval. A header accepted before it may
   be translated through the interval or may miss, and either outcome is
   correct.
-- Translation goes on during the scan. The scan's reads take lookup cycles on
-  one copy only.
+- Translation goes on during the scan. The scan reads the Req copy only, so
+  Req lookups wait for it and RwD lookups go on, each reading its own set.
+- A Req replay that was staged before the scan began holds the replay stage
+  until the scan ends, so RwD replays of that slice wait too.
 
 Firmware edit and walk
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -101,7 +101,7 @@ covered by the wide run below.
 
 What the models leave out:
 
-- four slices, four credits, sixteen entries, four slots and four ways;
+- four slices, four credits, eight entries, four slots and four ways;
 - the release scan inside the pipeline (the message model covers it as one step);
 - the register block, AXI4-Lite and both resets;
 - data values, the SEC-DED code and the media arithmetic.
@@ -157,7 +157,10 @@ F2, a header sent back lands behind a younger one of its granule.
   header that cannot park goes back to the front. The fresh header behind it
   in the input register goes back too, right after it and whatever its
   granule. Every header in the queue is younger than the one that failed, so
-  acceptance order holds.
+  acceptance order holds. The RTL goes one step further and keeps every
+  header in the queue until it leaves the decide stage, so a header that
+  cannot park rewinds the queue to itself and every later header of the
+  channel is read again behind it.
 
 Decisions that the RTL must follow, with no counterexample once they hold:
 
@@ -176,43 +179,56 @@ Decisions that the RTL must follow, with no counterexample once they hold:
 Bench cases
 -----------
 
-Every counterexample becomes a bench case. The benches are described in the
-Design review document. The cases below give the exact scenario.
+Each counterexample should become a bench case. The table gives the scenario
+and the committed run that covers it, named as in the Design review document.
 
-========================  ========================================================================
-Counterexample            Bench case
-========================  ========================================================================
-F1                        Slice bench: two RwD writes to granule G park in one entry. Arm a flip
-                          of the Req copy of the way that the fill writes. Send a Req read to G
-                          so that it reaches the match stage in the same cycle as the first RwD
-                          replay, and answer the second walk while the second replay waits
-                          behind the fill. RwD media order to G must hold.
-F2                        Slice bench and top bench: Req and RwD headers to G until G's entry is
-                          full, then RwD headers to G back to back while the fill arrives, so
-                          that one header is sent back while a replay holds the input register.
-                          RwD media order to G must hold and every header must leave.
-``ack_needs_credit``      Top bench (DR-1): every slice's four credits and every entry in use
-                          when the release is written. The release must complete.
-``release_no_drain``      Table bench: walks in flight when the release is written. Each slice
-                          must receive every fill before the release, and no fill until
-                          all four acknowledgements are in.
-``hold_no_drain``         Table bench: set-hold with a walk of that host past the queue. The
-                          command must complete only after that walk's fill is sent.
-``release_not_refused``   Top bench (R2-5): a release written while another is busy must be
-                          refused, and the first completion must not be reported for it.
-``scan_keeps_way``        Top bench (DR-4): flip one media-base bit of the scanned copy before
-                          the release. No header accepted after completion may use the interval.
-``hit_passes_parked``     Slice bench (DR-2, R2-1): eight same-granule writes on RwD with Req
-                          streaming to the same granule. Media order must hold.
-``send_back_alone``       Slice bench: as F2, with a header of another granule right behind the
-                          failed one. Order holds per granule, and nothing is lost.
-``no_overlap_clear``      Slice bench (R2-2): cache extent A of granule G0, then fill the merged
-                          extent for G1. A lookup of G0 must give the merged extent's address.
-``no_failed_way_hint``    Slice bench and top bench (R2-4): one stuck cell in one way of one
-                          copy. Every header to that set must leave.
-``fill_over_bad_way``     Slice bench (DR-5): one flipped bit in each field of a cached way, on
-                          each channel. The header leaves correctly and the error is counted.
-========================  ========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Counterexample
+     - Scenario
+     - Run
+   * - F1
+     - Two RwD writes to granule G park in one entry. Arm a flip of the Req copy of the way that the fill writes. Send a Req read to G so that it reaches the match stage in the same cycle as the first RwD replay, and answer the second walk while the second replay waits behind the fill. RwD media order to G must hold.
+     - none yet
+   * - F2
+     - Headers of one channel to G bounce on a full entry while the channel's own replay is staged or in the pipeline, for every entry and slot. Media order to G must hold and every header must leave.
+     - slice ``order``, top ``sweep``
+   * - ``ack_needs_credit``
+     - Every credit and entry in use when the release is written. The release must complete.
+     - top ``release``, slice ``release_full``
+   * - ``release_no_drain``
+     - A walk granted around the release command, with slow acknowledgements. Every fill comes before the release message and none until all four acknowledgements are in.
+     - table ``release``
+   * - ``hold_no_drain``
+     - Set-hold with walks of that host streaming. No fill of the host may follow ``fw_done``.
+     - table ``hold``
+   * - ``release_not_refused``
+     - A release written while another is busy must be refused, and the first completion must not be reported for it.
+     - top ``release``, top ``reg_reset``
+   * - ``scan_keeps_way``
+     - One media-base bit of one copy flipped before the release. No header accepted after completion may use the interval.
+     - top ``ecc``, top ``sweep``, slice ``ecc``
+   * - ``hit_passes_parked``
+     - Same-granule writes on RwD with Req streaming to the same granule. Media order must hold.
+     - slice ``order``, slice ``busy``
+   * - ``send_back_alone``
+     - As F2, with headers of other granules behind the one that bounces. Order holds per granule, and nothing is lost.
+     - slice ``order``, slice ``storm``
+   * - ``no_overlap_clear``
+     - Extent A of granule G0 cached, then the merged extent filled for G1. A lookup of G0 must give the merged extent's address.
+     - slice ``merge``, top ``release``
+   * - ``no_failed_way_hint``
+     - One stuck cell in one way of one copy. Every header to that set must leave, and the refetch must not fail again.
+     - slice ``stuck``, top ``ecc``, top ``sweep``
+   * - ``fill_over_bad_way``
+     - One flipped bit in each field of a cached way, on each channel. The header leaves correctly and the error is counted.
+     - slice ``ecc``, top ``ecc``
+
+F1 is covered only by the pipeline model and its ``replay_overtakes``
+variant. No committed run places the Req lookup in the cycle of the first
+replay, so the RTL fix for it has not been exercised on purpose.
 
 Wide run
 --------

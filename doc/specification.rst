@@ -26,9 +26,23 @@ top (``atc_top``)           1       edge registers and pipeline stations, walk s
 
 Slice ``s`` serves head ``s`` and is placed as ``u_slice<s>``, and the table as
 ``u_table``. The estimated sizes are 23,000 cells for a slice, 19,000 for the
-table and 12,000 for the top's own logic, 54,000 unique cells in all. The
-number of miss entries (``MISS_ENTRIES``, 16, allowed 8 to 32) moves the slice
-size most and has no effect on hit throughput.
+table and 12,000 for the top's own logic, 54,000 unique cells in all.
+
+The number of miss entries (``MISS_ENTRIES``, allowed 8 to 32) moves the slice
+size most and has no effect on hit throughput. We set it to 8 after trial
+synthesis of the slice in the flow, which gave these cell counts against the
+23,000 estimate:
+
+================  ==========
+``MISS_ENTRIES``  Cells
+================  ==========
+8                 32,318
+16                40,667
+32                55,160
+================  ==========
+
+Eight entries come nearest to the estimate. Every figure below that depends on
+the entry count uses 8.
 
 Translation
 -----------
@@ -78,26 +92,31 @@ There is no spare cycle, so each station's wire must stay under about 150 um.
 Misses, fills and replays
 -------------------------
 
-A header that misses parks in a miss entry, which holds the 2 MB granule key,
-the walk state and up to four parked headers from either channel in
-acceptance order. The entry sends a walk request to the table (at most four
-walks outstanding a slice) and waits for the fill. The fill writes its way
-into both copies by read-modify-write of the victim's macro, which takes two
-lookup cycles on both channels. Parked headers then replay into the input
-register ahead of new headers, and they are looked up again.
+A header that misses parks in one of the eight miss entries, which holds the
+2 MB granule key, the walk state and up to four parked headers from either
+channel in acceptance order. The entry sends a walk request to the table (at
+most four walks outstanding a slice) and waits for the fill. A found fill
+takes three engine cycles. It reads the set from all four macros and then
+writes the victim's way into both copies by read-modify-write of that macro,
+so the lookups of both channels lose two cycles. An unmapped or uncorrected
+fill takes one cycle and no SRAM access. Parked headers then replay into the
+input register ahead of new headers, and they are looked up again.
 
-Each channel's ``ready`` is a registered permit that depends only on the room
-in that channel's input queue for every header that can still arrive. A
-header that cannot park is sent back to the queue and read again. Nothing
-stalls after the SRAM read, and hit throughput does not depend on the number
-of miss entries.
+Each channel has an input queue of eight headers, and its ``ready`` is a
+registered permit that depends only on the room in that queue for every
+header that can still arrive. A header keeps its place in the queue until it
+leaves the decide stage. A header that cannot park rewinds its channel's
+queue, so that it and every later header of the channel are read again in
+acceptance order. One header a cycle, over both channels, may park or open an
+entry, and the channels take turns when both need to. Nothing stalls after the
+SRAM read, and hit throughput does not depend on the number of miss entries.
 
 The rules that keep one channel's headers to one granule in order, and the
 outcomes of every collision, are given in the Ordering and collisions section
 of the Interface document. The protocol models decided two of them (a replay
 leaves only after the older headers of its channel in the entry, and a header
-that cannot park goes back to the front of its queue). The Protocol models
-document gives the counterexamples.
+that cannot park goes back ahead of every later header of its channel). The
+Protocol models document gives the counterexamples.
 
 Syndromes and stuck cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,7 +126,10 @@ the error is counted on ``st_ecc_error``, so the lookup misses and the walk
 refetches the extent. A fill writes nothing only when a valid way with a zero
 syndrome in both copies already covers the missed granule. After a syndrome
 failure in a set, the next fill in that set uses another way, so a stuck cell
-cannot make a header miss for ever.
+cannot make a header miss for ever. The victim order is otherwise free. A fill
+whose set read falls in the cycle in which a lookup sees the failure can still
+pick the failed way, and the header then walks once more before the rule takes
+hold.
 
 Releases
 ~~~~~~~~
@@ -117,7 +139,9 @@ carries a media interval. The slice applies every fill that arrived before
 it, reads all 64 sets of one copy, clears each valid way whose media range
 overlaps the interval or whose syndrome is nonzero, and then pulses its own
 ``up_ack`` wire. The acknowledgement takes no credit and no queue slot. The
-scan takes 64 lookup cycles from one channel of the slice.
+scan reads the Req copy and takes 64 of the Req channel's lookup cycles, while
+the RwD channel goes on. With no fill queued, ``up_ack`` follows the release by
+68 cycles.
 
 Table partition
 ---------------
@@ -132,7 +156,8 @@ hold eight level-1 keys a host, each with a valid bit.
 A walk compares the level-1 keys, reads one index word and compares its eight
 keys, reads one bank row, corrects single errors in the eight entries and
 range-matches them. The walk pipeline takes one walk a cycle from the four
-slices in round-robin order and answers found, unmapped or uncorrected.
+slices in round-robin order and answers found, unmapped or uncorrected, 11
+cycles after the request reaches the table when there is no contention.
 
 Firmware writes entries through four 32-bit staging registers and a command,
 so an entry changes in one cycle. Each host has a walk-hold bit, and firmware
