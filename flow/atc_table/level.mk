@@ -1,0 +1,2 @@
+# ATC_TABLE
+$(eval $(call partition,atc_table))

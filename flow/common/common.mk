@@ -1,0 +1,76 @@
+# Make glue between the checkout and ORFS, shared by every level.
+#
+#   $(call orfs,LEVEL,TARGETS)   runs ORFS for flow/LEVEL/config.mk with its
+#                                results in build/LEVEL/results/asap7/LEVEL/base
+#   $(eval $(call partition,LEVEL))
+#                                LEVEL-synth, LEVEL-place, LEVEL-report,
+#                                LEVEL-congestion, LEVEL-views and LEVEL-early
+#                                for a level with a floorplan.py
+#   ORFS_THREADS                 threads for one ORFS run (default 6)
+#   ORFS_DONT_USE                cells kept out of synthesis and repair; it must
+#                                go on ORFS's command line, since the platform's
+#                                config.mk assigns DONT_USE_CELLS outright
+#   STAGE                        database that LEVEL-report, -congestion,
+#                                -views and -early read (default 3_place)
+
+FLOW_HOME     ?= /opt/orfs/flow
+ORFS_THREADS  ?= 6
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+STAGE         ?= 3_place
+PYTHON        ?= python3
+
+orfs_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+define orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(BUILD)/$(1) \
+	  NUM_CORES=$(ORFS_THREADS) \
+	  DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+	  $(2)
+endef
+
+define partition
+.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-congestion $(1)-views $(1)-early
+
+# A new plan drops the floorplan and everything after it.
+$(BUILD)/$(1)/floorplan/plan.tcl: $(ROOT)/flow/$(1)/floorplan.py $(ROOT)/flow/common/plan.py
+	$(PYTHON) $(ROOT)/flow/$(1)/floorplan.py --out $(BUILD)/$(1)/floorplan
+	rm -f $(call orfs_results,$(1))/2_1_floorplan.odb
+
+$(1)-synth: $(BUILD)/$(1)/floorplan/plan.tcl
+	$(call orfs,$(1),synth)
+	$(PYTHON) $(ROOT)/flow/common/plan.py $(BUILD)/$(1)/reports/asap7/$(1)/base/synth_stat.txt
+
+$(1)-place: $(BUILD)/$(1)/floorplan/plan.tcl
+	$(call orfs,$(1),place)
+
+# Figures, failing endpoints and pictures of one stage's database
+$(1)-report:
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/report_paths.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+	  REPORT_ODB=$(call orfs_results,$(1))/$(STAGE).odb \
+	  REPORT_FILE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE)_paths.txt)
+	DUMP_ODB=$(call orfs_results,$(1))/$(STAGE).odb DUMP_FILE=$(BUILD)/$(1)/reports/$(STAGE)_shapes.txt \
+	  openroad -exit -no_splash $(ROOT)/flow/common/layout_dump.tcl > /dev/null
+	klayout -zz -r $(ROOT)/flow/common/layout_image.py -rd dump=$(BUILD)/$(1)/reports/$(STAGE)_shapes.txt \
+	  -rd png=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE).png
+
+# Global route of one stage's database, for its overflow
+$(1)-congestion:
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) \
+	  REPORT_ODB=$(call orfs_results,$(1))/$(STAGE).odb \
+	  REPORT_FILE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE)_congestion.txt)
+
+# LEF and Liberty of one stage's database in build/LEVEL/views for the top.
+# Each corner is written in a session of its own, since with both loaded the
+# fast view takes the slow corner's clock to output.
+$(1)-views:
+	$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=$(STAGE) CORNERS=slow)
+	$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=$(STAGE) CORNERS=fast)
+	mkdir -p $(BUILD)/$(1)/views
+	cp $(call orfs_results,$(1))/$(1).lef $(call orfs_results,$(1))/$(1)_slow.lib \
+	  $(call orfs_results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/views/
+
+$(1)-early:
+	signoff run signoff/$(1).toml --early $(call orfs_results,$(1))/$(STAGE).odb --out $(BUILD)/$(1)/early
+endef

@@ -1,0 +1,112 @@
+# STITCH SCAN CHAINS BY LOCATION
+# SDFH has only QN, so every stage inverts and a flush test must expect it.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set stripe_width [expr {4.0 * $dbu}]
+
+proc scan_net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set total [llength $flops]
+if {$total < $chains} {
+  utl::error FLW 931 "scan stitch: $total scan flops for $chains chains"
+}
+set flops [lsort -integer -index 0 $flops]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set group [lrange $flops $first $last]
+
+  # STRIPES
+  # Chains take equal shares of the flops from west to east, and each is
+  # walked up one upright stripe and down the next. An even number of
+  # stripes brings every chain back to the south side.
+  set x0 [lindex $group 0 0]
+  set x1 [lindex $group end 0]
+  set stripes [expr {max(2, int(ceil(($x1 - $x0 + 1) / $stripe_width)))}]
+  if {$stripes % 2} {
+    incr stripes
+  }
+  set width [expr {($x1 - $x0 + 1) / double($stripes)}]
+  set order {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set members {}
+    foreach flop $group {
+      if {min($stripes - 1, int(([lindex $flop 0] - $x0) / $width)) == $stripe} {
+        lappend members $flop
+      }
+    }
+    set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 $members]
+  }
+
+  # Keep a flop named in SCAN_NOT_LAST (a synchroniser's first stage) off the end.
+  if {$::env(SCAN_NOT_LAST) ne ""} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match $::env(SCAN_NOT_LAST) [[lindex $order $index 2] getName]]} break
+    }
+    if {$index < 0} {
+      utl::error FLW 932 "scan stitch: chain $chain has only flops that may not end it"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+
+  # CHAIN
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 933 "scan stitch: no scan_in or scan_out bit $chain"
+  }
+  set feed [$scan_in getNet]
+  if {$feed eq "NULL"} {
+    set feed [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $feed
+  }
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $feed
+    set feed [scan_net_of $block [$inst findITerm QN] "scan_chain_${chain}_[$inst getName]"]
+  }
+
+  # The RTL ties scan_out low. Move the port, or the port buffer in front
+  # of it, from the tie net onto the last QN, and drop a tie left unloaded.
+  set sink $scan_out
+  set out_net [$scan_out getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sink [[$iterm getInst] findITerm A]
+    }
+  }
+  set tie_net [$sink getNet]
+  $sink disconnect
+  $sink connect $feed
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  utl::info FLW 934 "scan stitch: chain $chain has [llength $order] flops in $stripes stripes"
+}

@@ -1,0 +1,53 @@
+include = "signoff/atc_table.limits.toml"
+design = "designs/atc_table.json"
+
+[files]
+synth = "build/atc_table/results/asap7/atc_table/base/1_2_yosys.v"
+odb = "build/atc_table/results/asap7/atc_table/base/6_final.odb"
+gds = "build/atc_table/results/asap7/atc_table/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atc_table/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atc_table/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# PORT BUDGETS
+# Every table port meets a top station within 150 um, so each side gets
+# 300 ps of the 909 ps cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing in the partition depends on test mode, since its clock gates take scan_en and its reset arrives synchronous from the top"
