@@ -69,6 +69,7 @@ module atc_slice
   logic [1:0][SET_W-1:0]         match_set;
   logic [1:0][3:0]               match_valid;
   logic [1:0][3:0]               lookup_error_ways;
+  logic [1:0][SET_W-1:0]         lookup_error_set;
   logic [1:0][GRANULE_W-1:0]     decide_key;
   logic [1:0]                    decide_valid;
   logic [1:0]                    decide_replay;
@@ -104,10 +105,8 @@ module atc_slice
   logic [255:0]     req_read_b;
   logic [255:0]     rwd_read_a;
   logic [255:0]     rwd_read_b;
-  logic [255:0]     req_write_a;
-  logic [255:0]     req_write_b;
-  logic [255:0]     rwd_write_a;
-  logic [255:0]     rwd_write_b;
+  logic [255:0]     req_write_data;
+  logic [255:0]     rwd_write_data;
   logic             sram_owned;
   logic             scan_busy;
   logic [SET_W-1:0] engine_sram_set;
@@ -155,6 +154,7 @@ module atc_slice
     .match_set        (match_set[0]),
     .match_valid      (match_valid[0]),
     .error_ways       (lookup_error_ways[0]),
+    .error_set        (lookup_error_set[0]),
     .replay_valid     (replay_valid[0]),
     .replay_key       (replay_key),
     .replay_header    (replay_header),
@@ -207,6 +207,7 @@ module atc_slice
     .match_set        (match_set[1]),
     .match_valid      (match_valid[1]),
     .error_ways       (lookup_error_ways[1]),
+    .error_set        (lookup_error_set[1]),
     .replay_valid     (replay_valid[1]),
     .replay_key       (replay_key),
     .replay_header    (replay_header),
@@ -298,10 +299,8 @@ module atc_slice
     .write_a         (write_a),
     .write_b         (write_b),
     .write_enable    (write_enable),
-    .req_write_a     (req_write_a),
-    .req_write_b     (req_write_b),
-    .rwd_write_a     (rwd_write_a),
-    .rwd_write_b     (rwd_write_b),
+    .req_write_data  (req_write_data),
+    .rwd_write_data  (rwd_write_data),
     .req_read_a      (req_read_a),
     .req_read_b      (req_read_b),
     .rwd_read_a      (rwd_read_a),
@@ -328,7 +327,9 @@ module atc_slice
     .engine_set      (engine_set),
     .engine_valid    (engine_valid),
     .engine_victim   (engine_victim),
+    .req_error_set   (lookup_error_set[0]),
     .req_error_ways  (lookup_error_ways[0]),
+    .rwd_error_set   (lookup_error_set[1]),
     .rwd_error_ways  (lookup_error_ways[1]),
     .update_set        (update_set),
     .update_written    (update_written),
@@ -342,15 +343,16 @@ module atc_slice
   logic [SET_W-1:0] req_address;
   logic [SET_W-1:0] rwd_address;
 
+  // the release scan reads the Req copy alone, so RwD lookups keep their own set then
   assign req_address = sram_owned ? engine_sram_set : lookup_set[0];
-  assign rwd_address = sram_owned ? engine_sram_set : lookup_set[1];
+  assign rwd_address = sram_owned && !scan_read ? engine_sram_set : lookup_set[1];
 
   atc_sram_64x256 u_req_a (
     .clk          (core_clk),
     .chip_enable  (lookup_read[0] || read_all || scan_read || write_a),
     .write_enable (write_a && write_enable),
     .address      (req_address),
-    .write_data   (req_write_a),
+    .write_data   (req_write_data),
     .read_data    (req_read_a)
   );
 
@@ -359,7 +361,7 @@ module atc_slice
     .chip_enable  (lookup_read[0] || read_all || scan_read || write_b),
     .write_enable (write_b && write_enable),
     .address      (req_address),
-    .write_data   (req_write_b),
+    .write_data   (req_write_data),
     .read_data    (req_read_b)
   );
 
@@ -368,7 +370,7 @@ module atc_slice
     .chip_enable  (lookup_read[1] || read_all || write_a),
     .write_enable (write_a && write_enable),
     .address      (rwd_address),
-    .write_data   (rwd_write_a),
+    .write_data   (rwd_write_data),
     .read_data    (rwd_read_a)
   );
 
@@ -377,7 +379,7 @@ module atc_slice
     .chip_enable  (lookup_read[1] || read_all || write_b),
     .write_enable (write_b && write_enable),
     .address      (rwd_address),
-    .write_data   (rwd_write_b),
+    .write_data   (rwd_write_data),
     .read_data    (rwd_read_b)
   );
 

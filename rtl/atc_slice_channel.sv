@@ -32,7 +32,8 @@ module atc_slice_channel
   input  logic [255:0]                       read_b,
   output logic [SET_W-1:0]                   match_set,
   input  logic [3:0]                         match_valid,
-  output logic [3:0]                         error_ways,      // valid ways with a nonzero syndrome
+  output logic [3:0]                         error_ways,      // valid ways seen last cycle with a nonzero syndrome
+  output logic [SET_W-1:0]                   error_set,
 
   // REPLAY
   input  logic                               replay_valid,
@@ -325,8 +326,23 @@ module atc_slice_channel
     end
   end
 
-  assign read_hit   = (way_select & ~way_bad) != 4'b0000;
-  assign error_ways = {4{read_valid}} & match_valid & way_bad;
+  assign read_hit = (way_select & ~way_bad) != 4'b0000;
+
+  // SYNDROME ERRORS
+  // The failing ways are registered before they clear the shared valid bits and move
+  // the pointer, which keeps the syndrome tree off the set decode of the way state.
+  // The way state masks them for every reader in the cycle they wait here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_ways <= 4'b0000;
+    end else begin
+      error_ways <= {4{read_valid}} & match_valid & way_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_set <= match_set;
+  end
 
   // MATCH REGISTER
   logic match_clk;

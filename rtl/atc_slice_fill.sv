@@ -33,10 +33,8 @@ module atc_slice_fill
   output logic                              write_a,           // fill write cycle of the macro
   output logic                              write_b,
   output logic                              write_enable,      // the fill writes its victim
-  output logic [255:0]                      req_write_a,
-  output logic [255:0]                      req_write_b,
-  output logic [255:0]                      rwd_write_a,
-  output logic [255:0]                      rwd_write_b,
+  output logic [255:0]                      req_write_data,    // for the victim's macro
+  output logic [255:0]                      rwd_write_data,
   input  logic [255:0]                      req_read_a,
   input  logic [255:0]                      req_read_b,
   input  logic [255:0]                      rwd_read_a,
@@ -57,9 +55,10 @@ module atc_slice_fill
   localparam int FILL_DEPTH = 4;      // one per walk credit
   localparam int STORED_W   = ECC_DATA_W + ECC_CHECK_W;
 
-  localparam logic [1:0] IDLE  = 2'd0;
-  localparam logic [1:0] READ  = 2'd1;
-  localparam logic [1:0] WRITE = 2'd2;
+  localparam logic [1:0] IDLE   = 2'd0;
+  localparam logic [1:0] READ   = 2'd1;
+  localparam logic [1:0] DECIDE = 2'd2;
+  localparam logic [1:0] WRITE  = 2'd3;
 
   // FILL QUEUE
   logic [4:0]          queue_entry  [FILL_DEPTH];
@@ -137,7 +136,8 @@ module atc_slice_fill
 
       case (phase)
         IDLE:    phase <= fill_start ? READ : IDLE;
-        READ:    phase <= WRITE;
+        READ:    phase <= DECIDE;
+        DECIDE:  phase <= WRITE;
         default: phase <= IDLE;
       endcase
 
@@ -157,7 +157,6 @@ module atc_slice_fill
       release_last  <= dn_data[2*MEDIA_BASE_W-1:MEDIA_BASE_W];
     end
     if (fill_start) fill_key <= fill_entry_key;
-    if (phase == READ) victim <= engine_victim;
   end
 
   // SCAN SEQUENCE
@@ -208,17 +207,18 @@ module atc_slice_fill
   assign scan_done = second_valid && second_last;
 
   // LOOKUP SLOTS AND ADDRESS
-  // The fill takes the read and the write cycle on both copies. The scan takes one
-  // Req cycle a set. A slot is claimed one cycle ahead, when the input register loads.
-  assign block_rwd  = fill_start || phase == READ;
+  // The fill takes the read and the write cycle on both copies, and lookups read the
+  // SRAM in the decide cycle between them. The scan takes one Req cycle a set. A slot
+  // is claimed one cycle ahead, when the input register loads.
+  assign block_rwd  = fill_start || phase == DECIDE;
   assign block_req  = block_rwd || scan_start || (scan_reading && scan_counter != SET_W'(63));
   assign read_all   = phase == READ;
   assign scan_read  = scan_reading;
-  assign sram_owned = phase != IDLE || scan_reading;
+  assign sram_owned = phase == READ || phase == WRITE || scan_reading;
   assign sram_set   = scan_reading ? scan_counter : fill_key[14:9];
   assign engine_set = phase != IDLE ? fill_key[14:9] : first_set;
 
-  // FILL WRITE
+  // FILL DECISION
   logic [ENTRY_W-1:0]   req_way      [4];
   logic [ENTRY_W-1:0]   rwd_way      [4];
   logic [GRANULE_W-1:0] way_first    [4];
@@ -267,7 +267,7 @@ module atc_slice_fill
 
   always_comb begin
     if (!covered) begin
-      keep = 4'b0001 << victim;
+      keep = 4'b0001 << engine_victim;
     end else if (covering[0]) begin
       keep = 4'b0001;
     end else if (covering[1]) begin
@@ -279,20 +279,47 @@ module atc_slice_fill
     end
   end
 
-  logic [3:0] fill_clear_ways;
+  // DECISION REGISTER
+  // Everything the write cycle needs is registered here, so that no write enable or
+  // valid update depends on the syndrome trees of the same cycle. Lookups may read the
+  // SRAM in the decide cycle, so the way that shares the victim's macro is kept here
+  // too, without the unused bits 127:120.
+  logic                fill_write;
+  logic [3:0]          fill_clear_ways;
+  logic [1:0]          fill_errors;
+  logic [STORED_W-1:0] req_partner;
+  logic [STORED_W-1:0] rwd_partner;
+  logic                decide_clk;
 
-  assign fill_clear_ways = ~keep & engine_valid & (overlap | req_bad | rwd_bad);
+  atc_clock_gate u_decide_gate (
+    .clk       (clk),
+    .enable    (phase == DECIDE || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (decide_clk)
+  );
 
-  // The chip enable of the write cycle does not wait for the cover check, only the
-  // write enable does.
+  always_ff @(posedge decide_clk) begin
+    victim          <= engine_victim;
+    fill_write      <= !covered;
+    fill_clear_ways <= ~keep & engine_valid & (overlap | req_bad | rwd_bad);
+    fill_errors[0]  <= (engine_valid & req_bad) != 4'b0000;
+    fill_errors[1]  <= (engine_valid & rwd_bad) != 4'b0000;
+    req_partner     <= req_way[engine_victim ^ 2'd1][STORED_W-1:0];
+    rwd_partner     <= rwd_way[engine_victim ^ 2'd1][STORED_W-1:0];
+  end
+
+  // FILL WRITE
+  logic [ENTRY_W-1:0] req_kept;
+  logic [ENTRY_W-1:0] rwd_kept;
+
   assign write_a      = phase == WRITE && !victim[1];
   assign write_b      = phase == WRITE && victim[1];
-  assign write_enable = !covered;
+  assign write_enable = fill_write;
+  assign req_kept     = {(ENTRY_W - STORED_W)'(0), req_partner};
+  assign rwd_kept     = {(ENTRY_W - STORED_W)'(0), rwd_partner};
 
-  assign req_write_a = victim[0] ? {new_way, req_read_a[127:0]} : {req_read_a[255:128], new_way};
-  assign req_write_b = victim[0] ? {new_way, req_read_b[127:0]} : {req_read_b[255:128], new_way};
-  assign rwd_write_a = victim[0] ? {new_way, rwd_read_a[127:0]} : {rwd_read_a[255:128], new_way};
-  assign rwd_write_b = victim[0] ? {new_way, rwd_read_b[127:0]} : {rwd_read_b[255:128], new_way};
+  assign req_write_data = victim[0] ? {new_way, req_kept} : {req_kept, new_way};
+  assign rwd_write_data = victim[0] ? {new_way, rwd_kept} : {rwd_kept, new_way};
 
   // RELEASE SCAN
   // The media range of a way is [base, base + last - first]. The end of the range is
@@ -341,13 +368,13 @@ module atc_slice_fill
   // never runs while a fill is in progress, so the two share one update port. Syndrome
   // failures that the fill sees do not move the pointer, which the fill itself sets.
   assign update_set        = phase == WRITE ? fill_key[14:9] : second_set;
-  assign update_written    = phase == WRITE && !covered;
+  assign update_written    = phase == WRITE && fill_write;
   assign update_victim     = victim;
   assign update_clear_ways = phase == WRITE ? fill_clear_ways : {4{second_valid}} & (scan_overlap | scan_bad);
   assign update_error_ways = {4{second_valid}} & scan_error;
 
   // SYNDROME EVENTS
-  assign error[0] = (phase == WRITE && (engine_valid & req_bad) != 4'b0000) || scan_error_next != 4'b0000;
-  assign error[1] = phase == WRITE && (engine_valid & rwd_bad) != 4'b0000;
+  assign error[0] = (phase == WRITE && fill_errors[0]) || update_error_ways != 4'b0000;
+  assign error[1] = phase == WRITE && fill_errors[1];
 
 endmodule
