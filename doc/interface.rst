@@ -129,8 +129,9 @@ A walk's credit returns when its fill is applied, and a release takes no credit.
 The down channel has no ready, and the slice takes one message every cycle.
 Fills and releases arrive in the order the table sent them.
 
-A found fill (status 0) is applied in three engine cycles.
-The input registers of both channels load nothing at the end of the first two, and the lookup SRAM reads of both channels are replaced by the fill's read and write in the second and third.
+A found fill (status 0) is applied in four engine cycles: start, read, decide and write.
+The input registers of both channels load nothing at the end of the start and decide cycles, and the lookup SRAM reads of both channels are replaced by the fill's read and write, which are one cycle apart.
+A lookup may read the SRAM in the decide cycle.
 An unmapped or uncorrected fill is applied in one cycle with no SRAM access, and ``dn_data`` is ignored.
 Its parked headers replay and leave with that status and media address 0.
 Fills queue in the slice (four deep, one per credit) and are applied in arrival order.
@@ -570,9 +571,10 @@ Hit and fill in one set
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - A found fill reads the set from all four macros in one cycle and writes the
-  victim's macro in both copies in the next, and no lookup reads the SRAM in
-  either cycle. A header therefore sees the set either wholly before or wholly
-  after the fill.
+  victim's macro in both copies two cycles later, and no lookup reads the SRAM
+  in either of those cycles. A lookup that reads in the cycle between sees the
+  set as before the fill, except that the ways the fill clears or overwrites
+  read as invalid to it. A header therefore never sees a half-written set.
 - The fill writes nothing when a valid way whose syndrome is zero in both
   copies already covers the missed granule.
 - Otherwise the fill clears every other valid way of the set whose host range

@@ -96,9 +96,10 @@ A header that misses parks in one of the eight miss entries, which holds the
 2 MB granule key, the walk state and up to four parked headers from either
 channel in acceptance order. The entry sends a walk request to the table (at
 most four walks outstanding a slice) and waits for the fill. A found fill
-takes three engine cycles. It reads the set from all four macros and then
-writes the victim's way into both copies by read-modify-write of that macro,
-so the lookups of both channels lose two cycles. An unmapped or uncorrected
+takes four engine cycles. It reads the set from all four macros, registers
+its decision, and then writes the victim's way into both copies by
+read-modify-write of that macro, so the lookups of both channels lose two
+cycles. An unmapped or uncorrected
 fill takes one cycle and no SRAM access. Parked headers then replay into the
 input register ahead of new headers, and they are looked up again.
 
