@@ -152,6 +152,13 @@ Not done
 --------
 
 Routing was not run, and the clock tree above is a trial, so hold, clock
-skew and the port budgets against the mean clock arrival are not settled. The RUDY
-map (``atc_table_placed_rudy.png``) is an estimate from net boxes, and only
-T1, T2 and T4 had a global route.
+skew and the port budgets against the mean clock arrival are not settled.
+The RUDY map (``atc_table_placed_rudy.png``) is an estimate from net boxes,
+and only T1, T2 and T4 had a global route.
+
+With the parasitics of a global route of T4 (``make atc_table-congestion``)
+and no further repair, WNS is -128.5 ps and TNS -3,594.5 ps. The worst path
+is the firmware read mux (``u_command.command_index[0]`` to
+``u_command.fw_rdata[29]``), where weak AO21 and OA21 cells drive routed
+wires across the table for 179 and 140 ps. The flow repairs again after
+global routing, which was not run here.

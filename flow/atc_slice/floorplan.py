@@ -6,9 +6,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import plan  # noqa: E402
 
 # The cell area is the synthesis (ABC_AREA = 1, MISS_ENTRIES = 8) with every
-# flop swapped to SDFH (4,241 um2 and 4,949 flops, 4,601 um2 with scan), plus
-# the 6% that port buffers and repair added in the previous placement.
-CELL_AREA = 4877          # um2, taps left out
+# flop swapped to SDFH (4,351 um2 and 5,216 flops, 4,731 um2 with scan), plus
+# the 3% that port buffers and repair added in the placement of that netlist.
+CELL_AREA = 4866          # um2, taps left out
 UTILIZATION = 0.54
 CORE_ROWS = 296           # 79.92 um, the height that clears the keep-out in the top
 HALO = 2.0                # MACRO_ROWS_HALO_X and _Y

@@ -3,6 +3,8 @@
 #   LEVEL_SDC      functional SDC, also re-read after the clock tree
 #   SCAN_CHAINS    number of scan chains (scan_in/scan_out width), 4 by default
 #   SCAN_NOT_LAST  glob of flops that must not end a chain, empty by default
+#   SCAN_FIRST_CHAIN  scan_in/scan_out bit of the level's first own chain,
+#                  0 unless set (the top, whose low bits go to the partitions)
 # and it exports for the hooks:
 #   ATC_COMMON     flow/common in the checkout
 #   ATC_SDC        the functional SDC by a name that survives past CTS
