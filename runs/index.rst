@@ -14,8 +14,8 @@ Level  Run        Stage reached       Commit       WNS (ps)  TNS (ps)   Hold (ps
 slice  S2         detailed placement  uncommitted  -121.6    -86,696    -9.1                 55.9%   225 x 80    stock ABC script, 16 miss entries
 slice  S4         detailed placement  uncommitted  -93.6     -73,807    -8.4       0         55.2%   236 x 80    delay-oriented ABC script
 slice  S6         detailed placement  uncommitted  -58.2     -13,938    -9.6       0         53.6%   208 x 80    8 miss entries; syndrome to valid state
-slice  S11        detailed placement  uncommitted  -4.0      -20.6      -8.4       0         53.6%   207 x 80    lookup errors registered (RTL of 5edd427
-                                                                                                                 while it was being written)
+slice  S11        detailed placement  5edd427      -4.0      -20.6      -8.4       0         53.6%   207 x 80    lookup errors registered, fill decision
+                                                                                                                 registered
 table  T1         detailed placement  bc63353      +29.9     0          -8.9       0         57.9%   238 x 99    first plan, over utilization
 table  T2         detailed placement  bc63353      -2.5      -3.1       -6.4       78        51.2%   255 x 96    4 um strips overflow
 table  T4         detailed placement  bc63353      +17.7     0          -8.3       1         52.4%   244 x 100   6 um strips
