@@ -32,3 +32,17 @@ atc_top-ci-synth:
 	mkdir -p $(BUILD)/atc_top/ci
 	TOP_CI_OUT=$(BUILD)/atc_top/ci yosys -c scripts/top_ci_synth.tcl > $(BUILD)/atc_top/ci/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/atc_top/ci/synth.log; exit 1; }
+
+# Four-state run of the top, then the same run on a copy with a planted fault, which must fail
+.PHONY: four-state four-state-fault
+four-state:
+	scripts/four_state.sh rtl
+
+four-state-fault:
+	rm -rf $(BUILD)/four_state/fault
+	mkdir -p $(BUILD)/four_state/fault
+	cp -r rtl $(BUILD)/four_state/fault/
+	patch -s -d $(BUILD)/four_state/fault -p1 < tests/cases/four_state_no_phase_reset.patch
+	if scripts/four_state.sh $(BUILD)/four_state/fault/rtl $(BUILD)/four_state/fault/out; then \
+	  echo "planted fault not caught"; exit 1; fi
+	grep -q "^XCHECK FAIL" $(BUILD)/four_state/fault/out/run.log
