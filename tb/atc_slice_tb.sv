@@ -787,6 +787,60 @@ module atc_slice_tb;
     if (ecc_seen[1 - channel] != ecc_other) fail($sformatf("%s: st_ecc_error pulsed on the clean channel", what));
   endtask
 
+  // Extents A0 to A3 fill ways 0 to 3 of the set through RwD. A4 then takes way 0 with a flip
+  // armed on that write, which corrupts A1 in the Req copy unseen and leaves the pointer at
+  // way 1. The fill of N takes way 1, and a Req header to A2 offered a few cycles after that
+  // fill is sent reads the set while way 1 still holds the bad copy. N's way is clean once it
+  // is written, so N is walked once.
+  task automatic lookup_beside_fill(input int set, input int offset);
+    int filled [5];
+    int added;
+    int flips = atc_fault_pkg::flips_done;
+    int ecc_before [2];
+    int sent;
+    int waited = 0;
+    logic [30:0] granule;
+    string what = $sformatf("lookup beside a fill over a bad way, set %0d, offset %0d", set, offset);
+
+    for (int i = 0; i < 5; i++) begin
+      filled[i] = add_extent(granule_of(64 * (2 + i) + set, 0), granule_of(64 * (2 + i) + set, 99), 1'b1, 1'b1, 1'b0);
+    end
+    added = add_extent(granule_of(64 * 7 + set, 0), granule_of(64 * 7 + set, 99), 1'b1, 1'b1, 1'b0);
+    for (int i = 0; i < 5; i++) begin
+      if (i == 4) begin
+        atc_fault_pkg::flip_instance = REQ_MACRO_A;
+        atc_fault_pkg::flip_address = 32'(set);
+        atc_fault_pkg::flip_mask = '0;
+        atc_fault_pkg::flip_mask[128 + 105] = 1'b1;
+        atc_fault_pkg::flip_armed = 1'b1;
+      end
+      offer(RWD, address_of(granule_in(filled[i])));
+      wait_idle(1000, what);
+    end
+    if (atc_fault_pkg::flips_done == flips) fail($sformatf("%s: flip not applied", what));
+
+    ecc_before = ecc_seen;
+    granule = granule_in(added);
+    sent = fills_sent;
+    offer(RWD, address_of(granule));
+    while (fills_sent == sent && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    if (fills_sent == sent) fail($sformatf("%s: no fill for N", what));
+    wait_cycles(offset);
+    offer(REQ, address_of(granule_in(filled[2])));
+    wait_idle(1000, what);
+    for (int i = 0; i < 4; i++) begin
+      offer(RWD, address_of(granule));
+      offer(REQ, address_of(granule_in(filled[3])));
+    end
+    wait_idle(1000, what);
+    if (walks_of_key[granule] != 1) fail($sformatf("%s: N walked %0d times", what, walks_of_key[granule]));
+    if (ecc_seen[REQ] == ecc_before[REQ]) fail($sformatf("%s: bad way not reported", what));
+    if (ecc_seen[RWD] != ecc_before[RWD]) fail($sformatf("%s: error reported on the clean copy", what));
+  endtask
+
   task automatic test_ecc();
     int field_bits [10] = '{3, 40, 80, 87, 88, 89, 95, 102, 107, 115};
     string field_names [10] = '{"first", "last", "base", "read", "write", "wdis", "id", "present", "reserved", "check"};
@@ -870,6 +924,8 @@ module atc_slice_tb;
       wait_idle(2000, "stretched way");
       if (ecc_seen[channel] != ecc_before + 1) fail("stretched way: the failed way was not reported once");
     end
+
+    for (int offset = 0; offset < 4; offset++) lookup_beside_fill(40 + offset, offset);
   endtask
 
   // A set whose copy of one channel has a stuck bit in one way, filled through the other
@@ -979,6 +1035,38 @@ module atc_slice_tb;
     apply_reset(32);
     wait_cycles(4);
 
+    // the same with the roles of the channels swapped
+    for (int set = 0; set < 64; set++) begin
+      int errors_req = ecc_seen[REQ];
+      int errors_rwd = ecc_seen[RWD];
+      int filled [6];
+      for (int i = 0; i < 6; i++) begin
+        filled[i] = add_extent(granule_of(64 * (9 + i) + set, 0), granule_of(64 * (9 + i) + set, 99),
+                               1'b1, 1'b1, 1'b0);
+      end
+      for (int i = 0; i < 5; i++) begin
+        offer(REQ, address_of(granule_in(filled[i])));
+        wait_idle(1000, "RwD pointer, first five fills");
+      end
+      atc_fault_pkg::stuck_instance = RWD_MACRO_A;
+      atc_fault_pkg::stuck_address = 32'(set);
+      atc_fault_pkg::stuck_mask = '0;
+      atc_fault_pkg::stuck_mask[105] = 1'b1;
+      atc_fault_pkg::stuck_value = '1;
+      atc_fault_pkg::stuck_enable = 1'b1;
+      offer(REQ, address_of(granule_in(filled[5])));
+      wait_idle(1000, "RwD pointer, sixth fill");
+      for (int i = 0; i < 3; i++) offer(RWD, address_of(granule_in(filled[4])));
+      wait_idle(1000, "RwD pointer, refetch");
+      atc_fault_pkg::stuck_enable = 1'b0;
+      if (ecc_seen[RWD] != errors_rwd + 1 || ecc_seen[REQ] != errors_req) begin
+        fail($sformatf("RwD failure below the pointer in set %0d: %0d Req and %0d RwD errors, expected one RwD error",
+                       set, ecc_seen[REQ] - errors_req, ecc_seen[RWD] - errors_rwd));
+      end
+    end
+    apply_reset(32);
+    wait_cycles(4);
+
     // a thrashing set with the stuck way, traffic on both channels
     region_extents[other] = {};
     region_extents[other].push_back(add_extent(granule_of(other, 0), granule_of(other, 511), 1'b1, 1'b1, 1'b0));
@@ -1005,9 +1093,35 @@ module atc_slice_tb;
     if (ecc_seen[RWD] != errors_before[RWD]) fail("stuck bit: error reported on the clean copy");
   endtask
 
+  // Extent E spans regions 128 to 135 and is cached in way 0 of sets 0 to 6, then released,
+  // which leaves its stale copies there. F takes over the part of region 135 that E covered
+  // and is cached in way 0 of set 7. RwD headers to that part then stream through the scan of
+  // an unrelated release, which reads sets 0 to 6 first. Each must leave through F.
+  task automatic scan_with_stale_ways();
+    int stale;
+    int walks_before;
+    stale = add_extent(granule_of(128, 300), granule_of(135, 99), 1'b1, 1'b1, 1'b0);
+    for (int r = 128; r < 135; r++) offer(RWD, address_of(granule_of(r, 400)));
+    wait_idle(2000, "stale ways, caching E");
+    release_extent(stale, 1'b0);
+
+    void'(add_extent(granule_of(135, 0), granule_of(135, 199), 1'b1, 1'b1, 1'b0));
+    offer(RWD, address_of(granule_of(135, 150)));
+    wait_idle(2000, "stale ways, caching F");
+
+    walks_before = walk_count;
+    for (int i = 0; i < 100; i++) offer(RWD, address_of(granule_of(135, i)));
+    release_extent(add_extent(granule_of(100, 0), granule_of(100, 9), 1'b1, 1'b1, 1'b0), 1'b0);
+    wait_idle(2000, "stale ways, RwD stream through a scan");
+    if (walk_count != walks_before) begin
+      fail($sformatf("RwD hits on a cached extent walked %0d times during a scan", walk_count - walks_before));
+    end
+  endtask
+
   task automatic test_release_full();
     int index;
     longint started;
+    scan_with_stale_ways();
     warm_regions(0, 3);
     walk_latency_min = 6;
     walk_latency_max = 10;
@@ -1077,6 +1191,66 @@ module atc_slice_tb;
     wait_idle(4000, $sformatf("replay in flight, entry %0d slot %0d", entry, slot));
   endtask
 
+  // Entry E of granule G holds a Req header R0, a second header and an RwD header W, and the
+  // fill of E carries a flip in the Req copy. R0 misses on its replay and clears the way, and E
+  // walks again after the extent has left the list, so that walk answers unmapped. The found
+  // fill of entry B, sent some cycles after E's fill, holds W in the replay stage until the
+  // unmapped answer is back. In the recached variant the second header is an RwD header and
+  // B's granule lies in the same extent and set, so B's fill writes the extent back and W hits
+  // while the older RwD header is parked again. Otherwise the second header is a Req header,
+  // and W misses and must not leave with the status it was staged with.
+  task automatic replay_after_rewalk(input bit recache, input int delay, input int latency, input int round,
+                                     output bit rewalked);
+    int set = 9;
+    int region = 64 * (4 + round) + set;
+    int index = add_extent(granule_of(region, 0), granule_of(region, 99), 1'b1, 1'b1, 1'b0);
+    int flips = atc_fault_pkg::flips_done;
+    int waited = 0;
+    logic [30:0] granule = granule_of(region, 10);
+    logic [30:0] other = granule_of(region, 60);
+    string what = $sformatf("replay after a rewalk, %s, delay %0d, latency %0d",
+                            recache ? "recached" : "unmapped", delay, latency);
+
+    if (!recache) begin
+      void'(add_extent(granule_of(region + 1, 0), granule_of(region + 1, 99), 1'b1, 1'b1, 1'b0));
+      other = granule_of(region + 1, 60);
+    end
+    apply_reset(32);
+    wait_cycles(4);
+
+    // park the headers while both walks wait
+    table_hold = 1'b1;
+    atc_fault_pkg::flip_instance = REQ_COPY;
+    atc_fault_pkg::flip_address = 32'(set);
+    atc_fault_pkg::flip_mask = both_ways(105);
+    atc_fault_pkg::flip_armed = 1'b1;
+    offer(REQ, address_of(granule));
+    wait_cycles(6);
+    offer(recache ? RWD : REQ, address_of(granule));
+    wait_cycles(6);
+    offer(RWD, address_of(granule));
+    wait_cycles(6);
+    offer(REQ, address_of(other));
+    while (walks.size() < 2 && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    if (walks.size() != 2 || walks[0].key != granule) fail($sformatf("%s: walks not outstanding", what));
+
+    // E's fill now, B's fill after the delay, the next walk after the latency
+    list_version++;
+    extents[index].removed = list_version;
+    walks[0].due = cycle;
+    walks[1].due = cycle + delay;
+    last_due = walks[1].due;
+    walk_latency_min = latency;
+    walk_latency_max = latency;
+    table_hold = 1'b0;
+    wait_idle(2000, what);
+    if (atc_fault_pkg::flips_done == flips) fail($sformatf("%s: flip not applied", what));
+    rewalked = walks_of_key[granule] > 1;
+  endtask
+
   task automatic test_order();
     walk_latency_min = 20;
     walk_latency_max = 30;
@@ -1127,6 +1301,21 @@ module atc_slice_tb;
       end
     end
     expect_no_ecc("order");
+
+    // replays in flight while their entry walks again, over the timing of the other fill
+    // An early fill of B can scrub the bad way before R0 reads it, so not every case walks again.
+    for (int variant = 0; variant < 2; variant++) begin
+      int rewalks = 0;
+      for (int delay = 2; delay < 10; delay++) begin
+        for (int latency = 0; latency < 4; latency++) begin
+          bit rewalked;
+          replay_after_rewalk(variant == 1, delay, latency, 32 * variant + 4 * (delay - 2) + latency, rewalked);
+          rewalks += int'(rewalked);
+        end
+      end
+      $display("replay after a rewalk, variant %0d: %0d of 32 cases walked again", variant, rewalks);
+      if (rewalks == 0) fail("replay after a rewalk: R0 never made its entry walk again");
+    end
   endtask
 
   task automatic test_storm();
