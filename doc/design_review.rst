@@ -118,7 +118,7 @@ Findings
      - A replay that misses goes round again while a younger replay of its channel, already at the input, hits and leaves first.
      - high
      - Fixed in the RTL. A replay leaves only when no older header of its own channel is in the entry, and otherwise parks again without a walk.
-     - model variant ``replay_overtakes`` only. No committed run recreates the case.
+     - slice ``order`` (a rewalking entry swept against another entry's fill and the walk latency), model variant ``replay_overtakes``
    * - F2
      - A header sent back to the tail of its queue lands behind a younger header of its granule.
      - high
@@ -128,12 +128,12 @@ Findings
      - While fixing F1, a failed replay was found to leave with the entry's current status, which can belong to a newer walk than the one the replay was staged with.
      - medium
      - Fixed. A replay carries the status of the fill it was staged after and leaves with it.
-     - No directed run. The slice ``random`` run mixes unmapped and mapped granules but does not aim at the case.
+     - slice ``order`` (the same sweep with a Req header second, so that the RwD replay misses)
    * - F4
      - During a release scan the RwD copy's address follows the scan counter, so an RwD lookup reads the scanned set instead of its own. It can hit stale data of an invalid way there and translate through an extent released long before, or miss and walk for nothing.
      - high
-     - Open. RwD lookups must keep their own address during the scan, as the Interface document states.
-     - None. Found by reading the RTL and shown with a throwaway slice bench in the build folder, where a header accepted long after a release left with that release's media address.
+     - Fixed. RwD lookups keep their own address during the scan, which reads the Req copy alone.
+     - slice ``release_full`` (RwD headers streamed through an unrelated release next to a released extent)
 
 Known weaknesses
 ----------------

@@ -157,7 +157,8 @@ The copies are read by:
 * a fill, which reads the set in both copies, each copy counting on its own bit,
 * the release scan, which reads the Req copy and counts on bit 0.
 
-A way is valid here if its valid bit was set when it was read.
+A way is valid here if its valid bit was set when it was read and no earlier read had already found it bad.
+A bad way seen by a lookup is cleared for every later reader, so one bad way gives one pulse, even when a fill reads the set in the next cycle.
 The top's ``ECC_COUNT`` register counts these pulses.
 
 Cache SRAMs

@@ -191,7 +191,7 @@ and the committed run that covers it, named as in the Design review document.
      - Run
    * - F1
      - Two RwD writes to granule G park in one entry. Arm a flip of the Req copy of the way that the fill writes. Send a Req read to G so that it reaches the match stage in the same cycle as the first RwD replay, and answer the second walk while the second replay waits behind the fill. RwD media order to G must hold.
-     - none yet
+     - slice ``order``
    * - F2
      - Headers of one channel to G bounce on a full entry while the channel's own replay is staged or in the pipeline, for every entry and slot. Media order to G must hold and every header must leave.
      - slice ``order``, top ``sweep``
@@ -226,9 +226,10 @@ and the committed run that covers it, named as in the Design review document.
      - One flipped bit in each field of a cached way, on each channel. The header leaves correctly and the error is counted.
      - slice ``ecc``, top ``ecc``
 
-F1 is covered only by the pipeline model and its ``replay_overtakes``
-variant. No committed run places the Req lookup in the cycle of the first
-replay, so the RTL fix for it has not been exercised on purpose.
+The slice ``order`` run reaches F1 by sweeping a rewalking entry against
+another entry's fill and the walk latency. It fails on the RTL from before
+the fix, and that it still reaches the race on the fixed RTL rests on the
+sweep alone, since nothing at the ports shows it.
 
 Wide run
 --------
