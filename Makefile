@@ -19,6 +19,7 @@ include $(wildcard flow/atc_slice/level.mk)
 include $(wildcard flow/atc_table/level.mk)
 include $(wildcard flow/atc_top/level.mk)
 include $(wildcard scripts/checks.mk)
+include $(wildcard scripts/scan.mk)
 
 clean:
 	rm -rf $(BUILD)/*
