@@ -5,6 +5,7 @@ We took the top through synthesis, floorplan, power grid and detailed placement 
 909 ps to debug its flow before the partitions' abstracts exist. The top's RTL is the
 committed one, and ``atc_slice`` and ``atc_table`` are throwaway stand-ins in
 ``build/atc_top/standin``. Every timing figure below is therefore an estimate.
+The placement with the partitions' own views is recorded in ``atc_top_placed.rst``.
 
 Stand-in views
 --------------

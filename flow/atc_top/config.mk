@@ -3,6 +3,8 @@ LEVEL_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LEVEL_MACROS =
 LEVEL_SDC    = $(abspath $(LEVEL_DIR)/../../constraints/atc_top/func.sdc)
 export SCAN_NOT_LAST = *_sync.meta_n*
+# scan_in[19:0] and scan_out[19:0] pass through the partitions
+export SCAN_FIRST_CHAIN = 20
 
 include $(LEVEL_DIR)/../common/settings.mk
 
@@ -12,7 +14,12 @@ export ATC_TOP_WORK ?= $(WORK_HOME)
 # PARTITION VIEWS
 export ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
 export ATC_TABLE_VIEWS ?= $(ATC_ROOT)/build/atc_table/views
-ATC_PARTITIONS = $(ATC_SLICE_VIEWS)/atc_slice $(ATC_TABLE_VIEWS)/atc_table
+# The views come from placed databases without a clock tree. Their Liberty gives the
+# unbuffered clock net as clock tree paths (0.6 to 1.6 ns) while the port arcs assume
+# an ideal clock, and OpenSTA takes those paths off every boundary check. The flow
+# therefore reads copies without them until the views are written after the tree.
+export ATC_TOP_VIEWS = $(ATC_TOP_WORK)/views
+ATC_PARTITIONS = $(ATC_TOP_VIEWS)/atc_slice $(ATC_TOP_VIEWS)/atc_table
 
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(ATC_PARTITIONS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(ATC_PARTITIONS))
@@ -38,6 +45,10 @@ export PDN_TCL             = $(ATC_TOP_FLOW)/pdn.tcl
 # Regions are applied after global placement, which diverges on them as fences.
 export POST_GLOBAL_PLACE_TCL = $(ATC_TOP_FLOW)/global_place.tcl
 export PLACE_DENSITY         = 0.55
+# The partitions block M1 to M6, so the placer's congestion estimate marks every tile
+# over them (65% of the core) as overflowing and routability mode only reverts to its
+# snapshot. Congestion is judged by a global route of the placed database instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

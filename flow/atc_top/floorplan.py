@@ -8,6 +8,7 @@ import sys
 # KIT GRID
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+DBU = 0.001
 BUMP_PITCH = 50.0           # each rail's bumps
 M9_STRAP_PITCH = BUMP_PITCH / 2
 
@@ -61,7 +62,10 @@ def derive(slice_size, table_size):
     core = (CORE_MARGIN, CORE_MARGIN, width - CORE_MARGIN, height - CORE_MARGIN)
     keep_cx = width * KEEPOUT_CENTRE[0]
     keep_cy = height * KEEPOUT_CENTRE[1]
-    keepout = (keep_cx - keep_w / 2, keep_cy - keep_h / 2, keep_cx + keep_w / 2, keep_cy + keep_h / 2)
+    # Rounded outward to the database unit, so that the blockage covers the box that
+    # 40% and 60% of the die give however the check rounds it.
+    keepout = (down(keep_cx - keep_w / 2, DBU), down(keep_cy - keep_h / 2, DBU),
+               up(keep_cx + keep_w / 2, DBU), up(keep_cy + keep_h / 2, DBU))
 
     # SLICE ROWS, east-aligned so that slices 1 and 3 abut the east strip
     east_x = down(core[2] - CHANNEL, SITE_WIDTH)

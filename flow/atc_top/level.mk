@@ -5,8 +5,10 @@ export ATC_SLICE_VIEWS ATC_TABLE_VIEWS
 TOP_WORK    := $(BUILD)/atc_top
 TOP_RESULTS := $(call orfs_results,atc_top)
 TOP_PLAN    := $(TOP_WORK)/floorplan/floorplan.mk
+TOP_VIEWS   := $(TOP_WORK)/views/atc_slice_slow.lib
 
-.PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-early atc_top-check atc_top-picture atc_top-report
+.PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-early atc_top-check atc_top-picture atc_top-report \
+  atc_top-congestion
 
 atc_top-%: ORFS_THREADS = 4
 
@@ -17,13 +19,16 @@ $(TOP_PLAN): flow/atc_top/floorplan.py $(ATC_SLICE_VIEWS)/atc_slice.lef $(ATC_TA
 	  --table-lef $(ATC_TABLE_VIEWS)/atc_table.lef --out $(dir $@)
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 
-atc_top-synth: $(TOP_PLAN)
+$(TOP_VIEWS): flow/atc_top/ideal_views.py $(wildcard $(ATC_SLICE_VIEWS)/atc_slice* $(ATC_TABLE_VIEWS)/atc_table*)
+	$(PYTHON) flow/atc_top/ideal_views.py --out $(dir $@) $(ATC_SLICE_VIEWS)/atc_slice $(ATC_TABLE_VIEWS)/atc_table
+
+atc_top-synth: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,synth)
 
-atc_top-floorplan: $(TOP_PLAN)
+atc_top-floorplan: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,floorplan)
 
-atc_top-place: $(TOP_PLAN)
+atc_top-place: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,place)
 
 atc_top-check:
@@ -36,7 +41,11 @@ atc_top-early:
 atc_top-picture:
 	DUMP_ODB=$(TOP_RESULTS)/3_place.odb DUMP_FILE=$(TOP_WORK)/layout_dump.txt \
 	  openroad -no_init -exit flow/common/layout_dump.tcl
-	klayout -zz -r flow/common/layout_image.py -rd dump=$(TOP_WORK)/layout_dump.txt -rd png=runs/atc_top_trial.png
+	klayout -zz -r flow/common/layout_image.py -rd dump=$(TOP_WORK)/layout_dump.txt -rd png=runs/atc_top_placed.png
 
 atc_top-report:
 	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/atc_top/report_place.tcl RUN_LOG_NAME_STEM=report_place)
+
+atc_top-congestion:
+	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion_place \
+	  REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_FILE=$(TOP_WORK)/reports/3_place_congestion.txt)

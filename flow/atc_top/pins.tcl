@@ -5,6 +5,8 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set vertical_size {0.024 0.4}
 set horizontal_size {0.4 0.024}
+# place_pin takes the pin's centre, so each pin sits half its length inside the edge.
+set inset 0.2
 
 proc pin_centre {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -14,7 +16,7 @@ proc pin_centre {iterm} {
 
 # HEADS: straight above or below the slice's own head pin
 foreach head {0 1 2 3} {
-  set edge_y [expr {$head < 2 ? $die_y1 : 0.0}]
+  set edge_y [expr {$head < 2 ? $die_y1 - $inset : $inset}]
   foreach iterm [[$block findInst u_slice$head] getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![string match hd_* $name]} continue
@@ -33,14 +35,14 @@ foreach {near far direction} {1 0 -1 3 2 1} {
     set name [[$iterm getMTerm] getName]
     if {![string match mc_* $name]} continue
     lassign [pin_centre $iterm] x y
-    place_pin -pin_name [regsub {^mc_} $name "m${near}_"] -layer M4 -location [list $die_x1 $y] -pin_size $horizontal_size
+    place_pin -pin_name [regsub {^mc_} $name "m${near}_"] -layer M4 -location [list [expr {$die_x1 - $inset}] $y] -pin_size $horizontal_size
     lappend ends $y
   }
   set y [expr {$direction < 0 ? [tcl::mathfunc::min {*}$ends] - 4.0 : [tcl::mathfunc::max {*}$ends] + 4.0}]
   foreach iterm [[$block findInst u_slice$far] getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![string match mc_* $name]} continue
-    place_pin -pin_name [regsub {^mc_} $name "m${far}_"] -layer M4 -location [list $die_x1 $y] -pin_size $horizontal_size
+    place_pin -pin_name [regsub {^mc_} $name "m${far}_"] -layer M4 -location [list [expr {$die_x1 - $inset}] $y] -pin_size $horizontal_size
     set y [expr {$y + $direction * $pitch}]
   }
 }
@@ -57,7 +59,7 @@ foreach pattern {core_clk core_rst_n reg_rst_n reg_clk_phase test_mode scan_en s
 lassign $::atc_floorplan(region,register_block) rx0 ry0 rx1 ry1
 set y [expr {($ry0 + $ry1) / 2.0 - [llength $west] * $pitch}]
 foreach port $west {
-  place_pin -pin_name $port -layer M4 -location [list 0.0 $y] -pin_size $horizontal_size
+  place_pin -pin_name $port -layer M4 -location [list $inset $y] -pin_size $horizontal_size
   set y [expr {$y + 2 * $pitch}]
 }
 

@@ -4,6 +4,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
+# A level whose low scan ports belong to its partitions starts its own chains higher.
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set stripe_width [expr {4.0 * $dbu}]
 
 proc scan_net_of {block iterm name} {
@@ -29,6 +31,7 @@ if {$total < $chains} {
 set flops [lsort -integer -index 0 $flops]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
+  set bit [expr {$first_chain + $chain}]
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set group [lrange $flops $first $last]
@@ -62,20 +65,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {![string match $::env(SCAN_NOT_LAST) [[lindex $order $index 2] getName]]} break
     }
     if {$index < 0} {
-      utl::error FLW 932 "scan stitch: chain $chain has only flops that may not end it"
+      utl::error FLW 932 "scan stitch: chain $bit has only flops that may not end it"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
 
   # CHAIN
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    utl::error FLW 933 "scan stitch: no scan_in or scan_out bit $chain"
+    utl::error FLW 933 "scan stitch: no scan_in or scan_out bit $bit"
   }
   set feed [$scan_in getNet]
   if {$feed eq "NULL"} {
-    set feed [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set feed [odb::dbNet_create $block "scan_in\[$bit\]"]
     $scan_in connect $feed
   }
   foreach flop $order {
@@ -85,7 +88,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $si disconnect
     }
     $si connect $feed
-    set feed [scan_net_of $block [$inst findITerm QN] "scan_chain_${chain}_[$inst getName]"]
+    set feed [scan_net_of $block [$inst findITerm QN] "scan_chain_${bit}_[$inst getName]"]
   }
 
   # The RTL ties scan_out low. Move the port, or the port buffer in front
@@ -108,5 +111,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     odb::dbNet_destroy $tie_net
   }
-  utl::info FLW 934 "scan stitch: chain $chain has [llength $order] flops in $stripes stripes"
+  utl::info FLW 934 "scan stitch: chain $bit has [llength $order] flops in $stripes stripes"
 }
