@@ -20,6 +20,10 @@ table  T1         detailed placement  bc63353      +29.9     0          -8.9    
 table  T2         detailed placement  bc63353      -2.5      -3.1       -6.4       78        51.2%   255 x 96    4 um strips overflow
 table  T4         detailed placement  bc63353      +17.7     0          -8.3       1         52.4%   244 x 100   6 um strips
 top    T7         detailed placement  55e6541      -2.7      -11.6      +8.9                 6.5%    409 x 300   stand-in partition views
+top    P3         detailed placement  uncommitted  -83.4     -400.6                          6.1%    484 x 299   partition views, clock-tree arcs removed
+top    P6         detailed placement  6ea7cbd      -57.4     -310.5     -9.5       94,435    6.1%    484 x 299   misses on partition scan outputs; a
+                                                                                                                 5-iteration global route overflows
 =====  =========  ==================  ===========  ========  =========  =========  ========  ======  ==========  ===========================================
 
-Commit "uncommitted" means a run on RTL that was not yet committed as it stood. Records: ``atc_slice_trial.rst``, ``atc_table_trial.rst``, ``atc_top_trial.rst``.
+Commit "uncommitted" means a run on RTL that was not yet committed as it stood. Records: ``atc_slice_trial.rst``, ``atc_table_trial.rst``, ``atc_top_trial.rst``,
+``atc_top_placed.rst`` (where P3 and P6 are runs 3 and 6).
