@@ -13,7 +13,7 @@ BUMP_PITCH = 50.0           # each rail's bumps
 M9_STRAP_PITCH = BUMP_PITCH / 2
 
 # PLAN
-CHANNEL = 12.0              # channels, corridors and the east strip
+CHANNEL = 44 * ROW_HEIGHT    # channels, corridors and the east strip: 11.88 um, whole rows and sites under 12
 KEEPOUT_SIZE = (40.0, 30.0)
 KEEPOUT_CENTRE = (0.40, 0.60)
 CORE_MARGIN = 4 * ROW_HEIGHT
@@ -51,7 +51,7 @@ def derive(slice_size, table_size):
     strip = up(strip_rows * ROW_HEIGHT + ROW_HALO, ROW_HEIGHT)
 
     # HEIGHT: strip, slice row, corridor, middle band, corridor, slice row, strip
-    height = up(2 * (CORE_MARGIN + strip + slice_h + CHANNEL) + table_h + ROW_HEIGHT, ROW_HEIGHT)
+    height = up(2 * (CORE_MARGIN + strip + slice_h + CHANNEL) + table_h, ROW_HEIGHT)
 
     # WIDTH: the table must fit between the keep-out (plus a channel) and the east strip,
     # and each slice row must fit with its channel and the east strip.
