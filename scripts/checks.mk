@@ -46,3 +46,41 @@ four-state-fault:
 	if scripts/four_state.sh $(BUILD)/four_state/fault/rtl $(BUILD)/four_state/fault/out; then \
 	  echo "planted fault not caught"; exit 1; fi
 	grep -q "^XCHECK FAIL" $(BUILD)/four_state/fault/out/run.log
+
+# SLVT SHARE AND TOP CHANNELS
+TARGETS_CASES = $(wildcard tests/cases/targets_*.def)
+TARGETS_LOGS  = $(BUILD)/check_targets/cases
+targets_input = $(if $(filter %.def,$(DB)),--def $(DB) $(addprefix --lef ,$(LEF)),--db $(DB))
+
+.PHONY: check-slvt check-channels check-targets-cases
+
+check-slvt:
+	python3 scripts/check_targets.py slvt $(targets_input)
+
+check-channels:
+	python3 scripts/check_targets.py channels $(targets_input)
+
+# A case's file name gives the check (targets_slvt_*, targets_channels_*) and its first line
+# the failure it must raise. A missing database must fail as well.
+check-targets-cases:
+	@mkdir -p $(TARGETS_LOGS)
+	@test -n "$(TARGETS_CASES)" || { echo "no target cases"; exit 1; }
+	@for case in $(TARGETS_CASES); do \
+	  check=$$(basename $$case | cut -d_ -f2); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  log=$(TARGETS_LOGS)/$$(basename $$case .def).log; \
+	  test -n "$$expect" || { echo "$$case: no expect line"; exit 1; }; \
+	  if python3 scripts/check_targets.py $$check --def $$case --lef tests/cases/targets_partitions.lef > $$log 2>&1; then \
+	    echo "$$case: accepted, but must fail ($$log)"; exit 1; \
+	  fi; \
+	  grep -q "^$$expect" $$log || { echo "$$case: no '$$expect' ($$log)"; exit 1; }; \
+	  grep -q "^CHECK TARGETS FAIL" $$log || { echo "$$case: check did not finish ($$log)"; exit 1; }; \
+	  echo "$$case: rejected, $$expect"; \
+	done
+	@rm -f $(TARGETS_LOGS)/missing.odb
+	@log=$(TARGETS_LOGS)/missing_db.log; \
+	if python3 scripts/check_targets.py slvt --db $(TARGETS_LOGS)/missing.odb > $$log 2>&1; then \
+	  echo "missing database: accepted, but must fail ($$log)"; exit 1; \
+	fi; \
+	grep -q "^FAIL input" $$log || { echo "missing database: no 'FAIL input' ($$log)"; exit 1; }; \
+	echo "missing database: rejected, FAIL input"

@@ -30,6 +30,7 @@ SLICE_GP=build/atc_slice/results/asap7/atc_slice/base/3_3_place_gp.odb
 step "flow-atc_slice" "make ci-slice ORFS_THREADS=4 \
   && make check-floorplan CHECK_LEVEL=atc_slice \
   && make scan-flush scan-flush-fault LEVEL=atc_slice DB=\$PWD/$SLICE_GP \
+  && make check-slvt check-targets-cases DB=\$PWD/$SLICE_GP \
   && signoff run signoff/atc_slice.toml --early $SLICE_GP -j 2 --out $OUT/early-atc_slice"
 step "early-atc_table" "make atc_table-synth ORFS_THREADS=2 \
   && signoff run signoff/atc_table.toml --early build/atc_table/results/asap7/atc_table/base/1_2_yosys.v -j 1 --out $OUT/early-atc_table"
