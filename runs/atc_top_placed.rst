@@ -72,6 +72,7 @@ Run  Change                                                Stage       WNS (ps) 
                                                                                                           unbuffered
 5    4 with a buffer on the ``scan_en`` port               3_place     -57.6      -295.9      19          no effect
 6    5 with the case analysis lifted for one repair        3_place     -57.4      -310.5      19          kept
+7    6 with 11.88 um channels, corridors and east strip    3_place     -56.4      -301.6                  kept
 ===  ====================================================  ==========  =========  ==========  ==========  ===========
 
 Run 1 stayed in global placement for over six minutes, reverting to the same
@@ -269,3 +270,29 @@ What was not checked
 * The bump points in ``signoff/atc_top_base.toml`` were printed again by
   ``floorplan.py --sources`` for this outline, but no IR drop was computed
   on them.
+
+Run 7
+-----
+
+Run 6's channels and corridors came out at 12.04 and 12.15 um, over the 12 um
+limit, because each gap was rounded up to whole sites and rows and the die
+height carried a spare row. ``floorplan.py`` now makes every channel, corridor
+and the east strip 44 rows wide (11.88 um, also 220 sites) and drops the spare
+row, which gives a die of 484.542 x 298.890 um. Run 7 is run 6 on that
+floorplan, with the same partition views. ``make check-channels`` and
+``make atc_top-check`` pass on it::
+
+    PASS north row channel: u_slice0 to u_slice1 11.880 um, limit 12.0 um
+    PASS north corridor: u_slice0 to u_table 11.880 um, limit 12.0 um
+    PASS keep-out channel: keep-out to u_table 11.903 um, limit 12.0 um
+    PASS keepout: box 173.816 164.334 213.816 194.334, empty
+    PASS scan_chains: 24 of 24 chains from scan_in[k] to scan_out[k]
+
+Setup is as in run 6, and every failing setup path goes through a scan port:
+the scan outputs, worst ``scan_out[19]`` from the table at -56.4 ps (TNS
+-301.6 ps), and ``scan_in[23]`` into its chain's first flop at -3.7 ps. The
+media outputs now pass. Hold with ideal clocks is -9.6 ps at the fast corner,
+on the scan input of the core reset synchronizer's first stage. The picture above is
+run 7. The partitions' chains still end on flops deep inside the partitions, so
+the fix belongs to the partitions' stitch order and their next views, not to the
+top.

@@ -23,7 +23,8 @@ top    T7         detailed placement  55e6541      -2.7      -11.6      +8.9    
 top    P3         detailed placement  uncommitted  -83.4     -400.6                          6.1%    484 x 299   partition views, clock-tree arcs removed
 top    P6         detailed placement  6ea7cbd      -57.4     -310.5     -9.5       94,435    6.1%    484 x 299   misses on partition scan outputs; a
                                                                                                                  5-iteration global route overflows
+top    P7         detailed placement  65de368      -56.4     -301.6                          6.3%    484 x 299   11.88 um channels; misses on scan outputs
 =====  =========  ==================  ===========  ========  =========  =========  ========  ======  ==========  ===========================================
 
 Commit "uncommitted" means a run on RTL that was not yet committed as it stood. Records: ``atc_slice_trial.rst``, ``atc_table_trial.rst``, ``atc_top_trial.rst``,
-``atc_top_placed.rst`` (where P3 and P6 are runs 3 and 6).
+``atc_top_placed.rst`` (where P3, P6 and P7 are runs 3, 6 and 7).

@@ -8,7 +8,7 @@ Firmware writes the tables and releases media over AXI4-Lite, and a release clea
 
 ![atc_top placed with the partitions' views](runs/atc_top_placed.png)
 
-The top placed with the abstract views of the placed partitions (run P6 in runs/atc_top_placed.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west.
+The top placed with the abstract views of the placed partitions (run P7 in runs/atc_top_placed.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west.
 
 ## Status
 
@@ -23,13 +23,13 @@ The design is **not signed off**. The RTL, the benches, the protocol models and 
 | Top cells (plan) | 12,000 | 11,256 synthesized (55e6541), 14,560 placed (run P6) | 6ea7cbd, run P6 |
 | Slice placed WNS at SS | trial: no worse than -45 ps | -4.0 ps (TNS -20.6 ps), estimate | 5edd427, run S11 |
 | Table placed WNS at SS | trial: no worse than -45 ps | +17.7 ps, estimate | bc63353, run T4 |
-| Top placed WNS at SS | trial: no worse than -45 ps | **-57.4 ps**, estimate; scan outputs of the partitions' chains | 6ea7cbd, run P6 |
+| Top placed WNS at SS | trial: no worse than -45 ps | **-56.4 ps**, estimate; every failing path goes through a scan port | 65de368, run P7 |
 | Slice utilization | 54% | 53.6% | 5edd427, run S11 |
 | Table utilization | 52% | 52.4% | bc63353, run T4 |
 | SLVT share | at most 35% | slice 8.6%, table 21.3%, top 3.4% (placed) | runs S11, T4, P6 |
-| Top channels | at most 12 um | **12.04 and 12.15 um** in run P6; 11.88 um in the floorplan of 65de368, not yet placed | run P6 |
-| Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty of cells, blocked on M1 to M7 | 6ea7cbd, run P6, floorplan check |
-| Aspect ratio | about 1.5:1 | **1.62:1** (484.974 x 299.430 um) | run P6 |
+| Top channels | at most 12 um | 11.88 um (channels, corridors, east strip) | 65de368, run P7, check-channels |
+| Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty of cells, blocked on M1 to M7 | 65de368, run P7, floorplan check |
+| Aspect ratio | about 1.5:1 | **1.62:1** (484.542 x 298.890 um) | 65de368, run P7 |
 | Scan chains | 4 a partition, 24 at the top | all 24 flushed on the placed databases | fdd7578, scan flush |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, table 100% and 95%, top 96.7% and 80% | fdd7578, CI |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
