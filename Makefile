@@ -20,6 +20,7 @@ include $(wildcard flow/atc_table/level.mk)
 include $(wildcard flow/atc_top/level.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/scan.mk)
+include $(wildcard scripts/signoff.mk)
 
 clean:
 	rm -rf $(BUILD)/*
