@@ -102,7 +102,7 @@ Findings
    * - R2-4
      - A stuck SRAM cell clears its way, the refill prefers the invalid way, lands on the same cell, and the header misses for ever.
      - high
-     - Fixed, apart from W-1. After a syndrome failure in way w the set's pointer moves to w + 1, and the victim search never reaches the way below the pointer.
+     - Fixed. After a syndrome failure in way w the set's pointer moves to w + 1, and the victim search never reaches the way below the pointer.
      - slice ``stuck`` (every way of every set), top ``ecc`` and ``sweep``, model variant ``no_failed_way_hint``
    * - R2-5
      - After a register reset, firmware writes a release while an older one is busy, and the older completion is reported as the new one's.
@@ -138,12 +138,13 @@ Findings
 Known weaknesses
 ----------------
 
-These stand in the RTL as it is and are not fixed.
+These stand in the RTL as it is and are not fixed, W-1 aside.
 
-- W-1, victim race. When a lookup clears a way on a bad syndrome in the same
-  cycle as a fill's read of that set, the fill has already chosen its victim
-  and can write the failed way. With a stuck cell the header fails once more
-  and walks again, and the next fill avoids the way.
+- W-1, victim race, now closed. A fill used to choose its victim in the
+  cycle of its read, so a way that a lookup found bad in that cycle could
+  still be chosen. The fill now decides a cycle after its read, with every
+  pending clear masked, and the slice ``ecc`` run puts a lookup in that cycle
+  on a set with an unseen bad way.
 - W-2, DR-3 is resolved as one entry but not in one cycle. The second header
   is sent back and rewinds its channel's queue, which costs that channel a
   few cycles.

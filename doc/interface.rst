@@ -587,9 +587,9 @@ Hit and fill in one set
   invalid way of three starting at the set's pointer, else the pointer's way.
   A fill moves the pointer past its victim, and a syndrome failure in way
   ``w`` moves it to ``w + 1``.
-- A lookup that sees the failed way in the same cycle as the fill's read of
-  that set does not stop that fill from using it. The header then walks once
-  more, and the fill after that avoids the way.
+- The fill chooses its victim in its decide cycle, with every clear still
+  pending from an earlier lookup taken into account, so a way that a lookup
+  found bad before the fill's write is not chosen.
 - A way with a nonzero syndrome never hits, and its valid bit is cleared for
   both channels at the end of the cycle in which it was seen.
 - Fills to one slice are applied in the order the table sent them. Parked

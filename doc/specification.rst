@@ -127,10 +127,9 @@ the error is counted on ``st_ecc_error``, so the lookup misses and the walk
 refetches the extent. A fill writes nothing only when a valid way with a zero
 syndrome in both copies already covers the missed granule. After a syndrome
 failure in a set, the next fill in that set uses another way, so a stuck cell
-cannot make a header miss for ever. The victim order is otherwise free. A fill
-whose set read falls in the cycle in which a lookup sees the failure can still
-pick the failed way, and the header then walks once more before the rule takes
-hold.
+cannot make a header miss for ever. The victim order is otherwise free. The fill
+chooses its victim a cycle after its read, with the clears of earlier lookups
+taken into account.
 
 Releases
 ~~~~~~~~
