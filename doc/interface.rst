@@ -589,7 +589,7 @@ Hit and fill in one set
   ``w`` moves it to ``w + 1``.
 - The fill chooses its victim in its decide cycle, with every clear still
   pending from an earlier lookup taken into account, so a way that a lookup
-  found bad before the fill's write is not chosen.
+  found bad in any read before the fill's own is not chosen.
 - A way with a nonzero syndrome never hits, and its valid bit is cleared for
   both channels at the end of the cycle in which it was seen.
 - Fills to one slice are applied in the order the table sent them. Parked
