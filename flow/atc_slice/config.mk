@@ -21,3 +21,9 @@ export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# TIMING REPAIR
+# After the tree the slice's worst paths stop near -65 ps within about 150
+# repair iterations, and the remaining iterations over every failing endpoint
+# took over 15 minutes for little TNS. Repair covers the worst fifth.
+export TNS_END_PERCENT = 20

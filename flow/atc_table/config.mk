@@ -15,3 +15,16 @@ export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# With the tree's double-spaced root rule, global routing overflowed by one
+# or two tracks in tiles beside the banks, most of them crossed by clock
+# nets, and spent four rounds of 30 iterations dropping the rule one net at
+# a time. The tree is built without it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list $(CTS_BUF_LIST) -apply_ndr none
+
+# GLOBAL ROUTE
+# The floorplan stores the platform's layer adjustment in the database, so
+# the table's own is set again ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

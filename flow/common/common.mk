@@ -3,15 +3,16 @@
 #   $(call orfs,LEVEL,TARGETS)   runs ORFS for flow/LEVEL/config.mk with its
 #                                results in build/LEVEL/results/asap7/LEVEL/base
 #   $(eval $(call partition,LEVEL))
-#                                LEVEL-synth, LEVEL-place, LEVEL-report,
-#                                LEVEL-congestion, LEVEL-views and LEVEL-early
+#                                LEVEL-synth, LEVEL-place, LEVEL-route,
+#                                LEVEL-report, LEVEL-congestion, LEVEL-views
+#                                and LEVEL-early
 #                                for a level with a floorplan.py
 #   ORFS_THREADS                 threads for one ORFS run (default 6)
 #   ORFS_DONT_USE                cells kept out of synthesis and repair; it must
 #                                go on ORFS's command line, since the platform's
 #                                config.mk assigns DONT_USE_CELLS outright
-#   STAGE                        database that LEVEL-report, -congestion,
-#                                -views and -early read (default 3_place)
+#   STAGE                        database that LEVEL-report, -congestion
+#                                and -early read (default 3_place)
 
 FLOW_HOME     ?= /opt/orfs/flow
 ORFS_THREADS  ?= 6
@@ -31,7 +32,7 @@ define orfs
 endef
 
 define partition
-.PHONY: $(1)-synth $(1)-place $(1)-report $(1)-congestion $(1)-views $(1)-early
+.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-report $(1)-congestion $(1)-views $(1)-early
 
 # A new plan drops the floorplan and everything after it.
 $(BUILD)/$(1)/floorplan/plan.tcl: $(ROOT)/flow/$(1)/floorplan.py $(ROOT)/flow/common/plan.py
@@ -61,15 +62,17 @@ $(1)-congestion:
 	  REPORT_ODB=$(call orfs_results,$(1))/$(STAGE).odb \
 	  REPORT_FILE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE)_congestion.txt)
 
-# LEF and Liberty of one stage's database in build/LEVEL/views for the top.
-# Each corner is written in a session of its own, since with both loaded the
-# fast view takes the slow corner's clock to output.
-$(1)-views:
-	$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=$(STAGE) CORNERS=slow)
-	$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=$(STAGE) CORNERS=fast)
-	mkdir -p $(BUILD)/$(1)/views
-	cp $(call orfs_results,$(1))/$(1).lef $(call orfs_results,$(1))/$(1)_slow.lib \
-	  $(call orfs_results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/views/
+# Clock tree, routing, fill and GDS from the placed database
+$(1)-route:
+	$(call orfs,$(1),finish)
+
+# LEF, GDS and Liberty of the routed database in build/LEVEL/views for the
+# top. Each corner is written in a session of its own, since with several
+# loaded every view takes the slow corner's clock to output.
+$(1)-views: $(call orfs_results,$(1))/6_final.gds
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
 
 $(1)-early:
 	signoff run signoff/$(1).toml --early $(call orfs_results,$(1))/$(STAGE).odb --out $(BUILD)/$(1)/early

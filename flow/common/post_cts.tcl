@@ -1,3 +1,11 @@
+# SRAM CLOCK PINS
+foreach pair $::sram_clock_sinks {
+  lassign $pair sram gate
+  set net [[$gate findITerm CLK] getNet]
+  [$sram findITerm clk] connect $net
+  utl::info FLW 943 "[$sram getName] clocked from [$net getName]"
+}
+
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival gives reference pins only once the tree is built, so the
 # SDC is read again before the flow's own repair (SKIP_CTS_REPAIR_TIMING).

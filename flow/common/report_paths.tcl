@@ -11,6 +11,8 @@ if {[regexp {/[4-6]_[^/]*\.odb$} $::env(REPORT_ODB)]} {
 }
 read_sdc $::env(ATC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires are estimated on M5, as the tree was built.
+set_wire_rc -clock -layer M5
 # Wires are estimated once the cells have places.
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -19,7 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+# A routed database is read with the final report's extraction.
+set spef [file join [file dirname $::env(REPORT_ODB)] 6_final.spef]
+if {[regexp {/6_[^/]*\.odb$} $::env(REPORT_ODB)] && [file exists $spef]} {
+  read_spef $spef
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 
@@ -62,6 +68,13 @@ foreach corner {slow fast} {
     [sta::worst_slack -min -corner $corner]]
 }
 close $out
+if {[info exists ::clock_tree_built]} {
+  sta::redirect_file_append_begin $::env(REPORT_FILE)
+  foreach corner {slow fast} {
+    report_clock_skew -setup -corner $corner -digits 1
+  }
+  sta::redirect_file_end
+}
 
 # FAILING ENDPOINTS
 # One path for each, with its start and the number of cells on it

@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(foreach m,$(LEVEL_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical list serves only the views for the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The package, the wrappers and the level's own rtl/DESIGN_NAME*.sv
@@ -67,6 +69,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # CLOCK TREE AND REPAIR
 # Port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so repair waits for POST_CTS_TCL to re-read the SDC.
+export PRE_CTS_TCL           = $(ATC_COMMON)/pre_cts.tcl
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(ATC_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN     = 10
