@@ -31,16 +31,16 @@ Top register clock to QN (SDFHx1)        80
 150 um of M4/M5, one repeater            65           65
 Port buffer (BUFx4)                      25           25
 Top register setup                                    25
-Port register skew, 30 ps on each side   60           60
+Port register skew, 45 ps on each side   90           90
 Late derate on the above                 10           10
-Sum                                      240          185
+Sum                                      270          215
 Budget                                   300          300
 =======================================  ===========  ============
 
-The margin (60 ps in, 115 ps out) covers a station placed further than
+The margin (30 ps in, 85 ps out) covers a station placed further than
 150 um or a detour around the keep-out, which the top must then repeat.
-The 30 ps per side is the sign-off rule that port registers sit within 30 ps
-of the mean clock arrival on ASAP7.
+The 45 ps per side is sign-off's rule that every port register sits within
+5% of the period of the mean clock arrival.
 
 Budgets
 -------
@@ -63,3 +63,23 @@ since the top register's clock to output is always positive. ``scan_en`` is
 timed like any input in ``func``, so that the flow repairs hold on the scan
 paths, and is held high by case analysis in ``shift``. ``test_mode`` is not
 read inside either partition and carries only the common budget.
+
+Clock arrival after the tree
+----------------------------
+
+The mean clock arrival that the port delays count from is set by each
+partition's tree. Sign-off of the first routed table (run T9) measured it
+as follows, and the top's tree must deliver its own port registers at the
+same time within the same 5%.
+
+======  ====================  ==========================  ===========================
+Corner  Mean arrival (ps)     Worst port register (ps)    Port registers over 45 ps
+======  ====================  ==========================  ===========================
+SS      366.6                 472.2                       403 of 5,826
+TT      267.7                 343.6                       244 of 5,826
+FF      214.0                 273.7                       73 of 5,826
+======  ====================  ==========================  ===========================
+
+These figures rest on the typical-only SRAM views and are estimates. The
+spread comes from the gated branches of the tree, and it must shrink before
+the rule is met. The slice has no routed figures yet.

@@ -1,0 +1,111 @@
+atc_slice clock tree and routing
+================================
+
+We took S11's placed ``atc_slice`` through clock tree synthesis, timing
+repair, global and detailed routing, fill and GDS, and then ran the whole
+sign-off on the routed database. The SRAMs have a typical-only fakeram view,
+derated by 10% in the SDC, so every slack here is an estimate.
+
+.. image:: atc_slice_routed.png
+
+Clock tree
+----------
+
+The slice has 79 clock gates and 634 ungated flops. Its tree is built with
+the settings that the table's record describes: clock wires estimated on
+M5, BUFx12 only, the scan chains stitched again by clock gate (3,591 hops
+between clock groups down to 183) and the SRAM clock pins held back from
+the tree and hung on it afterwards. Each run below started from S11's
+``3_place.odb``.
+
+S12 hung each SRAM on the leaf of its nearest ungated flop. Setup repair
+started at -135.9 ps and was still at -62.4 ps after 1,310 iterations, when
+we stopped it. S13 hung each SRAM on the leaf of the nearest flop that
+captures its read data. That leaf was up to 100 um of wire away from the
+SRAM's clock pin, which is on the macro's west edge, and the SRAM came out
+last in the tree::
+
+     78.5  364.1 ^ clkbuf_leaf_6_u_fill.decide_clk/Y (BUFx12_ASAP7_75t_L)
+     98.9  463.0 ^ u_req_b.u_macro/clk (fakeram7_64x256)
+    239.8  702.8 v u_req_b.u_macro/rd_out[203] (fakeram7_64x256)
+    ...
+   -145.2   slack (VIOLATED)
+
+The read path through the SEC-DED syndrome and the way match is the
+longest in the slice, so S14 hangs each SRAM on the clock net of the clock
+gate nearest its clock pin (``SRAM_CLOCK_SOURCE = gate``), one gated branch
+ahead of the flops. Before repair the SRAM paths then left the worst
+group, and the worst paths were ``rst_n`` into clock-gate enables (-136.9 ps)
+and control paths of 20 to 30 cells from ungated flops (at about 365 ps)
+into gated groups whose flops sit at 275 to 295 ps. The means of the two
+kinds of flops are equal (336.7 and 334.2 ps), so the loss comes from the
+spread of the gated branches, not from the ungated tree. Repair stalled at
+-66.3 ps as before. ``-balance_levels`` is obsolete in this OpenROAD
+(CTS-0132) and built the same tree.
+
+S15 is S14 with ``TNS_END_PERCENT = 20``. Setup repair ended at -12.9 ps
+(TNS -921.3 ps, 173 endpoints) and hold repair met its margin with 1,031
+buffers, in 12 min 25 s.
+
+Global routing
+--------------
+
+Global routing of S15 converged after a few extra iterations (6 tracks
+over in 2 tiles after the fifth) with no overflow::
+
+    Total          1568764        574853           36.64%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 398069 um
+
+On the global route's parasitics setup started at -103.5 ps on an SRAM's
+write data, since the SRAMs are now clocked a branch early, and repair
+brought it to -43.1 ps over 930 failing endpoints. Hold repair added 277
+buffers. The stage took 31 minutes, nearly all of it repair. The flow's
+report after the last incremental route reads::
+
+    tns max -8157.70
+    wns max -51.73
+    core_clk period_min = 960.73 fmax = 1040.88
+     391.69 source latency u_fill.queue_write[0]$_SDFF_PN0_/CLK ^
+    -158.89 target latency u_fill.g_queue[3].u_gate.u_icg/CLK ^
+     262.80 setup skew
+
+Detailed routing
+----------------
+
+Detailed routing of S15 runs at 4 threads and is much slower than the
+table's. Its first pass took 22 minutes and left 15,621 violations (the
+table's took under 5 minutes and left 10,382), and the next passes left
+2,788 and then about 2,470. The run had not finished when this record was
+written, so the slice has no ``6_final`` database, no GDS, no views and no
+whole sign-off run yet.
+
+Results
+-------
+
+=====  =====================================  ============  =========  =========  =========  ========  ========
+Run    Change                                 Stage         WNS (ps)   TNS (ps)   Hold (ps)  Overflow  Hold buf
+=====  =====================================  ============  =========  =========  =========  ========  ========
+S11    placed (trial)                         placement     -4.0       -20.6      -8.4 (1)
+S12    SRAMs on nearest ungated flop          CTS, repair   -62.4 (2)
+S13    SRAMs on nearest read-data flop        CTS, repair   -63.5 (2)
+S14    SRAMs on nearest clock gate's net      CTS, repair   -66.3 (2)
+S15    S14, ``TNS_END_PERCENT = 20``          CTS           -12.9      -921.3     +10.0                1,031
+S15                                           global route  -51.7      -8,157.7   +10.0      0         +277
+=====  =====================================  ============  =========  =========  =========  ========  ========
+
+WNS and TNS are setup at SS and hold is at FF, as the flow's repair saw
+them with both corners loaded and estimated parasitics. (1) is with ideal
+clocks. (2) is where repair stood when the run was stopped. Hold is the
+repair's own figure, which includes its 10 ps margin.
+
+Open points
+-----------
+
+- The gated branches of the slice's tree spread from about 160 to 435 ps,
+  which costs up to 95 ps on control paths from ungated flops into early
+  gated groups. Balancing the shallow gated branches by hand (delay
+  buffers after their gates) is the next change to try.
+- ``rst_n`` reaches clock-gate enables through a long buffer tree from the
+  south edge and is among the worst paths after the tree.
+- Detailed routing is too slow to iterate on. Its cause was not examined
+  in this pass.

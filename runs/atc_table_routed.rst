@@ -1,0 +1,221 @@
+atc_table clock tree and routing
+================================
+
+We took T4's placed ``atc_table`` through clock tree synthesis, timing
+repair, global and detailed routing, fill and GDS, and then ran the whole
+sign-off on the routed database. The SRAMs have typical-only fakeram views,
+derated by 10% in the SDC, so every slack here is an estimate.
+
+.. image:: atc_table_routed.png
+
+Clock tree
+----------
+
+The trial's stock tree (BUFx24, the platform's clock wire RC of 51 ohm/um)
+left 237 ps of skew, and hold repair stopped at 9,445 buffers with 431
+violations. Three changes went in ahead of the tree, all in
+``flow/common/pre_cts.tcl``:
+
+- Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), and
+  the tree is built from BUFx12 alone (``CTS_BUF_LIST``).
+- The scan chains are stitched again by clock gate. Each chain keeps its
+  west-to-east share of the flops but visits them one clock group at a
+  time, which took the hops between groups from 3,369 to 140.
+- The SRAM clock pins are disconnected before the tree and hung on a
+  leaf afterwards (``post_cts.tcl``), so that the banks are not put on the
+  macro tree with the clock gates.
+
+The first try (T5) hung each bank on the leaf of its nearest ungated flop.
+The ungated register tree has only 71 sinks, and the tree builder had
+delayed it to match the gated branches, so the banks were clocked at
+654 ps against 296 ps for the earliest flop::
+
+    296.4         network latency bank_walk[20]$_DFF_P_/CLK
+            654.0 network latency g_bank[7].u_sram.u_macro/clk
+    ---------------
+    296.4   654.0 latency
+            357.6 skew
+
+Hold repair then started at -226.5 ps on the bank address pins and gave up
+at -20.7 ps (RSZ-0064). T6 hung each bank on the leaf of the nearest flop
+that captures its read data. Latency then ran from 296 to 474 ps, setup
+repair ended at -4.1 ps on one clock-gate enable, and hold repair met its
+10 ps margin with 2,387 buffers. That leaf is behind a clock gate, though,
+so the bank was clocked only while that gate was enabled. Sign-off's
+equivalence check found it on the routed T8::
+
+    FAIL  equiv        5 of 6 items passed, 90 s
+            fail macros: 9 of 1377 macro inputs differ from the synthesised netlist: u_index.u_macro/clk, ...
+
+T9 hangs each bank on the clock net of the clock gate nearest its clock
+pin. That net is ungated, and it is one branch ahead of the gated flops.
+
+Global routing
+--------------
+
+T6 did not route. The tiles in the strips north and south of the index
+channel (x = 80 to 100 um) were one or two tracks over, many of them
+crossed by clock nets with the tree's double-spaced rule, and the router
+spent four rounds of 30 iterations dropping that rule one net at a time
+(GRT-0273). T7 built the tree with ``-apply_ndr none``. Overflow fell from
+132 to 22 over 30 iterations but did not reach zero::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+T8 sets the layer adjustment to 0.20 in ``PRE_GLOBAL_ROUTE_TCL`` (the
+floorplan stores the platform's 0.25 in the database, so ``FASTROUTE_TCL``
+alone changes nothing after it). Global routing then converged with no
+overflow::
+
+    Total          2023925        724511           35.80%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 475701 um
+
+Repair on the global route's parasitics took setup from -54.4 ps to
+-10.3 ps (one endpoint, ``scan_en`` to a clock gate's SE pin) and inserted
+206 more hold buffers.
+
+Detailed routing and sign-off of T8
+-----------------------------------
+
+T8 routed clean in 19 min 50 s (violations 10,823, 1,675, 1,116, 15, 2, 2
+and 0 over the iterations), with 420,884 um of wire and 343,753 vias. The
+flow's final report read setup WNS -35.3 ps (TNS -136.6 ps) and two hold
+misses, and its own drop analysis, fed over every M6 strap, read 12.06%.
+
+The whole sign-off was stopped once equivalence had failed, since the
+database had to be rebuilt. The checks that had finished:
+
+==========  =======  ===============================================================
+Check       Result   Figure
+==========  =======  ===============================================================
+lock        PASS
+placement   PASS     4 of 4
+size        PASS     2 of 2
+structure   FAIL     32 constant outputs (``s0_dn_data[120]`` and on), 16 unread
+                     inputs (``fw_data[112]`` and on), none listed under [[allow]]
+design      PASS     14 of 14
+equiv       FAIL     9 SRAM clock pins differ from the synthesized netlist
+lvs         PASS     7 of 7
+crossings   PASS     2 of 2
+grid        PASS     7 of 7
+electrical  FAIL     14 pins over 320 ps slew at SS (worst ``_28730_/A`` 524 ps),
+                     ``scan_in[3]`` meets a flop with no port buffer
+parasitics  PASS     3 of 3
+slack       FAIL     setup -39.6 ps at SS (``rst_n`` to ``u_fixed_gate`` enable,
+                     21 endpoints), hold -2.2 ps at FF (``index_second`` to
+                     ``u_index`` ``we_in``)
+corners     PASS     11 of 11
+==========  =======  ===============================================================
+
+The constant outputs and unread inputs are in the RTL and were already in
+the synthesized netlist. ``scan_in[3]`` has no port buffer because the
+ports are buffered before the chains are stitched, and hold repair put a
+buffer behind the other three only.
+
+T9
+--
+
+T9 is T8 with each bank on its nearest clock gate's own clock net::
+
+    [INFO FLW-0943] g_bank\[4\].u_sram.u_macro clocked from delaynet_3_core_clk
+    [INFO FLW-0943] u_index.u_macro clocked from delaynet_7_core_clk
+
+Setup repair after the tree started at -209.9 ps and ended at -29.1 ps on
+one clock-gate enable (``u_bank_gate``), and hold repair met its margin
+with 1,363 buffers, a thousand fewer than T6 because the banks' inputs now
+arrive late against an early SRAM clock. Global routing converged with no
+overflow (464,404 um), and repair on its parasitics met setup (+0.2 ps) and
+added 260 hold buffers.
+
+T9 routed with one marker left, an M2 spacing between net ``_03977_`` and
+the index SRAM at (98.70, 43.19) um, which 50 further passes did not
+remove::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer          M2
+    Metal Spacing        1
+
+It has 408,315 um of wire and 330,265 vias. The flow's final report read
+setup WNS -27.9 ps (TNS -128.7 ps) and 98 hold misses, with both corners
+loaded and the SPEF read once, and its own drop analysis read 12.22%.
+
+Sign-off of T9
+--------------
+
+``signoff run signoff/atc_table.toml -j 4 --out build/atc_table/signoff``
+on T9 took 14 minutes::
+
+    SIGNOFF FAIL atc_table (not signed off): 21 passed; failed: structure, routing, ir, slack, clocks, electrical, record; ...
+
+Equivalence, LVS, drc (0 markers beyond the 19,094 that stock blocks
+share), bench, coverage, mutants, gate simulation, crossings and power
+(78.2 mW, 71.0 of it the SRAMs' own figure) pass. The design has 27,730
+placed cells, 4,532 um2 of cells and 71.5% utilization by sign-off's count
+(macros included). The failing checks:
+
+==========  ===============================================================
+Check       Figure
+==========  ===============================================================
+structure   32 constant outputs (``s0_dn_data[120]`` and on) and 16 unread
+            inputs (``fw_data[112]`` and on), none listed under [[allow]]
+electrical  39 pins over 320 ps slew at SS, 61 at FF (worst ``_27642_/A1``
+            346 ps at FF), ``scan_in[3]`` with no port buffer
+slack       setup -27.9 ps at SS (``match_hit[1]`` to ``result_stored[37]``,
+            11 endpoints), hold -12.1 ps at FF (``g_correct[0].stored[0]``
+            to ``g_fixed[0].data[0]``, 141 endpoints), -10.1 ps at SS
+clocks      port register skew 105.6 ps at SS against 45.5 ps (403 of 5,826
+            port registers over), clock pin slew 85.2 ps at TT against 60 ps
+            (73 pins, worst ``fixed_reading``)
+routing     one M2 spacing marker, ``_03977_`` against ``u_index.u_macro``
+            at (98.706, 43.200) um
+ir          VDD 3.88% (27.1 mV) and VSS 1.30% (9.08 mV) against 1%, fed
+            over the 19 M6 pin shapes of each net
+==========  ===============================================================
+
+The worst hold misses run from the stored data of a correction stage to
+its fixed data (D pins, two clock-gate groups). The flow's repair saw every
+hold path met with its 10 ps margin on the global route's parasitics, and
+its final report, with both corners loaded and the SPEF read once, counted
+98 misses. We did not trace the rest of the gap in this pass.
+
+Results
+-------
+
+=====  ======================================  ============  ========  =========  =========  ========  =========  ========
+Run    Change                                  Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  Hold buf   Router
+=====  ======================================  ============  ========  =========  =========  ========  =========  ========
+T4     placed (trial)                          placement     +17.7     0          -8.3 (1)   1
+trial  stock tree                              CTS           -3.6                 -130.4               9,445
+T5     BUFx12 on M5, scan by gate, SRAMs on    CTS           -22.4                -20.7                110
+       nearest ungated flop
+T6     SRAMs on a read-data flop's leaf        CTS           -4.1                 +10.0                2,387
+T6                                             global route                                  183 (2)
+T7     tree without NDR                        global route                                  22 (2)
+T8     layer adjustment 0.20                   routed        -35.3     -136.6     2 misses   0         +206       0
+T9     SRAMs on nearest clock gate's net       CTS           -29.1                +10.0                1,363
+T9                                             global route  +0.2                 +10.0      0         +260
+T9                                             sign-off      -27.9     -122.3     -12.1      0                    1
+=====  ======================================  ============  ========  =========  =========  ========  =========  ========
+
+WNS and TNS are setup at SS and hold is at FF. Up to the routed rows they
+are the flow's repair figures with both corners loaded and estimated
+parasitics, and hold includes its 10 ps margin. (1) is with ideal clocks.
+(2) is the overflow when global routing gave up. T8's row is the flow's
+final report, and T9's last row is sign-off's (TNS is its sum of misses).
+Router is the detailed router's marker count.
+
+The check ``record`` failed because ``runs/signoff.csv`` has no row for
+``atc_table``. This needs a run with ``--record``, which was not made.
+
+Not done
+--------
+
+- The SRAM spacing marker, the hold misses at sign-off, the slew misses,
+  the port register skew and the drop were not worked on in this pass.
+- The constant outputs and unread inputs come from the RTL and need either
+  an RTL change or a reasoned [[allow]] entry.
+- ``scan_in[3]`` needs a port buffer put in when the chains are stitched.
+- The views in ``build/atc_table/views`` are T9's routed views (LEF, GDS
+  and Liberty at slow, typical and fast, each corner in a session of its
+  own). Their timing is an estimate for the same reason as above.
