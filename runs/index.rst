@@ -3,28 +3,36 @@ Runs
 
 One row for each run that decided something. Each level's record gives the
 tool's lines, the cause and the fix. Slack is setup at SS after the flow's
-repair unless the stage says otherwise, hold is at FF with ideal clocks, and
-every timing figure rests on the typical-only fakeram views, so it is an
-estimate. Utilization is by the plan's formula. No run has reached detailed
-routing, so no DRC count exists yet.
+repair, and hold is at FF (with ideal clocks before the clock tree), unless
+the stage says sign-off. DRC is the detailed router's marker count, and the
+sign-off row adds the kit deck's. Every timing figure rests on the
+typical-only fakeram views, so it is an estimate. Utilization is by the
+plan's formula, except in the sign-off row, which gives the sign-off
+command's figure (cells, taps and macros over the core).
 
-=====  =========  ==================  ===========  ========  =========  =========  ========  ======  ==========  ===========================================
-Level  Run        Stage reached       Commit       WNS (ps)  TNS (ps)   Hold (ps)  Overflow  Util.   Core (um)   Note
-=====  =========  ==================  ===========  ========  =========  =========  ========  ======  ==========  ===========================================
-slice  S2         detailed placement  uncommitted  -121.6    -86,696    -9.1                 55.9%   225 x 80    stock ABC script, 16 miss entries
-slice  S4         detailed placement  uncommitted  -93.6     -73,807    -8.4       0         55.2%   236 x 80    delay-oriented ABC script
-slice  S6         detailed placement  uncommitted  -58.2     -13,938    -9.6       0         53.6%   208 x 80    8 miss entries; syndrome to valid state
-slice  S11        detailed placement  5edd427      -4.0      -20.6      -8.4       0         53.6%   207 x 80    lookup errors registered, fill decision
-                                                                                                                 registered
-table  T1         detailed placement  bc63353      +29.9     0          -8.9       0         57.9%   238 x 99    first plan, over utilization
-table  T2         detailed placement  bc63353      -2.5      -3.1       -6.4       78        51.2%   255 x 96    4 um strips overflow
-table  T4         detailed placement  bc63353      +17.7     0          -8.3       1         52.4%   244 x 100   6 um strips
-top    T7         detailed placement  55e6541      -2.7      -11.6      +8.9                 6.5%    409 x 300   stand-in partition views
-top    P3         detailed placement  uncommitted  -83.4     -400.6                          6.1%    484 x 299   partition views, clock-tree arcs removed
-top    P6         detailed placement  6ea7cbd      -57.4     -310.5     -9.5       94,435    6.1%    484 x 299   misses on partition scan outputs; a
-                                                                                                                 5-iteration global route overflows
-top    P7         detailed placement  65de368      -56.4     -301.6                          6.3%    484 x 299   11.88 um channels; misses on scan outputs
-=====  =========  ==================  ===========  ========  =========  =========  ========  ======  ==========  ===========================================
+=====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
+Level  Run   Stage reached       Commit       WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC      Util.   Core (um)   Note
+=====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
+slice  S2    detailed placement  uncommitted  -121.6    -86,696    -9.1                          55.9%   225 x 80    stock ABC script, 16 miss entries
+slice  S4    detailed placement  uncommitted  -93.6     -73,807    -8.4       0                  55.2%   236 x 80    delay-oriented ABC script
+slice  S6    detailed placement  uncommitted  -58.2     -13,938    -9.6       0                  53.6%   208 x 80    8 miss entries; syndrome to valid state
+slice  S11   detailed placement  5edd427      -4.0      -20.6      -8.4       0                  53.6%   207 x 80    lookup errors and fill decision registered
+slice  S15   detailed routing    ee649de      -51.7     -8,157.7   +10.0      0         2,486    53.6%   207 x 80    global-route figures; routing stopped
+                                                                                                                     unfinished after three passes
+table  T1    detailed placement  bc63353      +29.9     0          -8.9       0                  57.9%   238 x 99    first plan, over utilization
+table  T2    detailed placement  bc63353      -2.5      -3.1       -6.4       78                 51.2%   255 x 96    4 um strips overflow
+table  T4    detailed placement  bc63353      +17.7     0          -8.3       1                  52.4%   244 x 100   6 um strips
+table  T9    sign-off            ee649de      -27.9     -122.3     -12.1      0         1 / 0    71.5%   244 x 100   SIGNOFF FAIL: structure, routing, ir, slack,
+                                                                                                                     clocks, electrical, record
+top    T7    detailed placement  55e6541      -2.7      -11.6      +8.9                          6.5%    409 x 300   stand-in partition views
+top    P3    detailed placement  uncommitted  -83.4     -400.6                                   6.1%    484 x 299   partition views, clock-tree arcs removed
+top    P6    detailed placement  6ea7cbd      -57.4     -310.5     -9.5       94,435             6.1%    484 x 299   misses on partition scan outputs; a
+                                                                                                                     5-iteration global route overflows
+top    P7    detailed placement  65de368      -56.4     -301.6     -9.6                          6.3%    484 x 299   11.88 um channels; misses on scan ports
+=====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
-Commit "uncommitted" means a run on RTL that was not yet committed as it stood. Records: ``atc_slice_trial.rst``, ``atc_table_trial.rst``, ``atc_top_trial.rst``,
+Commit "uncommitted" means a run on files that were not yet committed as
+they stood. T9's DRC gives the router's markers, then the kit deck's.
+Records: ``atc_slice_trial.rst``, ``atc_slice_routed.rst``,
+``atc_table_trial.rst``, ``atc_table_routed.rst``, ``atc_top_trial.rst``,
 ``atc_top_placed.rst`` (where P3, P6 and P7 are runs 3, 6 and 7).

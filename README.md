@@ -12,7 +12,7 @@ The top placed with the abstract views of the placed partitions (run P7 in runs/
 
 ## Status
 
-The design is **not signed off**. The RTL, the benches, the protocol models and the CI checks are in place, and every level has been taken through detailed placement at full size. No level has been routed, and no whole sign-off run has been made. The open items are in signoff/pending.
+The design is **not signed off**. The RTL, the benches, the protocol models and the CI checks are in place, and every level has been taken through detailed placement at full size. The table has been routed to GDS and had one whole sign-off run, which ended SIGNOFF FAIL with 21 checks passing. The slice stopped in detailed routing, and the top is placed only. The open items are in signoff/pending.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -32,7 +32,8 @@ The design is **not signed off**. The RTL, the benches, the protocol models and 
 | Aspect ratio | about 1.5:1 | **1.62:1** (484.542 x 298.890 um) | 65de368, run P7 |
 | Scan chains | 4 a partition, 24 at the top | all 24 flushed on the placed databases | fdd7578, scan flush |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, table 100% and 95%, top 96.7% and 80% | fdd7578, CI |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: setup -27.9 ps, hold -12.1 ps, IR drop 3.88% against 1%, port-register skew 105.6 ps, one router marker, slew, structure; equivalence, LVS, DRC, bench, coverage, mutants, gate simulation, crossings and power pass | ee649de, run T9 |
+| Slice and top sign-off | SIGNOFF PASS | not run: the slice stopped in detailed routing (-51.7 ps at global route), the top is placed only | ee649de, run S15 |
 
 Slack figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
