@@ -14,10 +14,9 @@ export ATC_TOP_WORK ?= $(WORK_HOME)
 # PARTITION VIEWS
 export ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
 export ATC_TABLE_VIEWS ?= $(ATC_ROOT)/build/atc_table/views
-# The views come from placed databases without a clock tree. Their Liberty gives the
-# unbuffered clock net as clock tree paths (0.6 to 1.6 ns) while the port arcs assume
-# an ideal clock, and OpenSTA takes those paths off every boundary check. The flow
-# therefore reads copies without them until the views are written after the tree.
+# The views come from partitions with their clock trees (4_cts or 6_final),
+# so their clock tree path arcs give the tree builder each partition's
+# insertion delay.
 export ATC_TOP_VIEWS = $(ATC_TOP_WORK)/views
 ATC_PARTITIONS = $(ATC_TOP_VIEWS)/atc_slice $(ATC_TOP_VIEWS)/atc_table
 

@@ -10,6 +10,19 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_table} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# PARTITION M6 BLOCKAGE
+# The top reads the partition LEFs without their M6 obstruction (route_views.py) and
+# blocks M6 over each outline here. The global router removes the capacity of the layer
+# above a macro's top obstruction layer, so with M6 in the LEF it left no M7 over the
+# partitions at all. This must come before the power grid, whose M6 straps would
+# otherwise cross the partitions.
+set m6 [[$block getTech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # THERMAL MONITOR KEEP-OUT
 lassign [lmap value $::atc_floorplan(keepout) { expr {round($value * $dbu)} }] x0 y0 x1 y1
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1

@@ -7,7 +7,7 @@ TOP_RESULTS := $(call orfs_results,atc_top)
 TOP_PLAN    := $(TOP_WORK)/floorplan/floorplan.mk
 TOP_VIEWS   := $(TOP_WORK)/views/atc_slice_slow.lib
 
-.PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-early atc_top-check atc_top-picture atc_top-report \
+.PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-route atc_top-early atc_top-check atc_top-picture atc_top-report \
   atc_top-congestion
 
 atc_top-%: ORFS_THREADS = 4
@@ -19,8 +19,15 @@ $(TOP_PLAN): flow/atc_top/floorplan.py $(ATC_SLICE_VIEWS)/atc_slice.lef $(ATC_TA
 	  --table-lef $(ATC_TABLE_VIEWS)/atc_table.lef --out $(dir $@)
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 
-$(TOP_VIEWS): flow/atc_top/ideal_views.py $(wildcard $(ATC_SLICE_VIEWS)/atc_slice* $(ATC_TABLE_VIEWS)/atc_table*)
-	$(PYTHON) flow/atc_top/ideal_views.py --out $(dir $@) $(ATC_SLICE_VIEWS)/atc_slice $(ATC_TABLE_VIEWS)/atc_table
+# The top's flow reads a copy, so that a partition run can write new views
+# while the top is in progress. The copies' LEFs lose their M6 obstruction,
+# which floorplan.tcl puts back as a routing obstruction of the top.
+$(TOP_VIEWS): flow/atc_top/route_views.py $(wildcard $(ATC_SLICE_VIEWS)/atc_slice* $(ATC_TABLE_VIEWS)/atc_table*)
+	mkdir -p $(dir $@)
+	rm -f $(dir $@)*.gds
+	cp $(wildcard $(ATC_SLICE_VIEWS)/atc_slice.* $(ATC_SLICE_VIEWS)/atc_slice_*.lib \
+	  $(ATC_TABLE_VIEWS)/atc_table.* $(ATC_TABLE_VIEWS)/atc_table_*.lib) $(dir $@)
+	$(PYTHON) flow/atc_top/route_views.py $(dir $@)atc_slice.lef $(dir $@)atc_table.lef
 
 atc_top-synth: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,synth)
@@ -30,6 +37,10 @@ atc_top-floorplan: $(TOP_PLAN) $(TOP_VIEWS)
 
 atc_top-place: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,place)
+
+# Clock tree, routing, fill and GDS from the placed database
+atc_top-route: $(TOP_PLAN) $(TOP_VIEWS)
+	$(call orfs,atc_top,finish)
 
 atc_top-check:
 	$(MAKE) check-floorplan CHECK_LEVEL=atc_top CHECK_DB=$(TOP_RESULTS)/3_place.odb

@@ -32,7 +32,7 @@ define orfs
 endef
 
 define partition
-.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-report $(1)-congestion $(1)-views $(1)-early
+.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-report $(1)-congestion $(1)-views $(1)-views-cts $(1)-early
 
 # A new plan drops the floorplan and everything after it.
 $(BUILD)/$(1)/floorplan/plan.tcl: $(ROOT)/flow/$(1)/floorplan.py $(ROOT)/flow/common/plan.py
@@ -73,6 +73,14 @@ $(1)-views: $(call orfs_results,$(1))/6_final.gds
 	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
 	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
 	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
+
+# The same views from the clock tree's database, on estimated wires, so that
+# the top can be placed before the partition is routed.
+$(1)-views-cts: $(call orfs_results,$(1))/4_cts.odb
+	rm -f $(BUILD)/$(1)/views/$(1).gds
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_slow VIEWS_STAGE=4_cts CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_typical VIEWS_STAGE=4_cts CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
+	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_fast VIEWS_STAGE=4_cts CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
 
 $(1)-early:
 	signoff run signoff/$(1).toml --early $(call orfs_results,$(1))/$(STAGE).odb --out $(BUILD)/$(1)/early

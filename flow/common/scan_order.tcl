@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set stripe_width [expr {4.0 * $dbu}]
+source $::env(ATC_COMMON)/scan_ends.tcl
 
 proc scan_port_net {block name} {
   # The net behind a port buffer, if the port has one
@@ -59,6 +60,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+lassign [scan_pick_ends $block $flops $first_chain $chains $::env(SCAN_NOT_LAST)] starts ends flops
 set total [llength $flops]
 set flops [lsort -integer -index 0 $flops]
 
@@ -87,14 +89,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   incr hops [expr {[llength $keys] - 1}]
 
-  if {$::env(SCAN_NOT_LAST) ne ""} {
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![string match $::env(SCAN_NOT_LAST) [[lindex $order $index 2] getName]]} break
-    }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-  }
+  # The ends, picked beside the ports, go around the chain's body.
+  set order [concat [list [lindex $starts $chain]] $order [list [lindex $ends $chain]]]
 
   set feed [scan_port_net $block "scan_in\[$bit\]"]
+  set port_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
   foreach flop $order {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $feed
@@ -119,6 +118,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $sink disconnect
   }
   $sink connect $feed
+  # A scan_in that the RTL left unread got no port buffer, so it gets one now.
+  if {[scan_port_net $block "scan_in\[$bit\]"] eq $port_net} {
+    lassign [scan_pin_xy $block "scan_in\[$bit\]"] pin_x pin_y
+    set core [$block getCoreArea]
+    set margin [expr {2 * $dbu}]
+    set pin_x [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set pin_y [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$port_net getName] -location $location \
+      -buffer_name "scan_in_${bit}_port_buffer"
+    utl::info FLW 953 "scan order: port buffer added on scan_in\[$bit\]"
+  }
   utl::info FLW 951 "scan order: chain $bit has [llength $order] flops in [llength $keys] clock groups"
 }
 

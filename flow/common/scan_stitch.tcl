@@ -7,6 +7,7 @@ set chains $::env(SCAN_CHAINS)
 # A level whose low scan ports belong to its partitions starts its own chains higher.
 set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set stripe_width [expr {4.0 * $dbu}]
+source $::env(ATC_COMMON)/scan_ends.tcl
 
 proc scan_net_of {block iterm name} {
   set net [$iterm getNet]
@@ -28,6 +29,8 @@ set total [llength $flops]
 if {$total < $chains} {
   utl::error FLW 931 "scan stitch: $total scan flops for $chains chains"
 }
+lassign [scan_pick_ends $block $flops $first_chain $chains $::env(SCAN_NOT_LAST)] starts ends flops
+set total [llength $flops]
 set flops [lsort -integer -index 0 $flops]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -59,16 +62,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order {*}[lsort -integer $direction -index 1 $members]
   }
 
-  # Keep a flop named in SCAN_NOT_LAST (a synchroniser's first stage) off the end.
-  if {$::env(SCAN_NOT_LAST) ne ""} {
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![string match $::env(SCAN_NOT_LAST) [[lindex $order $index 2] getName]]} break
-    }
-    if {$index < 0} {
-      utl::error FLW 932 "scan stitch: chain $bit has only flops that may not end it"
-    }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-  }
+  # The chain's ends, picked above, go next to its ports; a flop named in
+  # SCAN_NOT_LAST (a synchroniser's first stage) never ends it.
+  set order [concat [list [lindex $starts $chain]] $order [list [lindex $ends $chain]]]
 
   # CHAIN
   set scan_in [$block findBTerm "scan_in\[$bit\]"]

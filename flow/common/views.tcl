@@ -4,8 +4,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# A view from before routing (VIEWS_STAGE, such as 4_cts) lets the top start
+# early, on estimated wires.
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # write_timing_model counts the clock port's driving cell into every arc,
@@ -33,5 +40,7 @@ set corner $::env(CORNERS)
 write_timing_model -scene $corner $views_dir/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef
-  file copy -force $::env(RESULTS_DIR)/6_final.gds $views_dir/$::env(DESIGN_NAME).gds
+  if {$stage eq "6_final"} {
+    file copy -force $::env(RESULTS_DIR)/6_final.gds $views_dir/$::env(DESIGN_NAME).gds
+  }
 }

@@ -1,0 +1,135 @@
+atc_top global route over the partitions
+========================================
+
+We routed copies of run P7's placed database globally to find out why the
+overflow of the top sits inside the partition outlines. Every route below
+uses the platform's layer adjustment of 0.25, signal layers M2 to M7 and 5
+extra iterations (``global_route -congestion_iterations 5 -allow_congestion``,
+``openroad -threads 3``), the same settings as the P6 figure in
+``atc_top_placed.rst``. On P7's database they give 126,969 instead of
+94,435. No detailed route, repair or timing was run.
+
+Cause
+-----
+
+The router gave no M7 to anything over a partition, because it had none
+there. We read capacity and usage back from the GCell grid after routing
+(GCells are 0.57 um square). Over every partition, every layer from M2 to
+M7 had zero free tracks, although the views block only M1 to M6. Elsewhere
+M7 has 6 free tracks a GCell (9 tracks less the adjustment). We then
+routed copies in which the partitions took LEF variants with the same pins
+and fewer obstruction layers:
+
+=================================  ==============  =========================================
+Obstruction in the partition LEF   Top layer       Free tracks a GCell over ``u_slice3``
+=================================  ==============  =========================================
+M1 to M6, as written               M7              none on any layer
+M1 to M6, as written               M8              M7 3
+M1 to M5                           M7              M6 3, M7 6
+M1 to M4                           M7              M5 4, M6 6, M7 6
+M1 to M5, M6 as a top obstruction  M7              M6 none, M7 6
+=================================  ==============  =========================================
+
+The router takes about half the capacity of the layer just above a macro's
+highest obstruction layer. If that layer is the top routing layer, it takes
+all of it. A routing obstruction of the top itself has no such effect. With
+the views as written, each partition is a wall on every layer. Because a
+wire costs the same anywhere inside one, the router runs nets straight
+through the partitions once the corridors are full. Of the 20,000 GCells
+listed in the congestion report (it stops at 10,000 a direction), 18,758
+lie inside a partition. Vertical overflow there (10,000 GCells) has no other
+cause, since M7 is vertical and free in the views.
+
+Fix
+---
+
+The top now reads LEF copies without the M6 obstruction and blocks M6 over
+each partition outline itself:
+
+* ``flow/atc_top/route_views.py`` removes M6 from the OBS section of the
+  copies in ``build/atc_top/views``, which ``level.mk`` makes. It fails if
+  a LEF has no OBS section or no M6 in it. The partitions' own views, the
+  hand-off LEFs, are not changed.
+* ``flow/atc_top/floorplan.tcl`` creates an M6 routing obstruction on the
+  bounding box of every block instance, before the power grid is built.
+
+The obstruction has to exist before ``pdn.tcl`` runs. We ran the floorplan
+stage with the stripped LEFs twice. Without the obstruction, 48 pieces of
+the top's M6 straps of each net ran across the partitions. With it, no M6
+strap lies over a partition, and the M6 to M7 vias onto the partitions'
+supply pins are unchanged (1,637 per net). One strap pair changed. The M6
+pair just north of the table (y 201.54 to 201.83 um) is now built and tied
+to M7, where before it was dropped next to the table's M6 obstruction.
+``pdn`` leaves out 56 M5 to M6 via stacks on it, so it warns 74 times
+instead of 18::
+
+   [WARNING PDN-0195] Removing 4 via(s) between M5 and M6 at (231.7320 um, 201.7690 um) for VDD
+
+Results
+-------
+
+The route after the fix used P7's placed database with the partitions
+swapped to LEFs without M6 and the M6 obstructions added. Placement does not
+read the obstructions, so this is what the fixed flow gives, apart from the
+M6 strap pair north of the table.
+
+==============================  ==================  ==================
+Figure                          Before              After
+==============================  ==================  ==================
+Total overflow                  126,969             77,760
+M2, M4, M6 overflow             67,364 / 9,624 /    3,714 / 8,664 /
+                                1,705               65,243
+M3, M5, M7 overflow             45,987 / 2,095 /    19 / 21 / 99
+                                194
+M7 demand                       1,710 (0.21%)       100,281 (4.22%)
+Listed GCells in partitions     18,758 of 20,000    9,234 of 10,054
+Vertical GCells listed          10,000              68
+==============================  ==================  ==================
+
+::
+
+   M6              780894        177459           22.73%             9 /  0 / 65243
+   M7             2374962        100281            4.22%             2 /  2 / 99
+   Total          8626974        976884           11.32%            27 /  5 / 77760
+
+Vertical routes now cross the partitions on M7. What is left is horizontal
+overflow, which the router puts on M6 over the table, ``u_slice3`` and
+``u_slice1``. M7 runs north to south, so nothing can carry east-west
+wires over a partition, and the overflow is the corridors' excess.
+
+Corridor demand
+---------------
+
+About 730 nets cross the line x = 330 um in the south half (pins on both
+sides), against about 460 free horizontal tracks in an 11.88 um corridor
+(M2 9, M4 6 to 9 and M6 6 a GCell row, 20.8 rows). The north half has
+about 590 at x = 330 um. Most of it comes from logic that stayed in the
+channel when ``regions.tcl`` moved the registers after global placement.
+For heads 0 and 2 the D input of every data register of the second station
+(``u_station1``, x about 370 um) and of the output register (x about 474 um)
+comes from a reset gate (NOR2) near x = 258 um, next to the first station.
+For 119 of head 2's 138 media outputs and 94 of head 0's, the output
+register's QN also goes back to an inverter or buffer there before it
+reaches the port. A media bit of head 2 therefore crosses x = 330 um up to
+five times instead of once, and ``repair_design`` has buffered every leg.
+Heads 1 and 3 are not affected, because their stations lie in the east
+strip next to their gates.
+
+Moving each register's private logic with it would remove the extra
+crossings. This covers the gates that drive only its D pin and the sole
+load of its Q or QN. An incremental global placement after the move would
+also work. With the gates beside their registers, we estimate about 250
+nets across the south corridor (138 media bits, about 70 walk nets of
+``u_slice3`` and ``u_table``, and scan, reset and enable nets), which fits
+the corridor. This is an estimate from pin positions, not a route. The
+channels and corridors can stay at 11.88 um.
+
+Not checked
+-----------
+
+* The fix has not been through the ORFS ``global_route`` step (pin access,
+  repair) or detailed routing. The M7 routes over the partitions were not
+  checked against the partitions' M7 supply straps in a detailed route.
+* ``make atc_top-check`` and the IR drop were not run on the new floorplan.
+* No slack with global-route parasitics was taken after the fix.
+* The placement change for the corridors was not made or routed.
