@@ -21,6 +21,8 @@ include $(wildcard flow/atc_top/level.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/scan.mk)
 include $(wildcard scripts/signoff.mk)
+include $(wildcard scripts/handoff.mk)
+include $(wildcard scripts/flat.mk)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,7 +22,7 @@ step() {
 
 # FUNCTION
 for level in atc_slice atc_table atc_top; do
-  step "function-$level" "signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 --out $OUT/signoff-$level"
+  step "function-$level" "signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 3 --out $OUT/signoff-$level"
 done
 
 # FLOW AND FLOORPLAN
@@ -38,6 +38,7 @@ step "early-atc_top" "make atc_top-ci-synth \
   && signoff run signoff/atc_top_early.toml --early build/atc_top/ci/atc_top_synth.v -j 1 --out $OUT/early-atc_top"
 step "model-self-test" "python3 model/atc_model.py --self-test"
 step "four-state" "make four-state four-state-fault"
+step "flat-and-ir-faults" "make flat-timing-fault ir-total-fault"
 
 # RESULTS
 passed=0

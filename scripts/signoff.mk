@@ -35,7 +35,8 @@ signoff-own: signoff-top
 	  SCAN_SLICE_DB=$(call final_odb,atc_slice) SCAN_TABLE_DB=$(call final_odb,atc_table) || failed=1; \
 	$(MAKE) check-slvt check-channels DB=$(call final_odb,atc_top) || failed=1; \
 	$(MAKE) check-floorplan CHECK_LEVEL=atc_top CHECK_DB=$(call final_odb,atc_top) || failed=1; \
-	echo "flat timing, summed IR drop and port-register skew have no script yet"; \
-	exit 1
+	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) ir-total || failed=1; \
+	exit $$failed
 
 signoff: signoff-runs signoff-own

@@ -48,3 +48,11 @@ reason = "asynchronous reset inputs from outside the block, each into a two-flop
 [power]
 sources.VDD = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 12.5, 275.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 62.5, 275.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 112.5, 275.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 162.5, 275.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 212.5, 275.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 262.5, 125.0], ["M9", 262.5, 175.0], ["M9", 262.5, 225.0], ["M9", 262.5, 275.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0], ["M9", 312.5, 125.0], ["M9", 312.5, 175.0], ["M9", 312.5, 225.0], ["M9", 312.5, 275.0], ["M9", 362.5, 25.0], ["M9", 362.5, 75.0], ["M9", 362.5, 125.0], ["M9", 362.5, 175.0], ["M9", 362.5, 225.0], ["M9", 362.5, 275.0], ["M9", 412.5, 25.0], ["M9", 412.5, 75.0], ["M9", 412.5, 125.0], ["M9", 412.5, 175.0], ["M9", 412.5, 225.0], ["M9", 412.5, 275.0], ["M9", 462.5, 25.0], ["M9", 462.5, 75.0], ["M9", 462.5, 125.0], ["M9", 462.5, 175.0], ["M9", 462.5, 225.0], ["M9", 462.5, 275.0]]
 sources.VSS = [["M9", 37.5, 50.0], ["M9", 37.5, 100.0], ["M9", 37.5, 150.0], ["M9", 37.5, 200.0], ["M9", 37.5, 250.0], ["M9", 87.5, 50.0], ["M9", 87.5, 100.0], ["M9", 87.5, 150.0], ["M9", 87.5, 200.0], ["M9", 87.5, 250.0], ["M9", 137.5, 50.0], ["M9", 137.5, 100.0], ["M9", 137.5, 150.0], ["M9", 137.5, 200.0], ["M9", 137.5, 250.0], ["M9", 187.5, 50.0], ["M9", 187.5, 100.0], ["M9", 187.5, 150.0], ["M9", 187.5, 200.0], ["M9", 187.5, 250.0], ["M9", 237.5, 50.0], ["M9", 237.5, 100.0], ["M9", 237.5, 150.0], ["M9", 237.5, 200.0], ["M9", 237.5, 250.0], ["M9", 287.5, 50.0], ["M9", 287.5, 100.0], ["M9", 287.5, 150.0], ["M9", 287.5, 200.0], ["M9", 287.5, 250.0], ["M9", 337.5, 50.0], ["M9", 337.5, 100.0], ["M9", 337.5, 150.0], ["M9", 337.5, 200.0], ["M9", 337.5, 250.0], ["M9", 387.5, 50.0], ["M9", 387.5, 100.0], ["M9", 387.5, 150.0], ["M9", 387.5, 200.0], ["M9", 387.5, 250.0], ["M9", 437.5, 50.0], ["M9", 437.5, 100.0], ["M9", 437.5, 150.0], ["M9", 437.5, 200.0], ["M9", 437.5, 250.0]]
+
+# COVERAGE
+# The loops inside ecc_masks stay counted, because an exclusion by text would
+# also take out the identical loops of ecc_encode and ecc_correct, which run.
+[[coverage.exclude]]
+module = "atc_pkg"
+text = ["ecc_positions()", "int position = 3", "(position & (position - 1))", "ecc_masks()"]
+reason = "ecc_positions and ecc_masks are called only to set the localparams ECC_POSITIONS and ECC_MASKS, so they run at elaboration and never in a simulated cycle"

@@ -1,0 +1,123 @@
+# FLAT TIMING AND PORT-REGISTER SKEW
+# Each level's netlist and per-corner SPEF come from its sign-off run by default. Any of them
+# can be pointed elsewhere on the command line, with {corner} standing for SS or FF.
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_WORK    ?= $(BUILD)/flat
+FLAT_JOBS    ?= 2
+
+FLAT_TOP_NETLIST   ?= $(FLAT_SIGNOFF)/atc_top/layout/final.v
+FLAT_TOP_SPEF      ?= $(FLAT_SIGNOFF)/atc_top/parasitics/{corner}.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/atc_slice/layout/final.v
+FLAT_SLICE_SPEF    ?= $(FLAT_SIGNOFF)/atc_slice/parasitics/{corner}.spef
+FLAT_TABLE_NETLIST ?= $(FLAT_SIGNOFF)/atc_table/layout/final.v
+FLAT_TABLE_SPEF    ?= $(FLAT_SIGNOFF)/atc_table/parasitics/{corner}.spef
+
+# LIBERTY
+# OpenSTA passes no rising edge through an ICG whose SE is held high, which leaves every gated
+# register untimed in shift. The run-time copies of the SEQ views drop the condition on that arc.
+# Every SEQ view holds ten ICG cells, so any other count of edits stops the rule.
+FLAT_NLDM    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_LIBERTY = $(FLAT_WORK)/liberty
+flat_seq     = $(foreach vt,RVT LVT SLVT,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+flat_cells   = $(foreach vt,RVT LVT SLVT, \
+  $(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(call flat_seq,$(1)) \
+  $(FLAT_NLDM)/fakeram7_64x256.lib $(FLAT_NLDM)/fakeram_256x128.lib
+
+$(FLAT_LIBERTY)/%.lib: $(FLAT_NLDM)/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational/ { arc = NR } \
+	  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && NR == arc + 1 { next } { print }' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^<') -eq 10
+	mv $@.tmp $@
+
+flat_corners = --liberty SS $(call flat_cells,SS) --liberty FF $(call flat_cells,FF)
+flat_run     = python3 scripts/flat_timing.py run --jobs $(FLAT_JOBS) $(flat_corners)
+
+# HIERARCHY
+flat_slices = $(foreach copy,0 1 2 3,--part u_slice$(copy) atc_slice $(FLAT_SLICE_NETLIST) '$(FLAT_SLICE_SPEF)')
+flat_table  = --part u_table atc_table $(FLAT_TABLE_NETLIST) '$(FLAT_TABLE_SPEF)'
+
+.PHONY: flat-timing flat-timing-tiny flat-timing-fault flat-timing-table
+
+flat-timing: $(call flat_seq,SS) $(call flat_seq,FF)
+	$(flat_run) --work $(FLAT_WORK)/atc_top \
+	  --top atc_top $(FLAT_TOP_NETLIST) '$(FLAT_TOP_SPEF)' $(flat_slices) $(flat_table) \
+	  --mode func constraints/atc_top/func.sdc --mode shift constraints/atc_top/shift.sdc
+
+# The table alone under a top that only passes its ports through. Its slack and port-register
+# figures can be set against the table's own sign-off run to show that the boundary nets are
+# joined correctly. The skew check always fails here, because the wrapper has no registers.
+flat-timing-table: $(call flat_seq,SS) $(call flat_seq,FF)
+	python3 scripts/flat_timing.py wrap $(FLAT_TABLE_NETLIST) atc_table u_table flat_table_top $(FLAT_WORK)/table_wrap
+	$(flat_run) --work $(FLAT_WORK)/table \
+	  --top flat_table_top $(FLAT_WORK)/table_wrap/flat_table_top.v $(FLAT_WORK)/table_wrap/flat_table_top.spef \
+	  $(flat_table) --mode func constraints/atc_table/func.sdc --mode shift constraints/atc_table/shift.sdc
+
+# TEST CASES
+FLAT_TINY = tests/cases/flat_tiny
+flat_tiny = $(flat_run) --top flat_tiny_top $(FLAT_TINY)/top.v $(1) \
+  --part u_part0 flat_tiny_part $(FLAT_TINY)/part.v $(2) --part u_part1 flat_tiny_part $(FLAT_TINY)/part.v $(2) \
+  --mode func $(FLAT_TINY)/func.sdc
+
+flat-timing-tiny: $(call flat_seq,SS) $(call flat_seq,FF)
+	$(call flat_tiny,$(FLAT_TINY)/top.spef,$(FLAT_TINY)/part.spef) --work $(FLAT_WORK)/tiny
+
+# The clean case must pass, and each planted fault must fail with its own message. A missing
+# SPEF must fail before timing.
+flat-timing-fault: flat-timing-tiny
+	@mkdir -p $(FLAT_WORK)/fault
+	@set -o pipefail; for fault in port_wire:setup clock_skew:spread missing_net:parasitics missing_file:missing; do \
+	  name=$${fault%%:*}; expect=$${fault##*:}; log=$(FLAT_WORK)/fault/$$name.log; \
+	  top=$(FLAT_TINY)/top.spef; part=$(FLAT_TINY)/part.spef; \
+	  case $$name in \
+	    port_wire) part=tests/cases/flat_fault_port_wire.spef ;; \
+	    clock_skew|missing_net) top=tests/cases/flat_fault_$$name.spef ;; \
+	    missing_file) part=$(FLAT_WORK)/fault/absent.spef ;; \
+	  esac; \
+	  if $(call flat_tiny,$$top,$$part) --work $(FLAT_WORK)/fault/$$name > $$log 2>&1; then \
+	    echo "$$name: accepted, but must fail ($$log)"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL .*$$expect" $$log || { echo "$$name: no FAIL line with '$$expect' ($$log)"; exit 1; }; \
+	  grep -q "^FLAT TIMING FAIL" $$log || { echo "$$name: check did not finish ($$log)"; exit 1; }; \
+	  echo "$$name: rejected, $$(grep -m1 "^FAIL .*$$expect" $$log)"; \
+	done
+
+# SUMMED IR DROP
+IR_TOP_REPORT   ?= $(FLAT_SIGNOFF)/atc_top/report.json
+IR_SLICE_REPORT ?= $(FLAT_SIGNOFF)/atc_slice/report.json
+IR_TABLE_REPORT ?= $(FLAT_SIGNOFF)/atc_table/report.json
+
+.PHONY: ir-total ir-total-cases ir-total-fault
+
+ir-total:
+	python3 scripts/ir_total.py --top atc_top $(IR_TOP_REPORT) \
+	  --part atc_slice $(IR_SLICE_REPORT) --part atc_table $(IR_TABLE_REPORT)
+
+ir-total-cases:
+	python3 scripts/ir_total.py --top atc_top tests/cases/ir_top.json \
+	  --part atc_slice tests/cases/ir_slice.json --part atc_table tests/cases/ir_table.json
+
+# The clean reports must pass. Each bad report replaces one of them and must fail with its own message.
+ir-total-fault: ir-total-cases
+	@mkdir -p $(FLAT_WORK)/ir_fault
+	@for fault in table_over:over slice_no_vss:drop/VSS top_unparsed:unparsed top_missing:missing; do \
+	  name=$${fault%%:*}; expect=$${fault##*:}; log=$(FLAT_WORK)/ir_fault/$$name.log; \
+	  top=tests/cases/ir_top.json; slice=tests/cases/ir_slice.json; table=tests/cases/ir_table.json; \
+	  case $$name in \
+	    table_over) table=tests/cases/ir_table_over.json ;; \
+	    slice_no_vss) slice=tests/cases/ir_slice_no_vss.json ;; \
+	    top_unparsed) top=tests/cases/ir_top_unparsed.json ;; \
+	    top_missing) top=$(FLAT_WORK)/ir_fault/absent.json ;; \
+	  esac; \
+	  if python3 scripts/ir_total.py --top atc_top $$top --part atc_slice $$slice --part atc_table $$table \
+	      > $$log 2>&1; then \
+	    echo "$$name: accepted, but must fail ($$log)"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL .*$$expect" $$log || { echo "$$name: no FAIL line with '$$expect' ($$log)"; exit 1; }; \
+	  grep -q "^IR TOTAL FAIL" $$log || { echo "$$name: check did not finish ($$log)"; exit 1; }; \
+	  echo "$$name: rejected, $$(grep -m1 "^FAIL .*$$expect" $$log)"; \
+	done
