@@ -212,6 +212,50 @@ detours the slack estimate drops to -184.3 ps (``scan_out[23]``, then
 ``scan_out[12]`` and ``m2_req_addr[28]``). Why the router keeps wires on
 the blocked layers instead of M7 has not been found yet.
 
+Runs 8 and 9
+------------
+
+Run 8 is run 7 with new partition views, written from the clock-tree
+databases of slice run S16 and table run T11 (``make atc_slice-views-cts``
+and ``atc_table-views-cts``), one corner a session. Both partitions now end
+each scan chain at the flop nearest its ``scan_out`` pin and start it at the
+flop nearest ``scan_in`` (``flow/common/scan_ends.tcl``), 7 to 14 um away,
+so the scan outputs left the worst group. The views carry the partitions'
+clock trees, and ``ideal_views.py`` is gone. Run 8 met every path but two
+media outputs of heads 0 and 2::
+
+   m2_rwd_addr[11] (output)              479.00  479.71   -0.71 (VIOLATED)
+   m0_rwd_addr[14] (output)              479.00  479.64   -0.64 (VIOLATED)
+
+Their output registers stand in the east strip, while the inverter behind
+each register's QN stayed near the first station at x = 258 um, so the bit
+crossed the corridor twice. Run 9 moves, with each register that
+``regions.tcl`` places, the gate that drives only its D pin and the
+inverters and buffers that are the only load of its output (three levels
+deep). It also reads partition LEFs without their M6 obstruction and blocks
+M6 over each outline in the top, as ``atc_top_route.rst`` explains. Run 9
+meets setup at SS on placement parasitics::
+
+   wns max 0.0
+   tns max 0.0
+   g_head[3].u_walk.u_down.out_data[126]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  846.21  845.98    0.23 (MET)
+
+===  ================================================  ==========  ========  ========  ===============================
+Run  Change                                            WNS (ps)    TNS (ps)  Hold (ps)  Worst path
+===  ================================================  ==========  ========  ========  ===============================
+7    11.88 um channels                                 -56.4       -301.6    -9.6      ``scan_out[19]``
+8    views of S16 and T11 after the tree, chain ends   -0.7        -1.4      -10.0     ``m2_rwd_addr[11]``
+     beside the scan ports
+9    8 with gates carried along with their registers,  +0.2        0         -10.0     walk station to ``u_slice3``
+     partitions without M6 in their LEF copies
+===  ================================================  ==========  ========  ========  ===============================
+
+Hold is with ideal clocks at the top. The views of S16 and T11 rest on
+placement parasitics inside the partitions, and the fast views were
+written with no wire capacitance (``EST-0018`` in the one-corner session),
+so the partition side of every boundary figure is an estimate until the
+views of the routed partitions replace them.
+
 Checks
 ------
 

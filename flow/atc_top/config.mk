@@ -23,6 +23,10 @@ ATC_PARTITIONS = $(ATC_TOP_VIEWS)/atc_slice $(ATC_TOP_VIEWS)/atc_table
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(ATC_PARTITIONS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(ATC_PARTITIONS))
 export ADDITIONAL_GDS  = $(wildcard $(addsuffix .gds,$(ATC_PARTITIONS)))
+# Views from a partition's clock-tree database come without GDS. The top's
+# GDS then holds empty partition cells until it is merged again with the
+# routed views.
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,(fakeram|atc_slice|atc_table).*)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(ATC_PARTITIONS))
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(ATC_PARTITIONS))
 

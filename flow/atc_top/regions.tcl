@@ -93,6 +93,38 @@ proc output_nets {insts} {
   return $nets
 }
 
+# Gates that serve one register alone go along with it: the driver of a D pin
+# whose net has no other load, and the inverters and buffers on its output.
+# Moving only the registers left their reset gates and output inverters in
+# the slice channels, so a media bit crossed the corridor up to five times
+# and the corridors overflowed at global route.
+proc carry_cone {inst x y depth} {
+  if {$depth == 0} return
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[supply_net $net]} continue
+    if {[$iterm isInputSignal]} {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {$driver eq $inst || ![$other isOutputSignal]} continue
+        if {[is_register $driver] || [is_partition $driver] || [$driver isFixed]} continue
+        $driver setLocation $x $y
+        carry_cone $driver $x $y [expr {$depth - 1}]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] != 2} continue
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {$load eq $inst || ![$other isInputSignal]} continue
+        if {![regexp {^(INV|BUF)} [[$load getMaster] getName]] || [$load isFixed]} continue
+        $load setLocation $x $y
+        carry_cone $load $x $y [expr {$depth - 1}]
+      }
+    }
+  }
+}
+
 # Each register is moved into its region straight after global placement. Kept as
 # groups, the regions held the detailed placer for over six minutes without end, so
 # they stay out of the database and legalization only nudges the registers.
@@ -108,6 +140,7 @@ proc move_into {name insts} {
     set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
     if {$x != [$box xMin] || $y != [$box yMin]} {
       $inst setLocation $x $y
+      carry_cone $inst $x $y 3
       incr moved
     }
   }
