@@ -23,7 +23,7 @@ The design is **not signed off**. The RTL, the benches, the protocol models and 
 | Top cells (plan) | 12,000 | 11,256 synthesized (55e6541), 14,560 placed (run P6) | 6ea7cbd, run P6 |
 | Slice placed WNS at SS | trial: no worse than -45 ps | -4.0 ps (TNS -20.6 ps), estimate | 5edd427, run S11 |
 | Table placed WNS at SS | trial: no worse than -45 ps | +17.7 ps, estimate | bc63353, run T4 |
-| Top placed WNS at SS | trial: no worse than -45 ps | **-56.4 ps**, estimate; every failing path goes through a scan port | 65de368, run P7 |
+| Top placed WNS at SS | trial: no worse than -45 ps | +0.2 ps (TNS 0), estimate, with partition views written after their clock trees | 956b466, run P9 |
 | Slice utilization | 54% | 53.6% | 5edd427, run S11 |
 | Table utilization | 52% | 52.4% | bc63353, run T4 |
 | SLVT share | at most 35% | slice 8.6%, table 21.3%, top 3.4% (placed) | runs S11, T4, P6 |
