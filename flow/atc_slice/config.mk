@@ -27,3 +27,8 @@ export PLACE_DENSITY = 0.62
 # repair iterations, and the remaining iterations over every failing endpoint
 # took over 15 minutes for little TNS. Repair covers the worst fifth.
 export TNS_END_PERCENT = 20
+
+# GLOBAL ROUTE
+# The floorplan stores the platform's layer adjustment in the database, so
+# the slice's own is set again ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

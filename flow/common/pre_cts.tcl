@@ -6,6 +6,21 @@ set_wire_rc -clock -layer M5
 # SCAN ORDER
 source $::env(ATC_COMMON)/scan_order.tcl
 
+# CLOCK GATE DRIVE
+# ICGx1 drove its branch's first buffer with 77 ps of slew at FF on the
+# table, and a flop on a gate alone saw 85 ps at TT against the 60 ps
+# clock-pin limit. Every gate takes the x3 drive before the tree is built,
+# so that the tree builder times the branches with it; the clock tree
+# step legalises the wider cells.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    incr resized
+  }
+}
+utl::info FLW 945 "$resized clock gates resized to ICGx3"
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own with
 # the clock gates, and the ungated register tree came out 300 ps later than
@@ -17,7 +32,8 @@ source $::env(ATC_COMMON)/scan_order.tcl
 set block [ord::get_db_block]
 set ::sram_clock_sinks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  # The top's partitions are blocks too, and stay on the tree.
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]

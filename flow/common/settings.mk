@@ -73,7 +73,13 @@ export PRE_CTS_TCL           = $(ATC_COMMON)/pre_cts.tcl
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(ATC_COMMON)/post_cts.tcl
+# A 20 ps margin took the table's hold repair after the tree to 5,798
+# endpoints, about one a flop, and past the buffer limit
+# (run T10), so the margin stays at 10 ps.
 export HOLD_SLACK_MARGIN     = 10
+# Sign-off found 39 pins over the 320 ps slew limit at SS on T9 (worst
+# 346 ps) after the flow's repair had met it on estimated wires.
+export SLEW_MARGIN           = 20
 export SETUP_SLACK_MARGIN    = 0
 export TNS_END_PERCENT       = 100
 
