@@ -53,5 +53,16 @@ export PLACE_DENSITY         = 0.55
 # snapshot. Congestion is judged by a global route of the placed database instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# CLOCK TREE
+# A partition's arcs count from its clock pin and already include its own
+# tree, so its pin is clocked with the top's registers. Read as insertion
+# delay, the views' clock tree paths made the tree builder delay every top
+# register by about 380 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# Repair on the global route's wires would meet the same hold paths as after
+# the tree, so the top is routed as the tree's repair left it.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -27,7 +27,7 @@ $(TOP_VIEWS): flow/atc_top/route_views.py $(wildcard $(ATC_SLICE_VIEWS)/atc_slic
 	rm -f $(dir $@)*.gds
 	cp $(wildcard $(ATC_SLICE_VIEWS)/atc_slice.* $(ATC_SLICE_VIEWS)/atc_slice_*.lib \
 	  $(ATC_TABLE_VIEWS)/atc_table.* $(ATC_TABLE_VIEWS)/atc_table_*.lib) $(dir $@)
-	$(PYTHON) flow/atc_top/route_views.py $(dir $@)atc_slice.lef $(dir $@)atc_table.lef
+	$(PYTHON) flow/atc_top/route_views.py --libs $(dir $@)*.lib -- $(dir $@)atc_slice.lef $(dir $@)atc_table.lef
 
 atc_top-synth: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,synth)
