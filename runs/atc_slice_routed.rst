@@ -2,9 +2,10 @@ atc_slice clock tree and routing
 ================================
 
 We took S11's placed ``atc_slice`` through clock tree synthesis, timing
-repair, global and detailed routing, fill and GDS, and then ran the whole
-sign-off on the routed database. The SRAMs have a typical-only fakeram view,
-derated by 10% in the SDC, so every slack here is an estimate.
+repair, global and detailed routing, fill and GDS. S15 stopped in detailed
+routing, and S16 reached GDS and a whole sign-off run (``atc_signoff.rst``).
+The SRAMs have a typical-only fakeram view, derated by 10% in the SDC, so
+every slack here is an estimate.
 
 .. image:: atc_slice_routed.png
 
@@ -79,6 +80,36 @@ table's took under 5 minutes and left 10,382), and the next passes left
 written, so the slice has no ``6_final`` database, no GDS, no views and no
 whole sign-off run yet.
 
+S16
+---
+
+S16 starts again from S11's ``3_place.odb`` with four changes, all made
+in the clock-tree stage or later:
+
+- Each scan chain now starts at the flop nearest its ``scan_in`` pin and
+  ends at the flop nearest its ``scan_out`` pin, 6 to 9 um away, and each
+  ``scan_in`` gets a port buffer (``scan_ends.tcl``, ``scan_order.tcl``).
+- Every clock gate is resized from ICGx1 to ICGx3 before the tree.
+- Repair keeps a 20% slew margin.
+- Global routing keeps half of M2 and 30% of M3 free
+  (``flow/atc_slice/global_route.tcl``), because M2 held most of S15's
+  first-pass markers.
+
+The tree's setup repair ended at +0.4 ps (S15: -12.9 ps) with 1,036 hold
+buffers. Global routing converged with no overflow (398,011 um, 38.5% of
+the resources), and repair on its wires ended at -38.5 ps (S15: -51.7 ps)
+on an SRAM's write data, with 129 hold buffers. Detailed routing at 8
+threads converged in six passes and 51 minutes::
+
+   passes      1       2      3      4    5    6
+   markers  12,586  2,110  1,743    32    9    0
+
+The flow's final report reads -50.3 ps at SS (``u_fill.queue_read[0]`` to
+the write data of ``u_req_a.u_macro``) and 259.6 ps of setup skew between
+an ungated flop and a clock gate. S16 does not have the partition grid of
+``partition_grid.rst`` or the branch balance of ``clock_balance.rst``,
+which came later and start from the floorplan and the clock tree.
+
 Results
 -------
 
@@ -91,12 +122,17 @@ S13    SRAMs on nearest read-data flop        CTS, repair   -63.5 (2)
 S14    SRAMs on nearest clock gate's net      CTS, repair   -66.3 (2)
 S15    S14, ``TNS_END_PERCENT = 20``          CTS           -12.9      -921.3     +10.0                1,031
 S15                                           global route  -51.7      -8,157.7   +10.0      0         +277
+S16    S15 with chain ends, ICGx3, slew       CTS           +0.4       0          +10.0                1,036
+       margin, M2/M3 room in global route
+S16                                           global route  -38.5      -4,227.6   +10.0      0         +129
+S16                                           routed (3)    -50.3      -5,577.1   -1.1       0
 =====  =====================================  ============  =========  =========  =========  ========  ========
 
 WNS and TNS are setup at SS and hold is at FF, as the flow's repair saw
 them with both corners loaded and estimated parasitics. (1) is with ideal
 clocks. (2) is where repair stood when the run was stopped. Hold is the
-repair's own figure, which includes its 10 ps margin.
+repair's own figure, which includes its 10 ps margin. (3) is the flow's
+final report on the extracted wires, with hold without margin.
 
 Open points
 -----------

@@ -47,3 +47,13 @@ reason = "flops are swapped to scan flops after floorplan and stitched after glo
 what = "unread_input"
 names = ["test_mode"]
 reason = "nothing in the partition depends on test mode, since its clock gates take scan_en and its reset arrives synchronous from the top"
+
+[[allow]]
+what = "constant_output"
+names = ["up_entry[3]", "up_entry[4]"]
+reason = "up_entry is five bits wide for up to 32 miss entries, and with MISS_ENTRIES at 8 its top two bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["dn_data[120]", "dn_data[121]", "dn_data[122]", "dn_data[123]", "dn_data[124]", "dn_data[125]", "dn_data[126]", "dn_data[127]"]
+reason = "a fill carries a 112-bit entry and its 8 check bits, and a release its interval in bits 49:0, so bits 127:120 of the down channel carry nothing"

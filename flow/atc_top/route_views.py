@@ -30,6 +30,37 @@ def strip_layer(text, layer):
     return text[:start + 7] + "".join(kept) + text[end + 1:]
 
 
+def trim_edges(text, margin):
+    """Pull every OBS rectangle back from the four edges of the outline."""
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    if not size:
+        raise ValueError("no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    start = text.find("\n  OBS\n")
+    if start < 0:
+        raise ValueError("no OBS section")
+    end = text.find("\n  END\n", start)
+    if end < 0:
+        raise ValueError("OBS section has no END")
+    lines = text[start:end].splitlines(True)
+    trimmed = 0
+    for index, line in enumerate(lines):
+        rect = re.match(r"(\s*RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)( ;.*)", line, re.S)
+        if not rect:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:5])
+        x0, y0 = max(x0, margin), max(y0, margin)
+        x1, y1 = min(x1, width - margin), min(y1, height - margin)
+        if x1 <= x0 or y1 <= y0:
+            lines[index] = ""
+        else:
+            lines[index] = f"{rect.group(1)}{x0:g} {y0:g} {x1:g} {y1:g}{rect.group(6)}"
+        trimmed += 1
+    if not trimmed:
+        raise ValueError("OBS has no rectangle")
+    return text[:start] + "".join(lines) + text[end:]
+
+
 def without_clock_tree_paths(text):
     kept = []
     position = 0
@@ -81,6 +112,14 @@ def main():
             continue
         try:
             text = strip_layer(text, args.layer)
+            # With the obstruction over the whole outline, the router's pin
+            # access found no access point for edge pins on M4 and M5
+            # (DRT-0073, a slice's mc_req_addr[0] and the table's core_clk).
+            # Every obstruction stops 0.3 um short of the four edges, which
+            # leaves room for stubs onto the pins. The top's router may also
+            # use that band beside a partition's own edge wires: the top's
+            # DRC on the merged GDS is what judges it.
+            text = trim_edges(text, 0.3)
         except ValueError as error:
             sys.exit(f"route_views: {path}: {error}")
         with open(path, "w") as sink:

@@ -1,0 +1,29 @@
+name,figure,value
+atc_slice,bench_hit_latency_cycles,4
+atc_slice,bench_lookups_per_kcycle,2000
+atc_slice,bench_refill_lookups_per_kcycle,2000
+atc_slice,cell_area_um2,5226.45
+atc_slice,core_area_um2,16572.2
+atc_slice,die_area_um2,17197.4
+atc_slice,excepted_endpoints,0
+atc_slice,exceptions,1
+atc_slice,hold_slack_ns,0.000649
+atc_slice,period_ns,0.909
+atc_slice,power_mw,37.1469
+atc_slice,setup_slack_ns,-0.050324
+atc_slice,synth_cells,33571
+atc_slice,timed_endpoints,28667
+atc_slice,wire_length_um,330743
+atc_table,bench_table_walks_per_kcycle,1000
+atc_table,cell_area_um2,4613.51
+atc_table,core_area_um2,24406.2
+atc_table,die_area_um2,25153.5
+atc_table,excepted_endpoints,0
+atc_table,exceptions,1
+atc_table,hold_slack_ns,-0.008749
+atc_table,period_ns,0.909
+atc_table,power_mw,79.0841
+atc_table,setup_slack_ns,-0.048106
+atc_table,synth_cells,22645
+atc_table,timed_endpoints,33317
+atc_table,wire_length_um,415478
