@@ -29,6 +29,17 @@ top    P3    detailed placement  uncommitted  -83.4     -400.6                  
 top    P6    detailed placement  6ea7cbd      -57.4     -310.5     -9.5       94,435             6.1%    484 x 299   misses on partition scan outputs; a
                                                                                                                      5-iteration global route overflows
 top    P7    detailed placement  65de368      -56.4     -301.6     -9.6                          6.3%    484 x 299   11.88 um channels; misses on scan ports
+slice  S16   sign-off            c55ba4d      -50.3     -5,577.1   +0.6       0         0                207 x 80    SIGNOFF FAIL: ir, slack, clocks, electrical,
+                                                                                                                     structure; 22 checks pass
+table  T10   clock tree          uncommitted                                                             244 x 100   hold margin 20 ps: repair ran out of buffers
+                                                                                                                     (RSZ-0060)
+table  T11   routed              uncommitted  -54.3                                     0                244 x 100   flow's final report; scan_en into clock gates
+table  T12   sign-off            uncommitted  -48.1                -8.7       0         0                244 x 100   new partition grid and branch balance;
+                                                                                                                     SIGNOFF FAIL, verdict lost with the build folder
+top    P8    detailed placement  uncommitted  -0.7                                                       484 x 299   partition views after their clock trees
+top    P9    detailed placement  956b466      +0.2      0                                                484 x 299   region registers carry their private gates
+top    P10   global route        63d9745                                                                 484 x 299   stopped at pin access (DRT-0073); obstruction
+                                                                                                                     pull-back tried at pin access only
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
