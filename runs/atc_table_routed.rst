@@ -219,3 +219,63 @@ Not done
 - The views in ``build/atc_table/views`` are T9's routed views (LEF, GDS
   and Liberty at slow, typical and fast, each corner in a session of its
   own). Their timing is an estimate for the same reason as above.
+
+T10 to T13
+----------
+
+- T10 raised the hold margin of repair from 10 to 20 ps. Hold repair after
+  the tree ran out of buffers (RSZ-0060), and the margin went back to 10.
+- T11 took the table to GDS with the clock gates at x3 drive before the
+  tree and a 20% slew margin in repair. It routed with no marker, and the
+  flow's final report read -54.3 ps at SS, on ``scan_en`` into clock-gate
+  SE pins. Its views after the tree served the top's placement (P8, P9).
+- T12 adds the partition grid (``partition_grid.rst``) and the balance of
+  the gated branches after the tree (``clock_balance.rst``), and starts
+  from the floorplan. Placement read +2.8 ps and the tree's repair +1.1 ps
+  with 1,782 hold buffers. It routed with no marker and the flow's final
+  report read -49.5 ps. Its sign-off run (with ``--record``) wrote the
+  table's rows of ``runs/signoff.csv``, but its verdict was lost with the
+  machine's build folder.
+- T13 is T12 again, from an empty build folder on the committed files
+  of bd76677, at 5 threads. It gave the same figures: the tree's repair
+  +1.1 ps with 1,782 hold buffers, global route +0.8 ps with no overflow
+  (469,800 um, 36.0%) and 261 hold buffers, detailed routing in 52 minutes
+  down to 0 markers, and -49.5 ps in the flow's final report. Sign-off
+  wrote the same rows into ``runs/signoff.csv``.
+
+.. image:: atc_table_routed.png
+
+Sign-off of T13
+---------------
+
+``signoff run signoff/atc_table.toml -j 4 --record`` took 27 minutes on a
+loaded machine::
+
+    SIGNOFF FAIL atc_table (not signed off): 22 passed; failed: structure, routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Structure, routing and record failed only on stale rows of
+``signoff/pending`` (the constant and unread bits are now allowed, the
+router left no marker), which are removed. IR drop now passes at 0.45%
+(3.2 mV), against T9's 3.88%, and the kit deck's DRC, LVS, equivalence,
+bench, coverage (99.1% of lines, 100% of branches), mutants and gate
+simulation pass. Power is 79.1 mW, 71.0 of it the SRAMs' own figure. The
+failing checks:
+
+==========  ===============================================================
+Check       Figure
+==========  ===============================================================
+slack       setup -48.1 ps at SS, ``scan_en`` into the SE pin of
+            ``u_row_gate``'s clock gate (66 endpoints); hold -8.7 ps at FF,
+            ``fw_index[7]`` into ``u_command.command_index[7]`` (10
+            endpoints), -2.0 ps at SS
+clocks      port register skew 83.8 ps at SS against 45.45 ps (65 of 5,826
+            port registers over; T9: 105.6 ps), clock-pin slew 82.4 ps at
+            TT against 60 ps (38 pins)
+electrical  one SI pin at 341.6 ps against 320 ps at SS; ``scan_out[0..3]``
+            meet logic with no port buffer
+==========  ===============================================================
+
+The setup miss starts at the ``scan_en`` port, which the flow's SDC leaves
+free so that shift paths get hold repair, and which sign-off times in func
+mode against its port budget. The flow saw the same path at -49.5 ps, so
+its repair did not reach it. It was not worked on in this pass.

@@ -36,6 +36,8 @@ table  T10   clock tree          uncommitted                                    
 table  T11   routed              uncommitted  -54.3                                     0                244 x 100   flow's final report; scan_en into clock gates
 table  T12   sign-off            uncommitted  -48.1                -8.7       0         0                244 x 100   new partition grid and branch balance;
                                                                                                                      SIGNOFF FAIL, verdict lost with the build folder
+table  T13   sign-off            bd76677      -48.1     -901.2     -8.7       0         0 / 0    71.8%   244 x 100   T12 again from empty build; SIGNOFF FAIL:
+                                                                                                                     slack, clocks, electrical; IR 0.45%
 top    P8    detailed placement  uncommitted  -0.7                                                       484 x 299   partition views after their clock trees
 top    P9    detailed placement  956b466      +0.2      0                                                484 x 299   region registers carry their private gates
 top    P10   global route        63d9745                                                                 484 x 299   stopped at pin access (DRT-0073); obstruction

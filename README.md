@@ -12,7 +12,7 @@ The top placed with the abstract views of the placed partitions (run P7 in runs/
 
 ## Status
 
-The design is **not signed off**. Both partitions have been routed to GDS and had a whole sign-off run, each ending SIGNOFF FAIL (runs/signoff.csv). The top has been placed with the partitions' views; its routing stopped at the router's pin access on partition pins (DRT-0073), which the obstructions' 0.3 um pull-back from every edge (63d9745) cleared in a pin-access trial. Flat timing and the summed IR drop are scripted but have not run on the whole design, since the top has no routed database yet. The open items are in signoff/pending.
+The design is **not signed off**. Both partitions have been routed to GDS and had a whole sign-off run, each ending SIGNOFF FAIL with 22 checks passing (runs/signoff.csv): the slice in run S16, the table in run T13, which passes IR drop, DRC and LVS and misses setup by 48.1 ps and hold by 8.7 ps. The top has been placed with the partitions' views; its routing stopped at the router's pin access on partition pins (DRT-0073), which the obstructions' 0.3 um pull-back from every edge (63d9745) cleared in a pin-access trial. Flat timing and the summed IR drop are scripted but have not run on the whole design, since the top has no routed database yet. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. Later RTL changes need a reason from a report, a review or a failing test. The outlines follow from the first synthesis at freeze by the plan's formula:
 
@@ -29,13 +29,14 @@ The floorplans are set to these outlines.
 | Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 (also at MISS_ENTRIES 16 and 32) | fdd7578, top bench `test=workload` |
 | Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice | fdd7578, top bench; S16 sign-off record |
 | Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8 | c55ba4d, run S16 |
-| Table cells (plan) | 19,000 | 22,645 synthesized | run T12 (files of bd76677) |
+| Table cells (plan) | 19,000 | 22,645 synthesized | bd76677, run T13 |
 | Top cells (plan) | 12,000 | 11,256 synthesized (55e6541), 14,560 placed (run P6) | 6ea7cbd, run P6 |
 | Slice placed WNS at SS | trial: no worse than -45 ps | -4.0 ps (TNS -20.6 ps), estimate | 5edd427, run S11 |
 | Table placed WNS at SS | trial: no worse than -45 ps | +17.7 ps, estimate | bc63353, run T4 |
 | Top placed WNS at SS | trial: no worse than -45 ps | +0.2 ps (TNS 0), estimate, with partition views written after their clock trees | 956b466, run P9 |
 | Slice routed setup at SS | 0 ps at sign-off | -50.3 ps (sign-off), estimate | c55ba4d, run S16 |
-| Table routed setup and hold | 0 ps at sign-off | setup -48.1 ps, hold -8.7 ps (sign-off), estimate | run T12 (files of bd76677) |
+| Table routed setup and hold | 0 ps at sign-off | setup -48.1 ps, hold -8.7 ps (sign-off), estimate | bd76677, run T13 |
+| Table IR drop | 1% a partition | 0.45% (3.2 mV) | bd76677, run T13 |
 | Slice utilization | 54% | 53.6% | 5edd427, run S11 |
 | Table utilization | 52% | 52.4% | bc63353, run T4 |
 | SLVT share | at most 35% | slice 8.6%, table 21.3%, top 3.4% (placed) | runs S11, T4, P6 |
@@ -46,7 +47,7 @@ The floorplans are set to these outlines.
 | Coverage | 90% of lines and branches | slice 100% / 100%, table 99.1% / 100%, top 99.2% / 99.1% | 7fd2b1d, CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, table 100% and 95%, top 96.7% and 80% | fdd7578, CI |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass: setup -50.3 ps, IR drop 8.91% (before the partition grid of 8b3fd1a), port skew 49.2 ps against 45.45 ps, clock slew 164.9 ps at TT, slew on the scan enable's pins, missing port buffers on scan_out[1..3]; structure (since allowed) | c55ba4d, run S16 |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in run T12 (setup -48.1 ps, hold -8.7 ps in runs/signoff.csv); the check-by-check verdict of T12 was lost with the machine's build folder, and run T9 (ee649de) is the last one whose verdict is recorded | run T12, run T9 |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass (IR drop, DRC, LVS, equivalence among them): setup -48.1 ps from scan_en, hold -8.7 ps at FF, port skew 83.8 ps against 45.45 ps, clock slew 82.4 ps at TT, one SI slew, scan_out[0..3] without port buffers | bd76677, run T13 |
 | Top sign-off | SIGNOFF PASS | not run: routing stopped at pin access | 63d9745 has the fix |
 
 Slack figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
