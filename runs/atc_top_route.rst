@@ -133,3 +133,36 @@ Not checked
 * ``make atc_top-check`` and the IR drop were not run on the new floorplan.
 * No slack with global-route parasitics was taken after the fix.
 * The placement change for the corridors was not made or routed.
+
+P10 and P11: pin access, then overflow at the walk stations
+-----------------------------------------------------------
+
+P10 (the placement with each region register's private gates carried
+along) stopped in the ``global_route`` step at pin access, with DRT-0073
+(no access point) for ``mc_req_addr[0]`` of all four slices and for
+``core_clk`` of ``u_table``.
+In scratch runs from the same synthesis, pin access completed on every pin
+with no obstruction in the partition views, and again with every
+obstruction pulled 0.3 um back from the four edges of the outline. The
+second is now in ``route_views.py``.
+
+P11 is the top from an empty build folder (63d9745), with the partitions'
+views from after their clock trees (S17 and T13) and 4 threads. Pin access
+passed on all 4,679 pins. Global routing did not converge: after 30
+iterations of overflow removal it still had 9,757 units of overflow in
+4,346 GCells, and the router then disabled the clock nets' non-default
+rules and started again with the overflow report growing, so the run was
+stopped. The overflow is horizontal and lies in a column at x 347 to
+376 um, over the partitions (3,848 of the GCells have no horizontal
+capacity, since the partitions block M2, M4 and M6). Its nets are the walk
+stations' (``table_dn_data`` 2,957 times, ``slice_dn_data`` 722,
+``table_up_key`` 183, ``table_dn_entry`` 156). The walk stations' cells
+lie in the two corridors, and 332 of them between x 350 and 375 um, below
+and above the table's down-channel pins. The corridors cannot carry four
+heads' 128-bit down channels past one point, and the router spills the rest
+over the partitions.
+
+What is next: spread the table's down-channel pins along its north and
+south edges, head by head, with each slice's pins above or below its own
+head's share, so that the stations stand where the two ends meet; then
+judge the change at global route again.

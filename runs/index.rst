@@ -40,8 +40,10 @@ table  T13   sign-off            bd76677      -48.1     -901.2     -8.7       0 
                                                                                                                      slack, clocks, electrical; IR 0.45%
 top    P8    detailed placement  uncommitted  -0.7                                                       484 x 299   partition views after their clock trees
 top    P9    detailed placement  956b466      +0.2      0                                                484 x 299   region registers carry their private gates
-top    P10   global route        63d9745                                                                 484 x 299   stopped at pin access (DRT-0073); obstruction
+top    P10   global route        uncommitted                                                             484 x 299   stopped at pin access (DRT-0073); obstruction
                                                                                                                      pull-back tried at pin access only
+top    P11   global route        63d9745                                      9,757                      484 x 299   pin access passes; overflow at the walk
+                                                                                                                     stations below the table; stopped
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -12,7 +12,7 @@ The top placed with the abstract views of the placed partitions (run P7 in runs/
 
 ## Status
 
-The design is **not signed off**. Both partitions have been routed to GDS and had a whole sign-off run, each ending SIGNOFF FAIL with 22 checks passing (runs/signoff.csv): the slice in run S16, the table in run T13, which passes IR drop, DRC and LVS and misses setup by 48.1 ps and hold by 8.7 ps. The top has been placed with the partitions' views; its routing stopped at the router's pin access on partition pins (DRT-0073), which the obstructions' 0.3 um pull-back from every edge (63d9745) cleared in a pin-access trial. Flat timing and the summed IR drop are scripted but have not run on the whole design, since the top has no routed database yet. The open items are in signoff/pending.
+The design is **not signed off**. Both partitions have been routed to GDS and had a whole sign-off run, each ending SIGNOFF FAIL with 22 checks passing (runs/signoff.csv): the slice in run S16, the table in run T13, which passes IR drop, DRC and LVS and misses setup by 48.1 ps and hold by 8.7 ps. The top has been placed with the partitions' views. In run P11 the router's pin access passes with the partitions' obstructions pulled 0.3 um back from every edge (63d9745), but global routing overflows where the four heads' walk stations crowd the corridors at the table's down-channel pins (runs/atc_top_route.rst), so the top has no routed database yet. Flat timing and the summed IR drop are scripted but have not run on the whole design, since the top has no routed database yet. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. Later RTL changes need a reason from a report, a review or a failing test. The outlines follow from the first synthesis at freeze by the plan's formula:
 
@@ -48,7 +48,7 @@ The floorplans are set to these outlines.
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, table 100% and 95%, top 96.7% and 80% | fdd7578, CI |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass: setup -50.3 ps, IR drop 8.91% (before the partition grid of 8b3fd1a), port skew 49.2 ps against 45.45 ps, clock slew 164.9 ps at TT, slew on the scan enable's pins, missing port buffers on scan_out[1..3]; structure (since allowed) | c55ba4d, run S16 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass (IR drop, DRC, LVS, equivalence among them): setup -48.1 ps from scan_en, hold -8.7 ps at FF, port skew 83.8 ps against 45.45 ps, clock slew 82.4 ps at TT, one SI slew, scan_out[0..3] without port buffers | bd76677, run T13 |
-| Top sign-off | SIGNOFF PASS | not run: routing stopped at pin access | 63d9745 has the fix |
+| Top sign-off | SIGNOFF PASS | not run: global routing overflows (9,757 after 30 iterations) at the walk stations | 63d9745, run P11 |
 
 Slack figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
