@@ -110,6 +110,20 @@ an ungated flop and a clock gate. S16 does not have the partition grid of
 ``partition_grid.rst`` or the branch balance of ``clock_balance.rst``,
 which came later and start from the floorplan and the clock tree.
 
+S17
+---
+
+S17 is the slice from an empty build folder on the committed files of
+bd76677, at 6 threads: the partition grid of ``partition_grid.rst`` and the
+branch balance of ``clock_balance.rst`` on top of S16's changes. The
+balance added 302 buffers in two passes (136 branches short of 420.1 ps,
+then 14). The tree's setup repair ended at +0.1 ps with 1,343 hold
+buffers. Global routing converged with no overflow (406,989 um, 40.0%),
+and repair on its wires ended at -9.1 ps (S16: -38.5 ps) on a clock gate's
+enable in ``u_miss``, with 424 hold buffers. Detailed routing's first pass
+left 15,515 markers (S16: 12,586), and the run had not finished when this
+record was written, so S17 has no GDS and no sign-off run.
+
 Results
 -------
 
@@ -126,6 +140,9 @@ S16    S15 with chain ends, ICGx3, slew       CTS           +0.4       0        
        margin, M2/M3 room in global route
 S16                                           global route  -38.5      -4,227.6   +10.0      0         +129
 S16                                           routed (3)    -50.3      -5,577.1   -1.1       0
+S17    S16 with partition grid and branch     CTS           +0.1       0          +10.0                1,343
+       balance, from the floorplan
+S17                                           global route  -9.1       -10.5      +10.0      0         +424
 =====  =====================================  ============  =========  =========  =========  ========  ========
 
 WNS and TNS are setup at SS and hold is at FF, as the flow's repair saw

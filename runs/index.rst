@@ -31,6 +31,8 @@ top    P6    detailed placement  6ea7cbd      -57.4     -310.5     -9.5       94
 top    P7    detailed placement  65de368      -56.4     -301.6     -9.6                          6.3%    484 x 299   11.88 um channels; misses on scan ports
 slice  S16   sign-off            c55ba4d      -50.3     -5,577.1   +0.6       0         0                207 x 80    SIGNOFF FAIL: ir, slack, clocks, electrical,
                                                                                                                      structure; 22 checks pass
+slice  S17   global route        bd76677      -9.1      -10.5      +10.0      0                          207 x 80    partition grid and branch balance; detailed
+                                                                                                                     routing unfinished at the end of the record
 table  T10   clock tree          uncommitted                                                             244 x 100   hold margin 20 ps: repair ran out of buffers
                                                                                                                      (RSZ-0060)
 table  T11   routed              uncommitted  -54.3                                     0                244 x 100   flow's final report; scan_en into clock gates
