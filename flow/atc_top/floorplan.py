@@ -42,7 +42,27 @@ def lef_size(path, macro):
     return float(match.group(1)), float(match.group(2))
 
 
-def derive(slice_size, table_size):
+def lef_pin_span(path, macro, prefixes):
+    """Lowest and highest x of the pins of MACRO whose names start with one of PREFIXES."""
+    text = open(path).read()
+    body = re.search(r"MACRO\s+%s\b(.*?)\nEND\s+%s\b" % (macro, macro), text, re.S)
+    if not body:
+        sys.exit(f"floorplan.py: no MACRO {macro} in {path}")
+    xs = []
+    for name, pin in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\S+", body.group(1), re.S):
+        if not name.startswith(tuple(prefixes)):
+            continue
+        rect = re.search(r"RECT\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+", pin)
+        if not rect:
+            sys.exit(f"floorplan.py: pin {name} of {macro} has no RECT in {path}")
+        xs += [float(rect.group(1)), float(rect.group(2))]
+    if not xs:
+        sys.exit(f"floorplan.py: no pin of {macro} starts with {prefixes} in {path}")
+    return min(xs), max(xs)
+
+
+def derive(slice_size, table_size, slice_walk, table_walk):
+    """slice_walk: x span of the slice's walk pins; table_walk[h]: x span of head h's table pins."""
     slice_w, slice_h = slice_size
     table_w, table_h = table_size
     keep_w, keep_h = KEEPOUT_SIZE
@@ -116,12 +136,21 @@ def derive(slice_size, table_size):
         "station2_2": (right_x + slice_w / 2, south_corridor[0], east_x, south_corridor[1]),
         "east_north": (east_x + ROW_HALO, band_y1, core[2], north_y + slice_h),
         "east_south": (east_x + ROW_HALO, south_y, core[2], band_y0),
-        "walk_0": (left_x + slice_w / 2, north_corridor[0], table_x + table_w / 4, north_corridor[1]),
-        "walk_1": (table_x + table_w / 4, north_corridor[0], right_x + slice_w / 2, north_corridor[1]),
-        "walk_2": (left_x + slice_w / 2, south_corridor[0], table_x + table_w / 4, south_corridor[1]),
-        "walk_3": (table_x + table_w / 4, south_corridor[0], right_x + slice_w / 2, south_corridor[1]),
         "register_block": (core[0], band_y0, keepout[0] - CHANNEL / 2, band_y1),
     }
+
+    # WALK STATIONS: each head's stations stay in its corridor between the lowest and
+    # the highest x of its walk pins on the slice and on the table, where placement
+    # puts them. Fixed quarter-table boxes clamped head 1's stations to the west of
+    # both its pin rows, and its down channel then crossed one column twice (run P11).
+    slice_x = {0: left_x, 1: right_x, 2: left_x, 3: right_x}
+    corridor = {0: north_corridor, 1: north_corridor, 2: south_corridor, 3: south_corridor}
+    for head in range(4):
+        xs = [slice_x[head] + slice_walk[0], slice_x[head] + slice_walk[1],
+              table_x + table_walk[head][0], table_x + table_walk[head][1]]
+        x0 = max(core[0], down(min(xs), SITE_WIDTH))
+        x1 = min(east_x, up(max(xs), SITE_WIDTH))
+        regions[f"walk_{head}"] = (x0, corridor[head][0], x1, corridor[head][1])
 
     # M9 STRAPS AND BUMPS: VDD and VSS alternate every half bump pitch, and each rail's
     # bumps sit on its own straps every bump pitch, offset by half a pitch between rails.
@@ -193,7 +222,9 @@ def main():
     parser.add_argument("--sources", action="store_true", help="print the bump points for signoff")
     args = parser.parse_args()
 
-    plan = derive(lef_size(args.slice_lef, "atc_slice"), lef_size(args.table_lef, "atc_table"))
+    plan = derive(lef_size(args.slice_lef, "atc_slice"), lef_size(args.table_lef, "atc_table"),
+                  lef_pin_span(args.slice_lef, "atc_slice", ["up_", "dn_"]),
+                  [lef_pin_span(args.table_lef, "atc_table", [f"s{head}_"]) for head in range(4)])
     if args.sources:
         print_sources(plan)
         return

@@ -98,7 +98,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set tie_net [$sink getNet]
   $sink disconnect
-  $sink connect $feed
+  if {$sink eq $scan_out} {
+    # buffer_ports passes by a port that a tie cell drives, so without this
+    # the chain's last QN would drive the port with no port buffer.
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+      utl::error FLW 935 "scan stitch: no BUFx2_ASAP7_75t_L for the scan_out\[$bit\] port buffer"
+    }
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$bit"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $feed
+    lassign [[lindex $order end 2] getLocation] end_x end_y
+    $buffer setLocation $end_x $end_y
+    $buffer setPlacementStatus PLACED
+  } else {
+    $sink connect $feed
+  }
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
     foreach iterm [$tie_net getITerms] {
       if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
