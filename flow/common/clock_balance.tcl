@@ -168,6 +168,38 @@ foreach pin [register_clock_pins] {
     }
   }
 }
+# A gate whose branch holds other gates (the top's reg_clk gate above the
+# register block's stage gates) delays those gates' branches with its own if
+# its chain stands ahead of it. Its own registers are therefore balanced on
+# their leaf nets, like ungated ones. Chained ahead of the gate, the stage
+# gates' registers ended 250 ps after the core registers at the top.
+set parents 0
+set gate_clocks [lmap key [dict values $gate_branch] {dict get $branch_head $key}]
+foreach gate_clock $gate_clocks {
+  set net [get_nets -of_objects $gate_clock]
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set key [get_full_name $cell]
+      if {[dict exists $branch_pins $key]} {
+        foreach pin [dict get $branch_pins $key] {
+          dict lappend ungated [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        dict unset branch_pins $key
+        dict unset branch_head $key
+        incr parents
+      }
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+utl::info FLW 976 "$parents clock gates with gates in their branch, balanced at their registers"
+
 # The last stage of an ungated chain stands among its registers, and on
 # the table one leaf reaches registers on both edges.
 dict for {leaf pins} $ungated {
@@ -189,6 +221,9 @@ foreach pair $::sram_clock_sinks {
     continue
   }
   set key [dict get $gate_branch $gate]
+  if {![dict exists $branch_head $key]} {
+    continue
+  }
   set head [dict get $branch_head $key]
   foreach pin [get_pins -of_objects [get_nets -of_objects $head] -filter "direction == input"] {
     if {[sta::sta_to_db_inst [get_cells -of_objects $pin]] eq $sram} {

@@ -10,11 +10,10 @@ foreach pair $::sram_clock_sinks {
 # The partitions delay their early gated branches. The top has one large
 # gated branch, the register block, which is late, so its gate is moved up
 # the tree instead.
-if {$::env(DESIGN_NAME) ne "atc_top"} {
-  source $::env(ATC_COMMON)/clock_balance.tcl
-} else {
+if {$::env(DESIGN_NAME) eq "atc_top"} {
   source $::env(ATC_TOP_FLOW)/reg_clk_tap.tcl
 }
+source $::env(ATC_COMMON)/clock_balance.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival gives reference pins only once the tree is built, so the
@@ -27,11 +26,7 @@ estimate_parasitics -placement
 # The top's gated branches spread by up to 250 ps at FF after its tree, and
 # hold repair there ran past the buffer limit on paths it could not mend, so
 # the top repairs setup only until its tree is balanced.
-if {$::env(DESIGN_NAME) eq "atc_top"} {
-  repair_timing_helper -setup
-} else {
-  repair_timing_helper
-}
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 source $::env(ATC_COMMON)/supply_connect.tcl
