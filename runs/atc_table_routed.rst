@@ -279,3 +279,50 @@ The setup miss starts at the ``scan_en`` port, which the flow's SDC leaves
 free so that shift paths get hold repair, and which sign-off times in func
 mode against its port budget. The flow saw the same path at -49.5 ps, so
 its repair did not reach it. It was not worked on in this pass.
+
+T14: port buffers on the scan outputs
+-------------------------------------
+
+T14 is the table from an empty build folder on a machine that replaced
+the one of T13, with one change: the scan stitch now gives each
+``scan_out`` port a BUFx2 of its own where the port's net held only a tie
+cell, since ``buffer_ports`` passes such a port by and the chain's last QN
+then drove the port directly (T13's electrical miss). At 5 threads the
+whole flow took 38 minutes (clock tree 211 s, global route 381 s,
+detailed route 1,213 s). The tree's repair inserted 1,965 hold buffers and
+ended at +10.0 ps; global route had no overflow (35.9% of the resources)
+and +1.5 ps setup, +9.8 ps hold, with 482 more hold buffers; detailed
+routing ended with no marker, and the flow's final report read -27.8 ps
+setup and -6.1 ps hold.
+
+Sign-off of T14
+---------------
+
+``signoff run signoff/atc_table.toml -j 4 --record``, 12 minutes::
+
+    SIGNOFF OPEN atc_table (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Everything that failed is on ``signoff/pending``. IR drop 0.42% (2.9 mV),
+DRC (the kit deck), LVS, equivalence, bench, coverage (99.1% of lines,
+100% of branches), mutants (100% and 95%) and gate simulation pass. Power
+is 78.9 mW, 71.0 of it the SRAMs' own figure.
+
+==========  ===============================================================
+Check       Figure
+==========  ===============================================================
+slack       setup -27.8 ps at SS in func, ``u_command.command_index[0]``
+            into the index SRAM's ``wd_in[44]`` (174 of 18,959 endpoints,
+            2.15 ns in all); hold -3.2 ps at FF in func and shift
+            (``g_fixed[1].data[109]`` into ``g_match[1].stored[109]``, 2
+            endpoints). T13's miss on ``scan_en`` into the row gate's SE
+            pin is gone.
+clocks      port-register skew 56.8 ps at SS (69 of 5,826 registers over
+            45.45 ps) and 48.7 ps at TT (5 over); clock-pin slew 75.0 ps at
+            TT against 60 ps (23 pins, ``raw_walk[35]``)
+electrical  3 pins over the 320 ps slew limit at SS, worst
+            ``g_fixed[1].data[26]`` SI at 370 ps. The scan outputs now have
+            port buffers.
+==========  ===============================================================
+
+The SRAM figures rest on the typical-only fakeram views, so slack and
+power are estimates. The picture above is T14's.
