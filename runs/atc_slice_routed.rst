@@ -1,13 +1,15 @@
 atc_slice clock tree and routing
 ================================
 
-We took S11's placed ``atc_slice`` through clock tree synthesis, timing
+S11's placed ``atc_slice`` was taken through clock tree synthesis, timing
 repair, global and detailed routing, fill and GDS. S15 stopped in detailed
-routing, and S16 reached GDS and a whole sign-off run (``atc_signoff.rst``).
+routing; S16 and S18 reached GDS and a whole sign-off run (below).
 The SRAMs have a typical-only fakeram view, derated by 10% in the SDC, so
 every slack here is an estimate.
 
 .. image:: atc_slice_routed.png
+
+The picture is S18's routed slice.
 
 Clock tree
 ----------
@@ -124,6 +126,60 @@ enable in ``u_miss``, with 424 hold buffers. Detailed routing's first pass
 left 15,515 markers (S16: 12,586), and the run had not finished when this
 record was written, so S17 has no GDS and no sign-off run.
 
+S18
+---
+
+S18 is the slice from an empty build folder on a machine that replaced
+the one of S17, at 6 threads, on the files of 9591db3: S17's flow with a
+port buffer on each ``scan_out`` port (the stitch adds one where only a
+tie cell drove the port). The whole flow took 112 minutes (clock tree
+701 s, global route 828 s, detailed route 4,591 s). The balance added
+396 buffers in three passes (142 branches short of 430.2 ps). The tree's
+setup repair ended at +0.04 ps with 203 hold buffers. Global routing
+converged with no overflow (409,046 um, 40.2%); repair on its wires
+ended at -46.8 ps on a clock gate's enable in ``u_miss`` (the flow's
+report after repair -64.2 ps), with 258 hold buffers. Detailed routing
+went from 11,158 markers after the first pass to none, and the flow's
+final report read -91.9 ps setup (TNS -18.8 ns) and +5.3 ps hold. S18
+did not reproduce S17's global-route figure (-9.1 ps): the two runs
+differ in the scan_out buffers and the machine, and the tree's repair
+inserted 203 hold buffers against S17's 1,343. The cause was not traced.
+
+Sign-off of S18
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/atc_slice.toml -j 4 --record``, 15 minutes. The
+first run ended SIGNOFF FAIL only because IR drop now passes under the
+pending row of S16 (0.27%, 1.9 mV, with the partition grid), so the row
+was removed and the run repeated; its verdict and figures are in
+``runs/signoff.csv``, and its failing checks in the table below::
+
+    SIGNOFF OPEN atc_slice (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Everything that failed is on ``signoff/pending``. The passing checks include IR
+drop, DRC, LVS, equivalence, bench, coverage (100% of lines and
+branches), mutants (86.7% and 95%) and gate simulation; clock-pin slew
+now passes (42.9 ps at TT, against S16's 164.9 ps). Power is 38.5 mW,
+24.9 of it the SRAMs' own figure.
+
+==========  ===============================================================
+Check       Figure
+==========  ===============================================================
+slack       setup -91.9 ps at SS, ``u_fill.queue_read[0]`` into the write
+            data of ``u_req_b``'s SRAM (653 of 16,798 endpoints, 18.74 ns
+            in all); hold +6.8 ps
+clocks      port-register skew 60.1 ps at SS against 45.45 ps (58 of 5,216
+            port registers over, ``u_req.decide_status[0]`` early)
+electrical  35 pins over the 320 ps slew limit at SS and TT, 43 at FF,
+            worst 335.8 ps at SS on the 93 loads of one BUFx10
+            (``place8721``); the scan outputs now have port buffers
+==========  ===============================================================
+
+The mutants check passes but names two survivors: the clock of one
+header gate inverted, and bit 0 of the constant in ``u_miss``'s reset
+branch of ``up_entry``. Slack and power rest on the typical-only fakeram
+views, so they are estimates.
+
 Results
 -------
 
@@ -143,6 +199,9 @@ S16                                           routed (3)    -50.3      -5,577.1 
 S17    S16 with partition grid and branch     CTS           +0.1       0          +10.0                1,343
        balance, from the floorplan
 S17                                           global route  -9.1       -10.5      +10.0      0         +424
+S18    S17 with scan_out port buffers         CTS           +0.0       0          +10.0                203
+S18                                           global route  -46.8      -4,757.1   +10.0      0         +258
+S18                                           routed (3)    -91.9      -18,755.8  +5.3       0
 =====  =====================================  ============  =========  =========  =========  ========  ========
 
 WNS and TNS are setup at SS and hold is at FF, as the flow's repair saw

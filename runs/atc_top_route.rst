@@ -166,3 +166,58 @@ What is next: spread the table's down-channel pins along its north and
 south edges, head by head, with each slice's pins above or below its own
 head's share, so that the stations stand where the two ends meet; then
 judge the change at global route again.
+
+P12: walk regions over each head's pins
+---------------------------------------
+
+The walk-station regions of ``floorplan.py`` were fixed boxes a quarter
+of the table wide. Head 1's pins lie at x 327 to 468 um on both the slice
+and the table, but its box ended at x 367 um, and ``regions.tcl`` clamps
+each station register into its box, so the stations piled up at the box's
+east edge and the down channel crossed that column twice. The regions now
+come from the partition LEFs: each head's corridor between the lowest and
+the highest x of its walk pins on the slice (``up_*``, ``dn_*``) and on
+the table (``s<h>_*``), which is where global placement already puts the
+stations (head 0 and 2: x 53.7 to 346.1 um; head 1 and 3: x 275.1 to
+466.9 um).
+
+P12 is the top at 9591db3 with the partitions' views from after their
+clock trees (S18 and T14), at 4 threads. Global routing converged after
+12 extra iterations with no overflow (7.2% of the resources, 390,990 um).
+Its timing with global-route parasitics, however, was far from met:
+setup -222.2 ps (``scan_out[4]`` after 300 um of wire from ``u_slice1``),
+hold -303.5 ps (core-clock registers into the register block's
+``reg_clk`` registers), hold TNS -66 ns. The clock arrivals at SS showed
+why: the top's registers spread from 473 to 781 ps, the register block's
+stage registers at 752 to 777 ps and the ``u_regs.u_core`` registers
+that feed them at 473 to 587 ps. The top had been left with setup-only
+repair and no branch balance. P12's detailed route was stopped in its
+second pass.
+
+P13: branch balance and hold repair at the top
+----------------------------------------------
+
+The top now runs ``clock_balance.tcl`` after ``reg_clk_tap.tcl`` and the
+flow's whole repair (setup and hold) after the tree. A first scratch run
+chained the ``reg_clk`` gate's own registers ahead of the gate, which
+delayed the stage gates below it too (stage registers at 884 to 955 ps
+against 730 to 830 for the rest). The balance now treats a gate that has
+gates in its branch at its registers' leaf nets. In the second scratch
+run every top register came within 775 to 880 ps at SS, and core-clock
+hold at global route improved from -107 ps to -22 ps.
+
+P13 is the top at ea6773c from synthesis, with the table's routed views
+(T14) and the slice's views after its tree (S18), at 4 threads. The
+balance added 857 buffers. Global route: no overflow (7.45%); setup
+-139.4 ps in the core clock group (scan paths into ``u_slice3`` and
+``u_slice1``, ``fw_op`` and ``fw_index`` of the register block, and
+``scan_out[12]`` and ``[14]``), hold -27.7 ps in that group.
+
+The ``reg_clk`` group reads -344.9 ps setup and -140.1 ps hold there,
+but those figures are not trusted: with the slow and the fast corner
+loaded in one session, the flow gives the generated clock the other
+corner's latency up to its gate (the setup path's strobe has 525 ps of
+clock latency at SS against the launch's 738 ps). The flow's hold repair
+therefore inserted buffers on core-to-register paths that sign-off, one
+corner at a time, may not see missing hold; they cost setup on those
+paths. Sign-off's figures decide.

@@ -46,6 +46,14 @@ top    P10   global route        uncommitted                                    
                                                                                                                      pull-back tried at pin access only
 top    P11   global route        63d9745                                      9,757                      484 x 299   pin access passes; overflow at the walk
                                                                                                                      stations below the table; stopped
+slice  S18   sign-off            9591db3      -91.9     -18,755.8  +6.8       0         0 / 0    70.0%   207 x 80    scan_out port buffers; SIGNOFF OPEN after the
+                                                                                                                     stale IR row went: slack, clocks, electrical
+table  T14   sign-off            9591db3      -27.8     -2,148     -3.2       0         0 / 0    71.9%   244 x 100   scan_out port buffers; SIGNOFF OPEN: slack,
+                                                                                                                     clocks, electrical
+top    P12   global route        9591db3      -222.2    -3,173.5   -303.5     0                          484 x 299   walk regions over each head's pins; no
+                                                                                                                     balance, no hold repair; routing stopped
+top    P13   global route        ea6773c      -139.4               -27.7      0                          484 x 299   branch balance and hold repair; core_clk
+                                                                                                                     group (reg_clk figures unreliable)
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
