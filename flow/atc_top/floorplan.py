@@ -7,6 +7,7 @@ import sys
 
 # KIT GRID
 SITE_WIDTH = 0.054
+TRACK = 0.048               # M4 and M5 pitch, tracks from 0.012 um
 ROW_HEIGHT = 0.27
 DBU = 0.001
 BUMP_PITCH = 50.0           # each rail's bumps
@@ -87,23 +88,29 @@ def derive(slice_size, table_size, slice_walk, table_walk):
     keepout = (down(keep_cx - keep_w / 2, DBU), down(keep_cy - keep_h / 2, DBU),
                up(keep_cx + keep_w / 2, DBU), up(keep_cy + keep_h / 2, DBU))
 
-    # SLICE ROWS, east-aligned so that slices 1 and 3 abut the east strip
-    east_x = down(core[2] - CHANNEL, SITE_WIDTH)
-    right_x = down(east_x - slice_w, SITE_WIDTH)
-    left_x = down(right_x - CHANNEL - slice_w, SITE_WIDTH)
-    north_y = down(core[3] - strip - slice_h, ROW_HEIGHT)
-    south_y = up(core[1] + strip, ROW_HEIGHT)
+    # SLICE ROWS, east-aligned so that slices 1 and 3 abut the east strip.
+    # Every partition origin sits on the top's M4 and M5 tracks (a multiple of the
+    # track pitch, and half a pitch off for the mirrored slices, whose pins mirror
+    # about their own outline), so that the partitions' pins lie on the top's tracks.
+    # Placed on the site and row grid instead, every pin sat 6 to 24 nm off track
+    # and detailed routing stalled at about 3,200 rect-only markers on M5 (run P13).
+    right_x = up(core[2] - CHANNEL - slice_w, TRACK)
+    east_x = right_x + slice_w
+    left_x = up(right_x - CHANNEL - slice_w, TRACK)
+    north_y = down(core[3] - strip - slice_h, TRACK)
+    south_y = up(core[1] + strip - TRACK / 2, TRACK) + TRACK / 2
     band_y0 = south_y + slice_h + CHANNEL
     band_y1 = north_y - CHANNEL
 
-    table_x = up(keepout[2] + CHANNEL, SITE_WIDTH)
-    table_y = down(band_y0 + (band_y1 - band_y0 - table_h) / 2, ROW_HEIGHT)
+    table_x = up(keepout[2] + CHANNEL, TRACK)
+    table_y = round((south_y + slice_h + north_y - table_h) / 2 / TRACK) * TRACK
 
     errors = []
     if keepout[1] < band_y0 or keepout[3] > band_y1:
         errors.append("keep-out leaves the middle band")
-    if table_y < band_y0 - 1e-6 or table_y + table_h > band_y1 + 1e-6:
-        errors.append("table leaves the middle band")
+    for corridor in (table_y - south_y - slice_h, north_y - table_y - table_h):
+        if not CHANNEL - TRACK <= corridor <= 12.0:
+            errors.append(f"a corridor beside the table is {corridor:.3f} um")
     if table_x + table_w > east_x + 1e-6:
         errors.append("table reaches into the east strip")
     if left_x < core[0]:
