@@ -20,13 +20,31 @@ source $::env(ATC_COMMON)/clock_balance.tcl
 # SDC is read again before the flow's own repair (SKIP_CTS_REPAIR_TIMING).
 set ::clock_tree_built 1
 source $::env(ATC_SDC)
+# With the slow and the fast corner in one session, reg_clk takes the other
+# corner's latency up to its gate, so the flow sees hold misses of 150 to
+# 300 ps between core_clk and reg_clk that a one-corner analysis does not
+# show, and hold repair on them ran past the buffer limit (RSZ-0060 after
+# 4,807 buffers at the top). The flow therefore leaves hold between the two
+# clocks to sign-off, which times it one corner at a time. This is the
+# flow's own scope of repair: sign-off reads the level's SDC without it.
+if {$::env(DESIGN_NAME) eq "atc_top"} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+}
 estimate_parasitics -placement
 
 # REPAIR
 # The top's gated branches spread by up to 250 ps at FF after its tree, and
 # hold repair there ran past the buffer limit on paths it could not mend, so
 # the top repairs setup only until its tree is balanced.
-repair_timing_helper
+# At the top the input registers of the head strips start 60 to 114 ps short
+# of hold against their ports' zero minimum input delay, about three buffers
+# each, and the stock limit of 20% more instances stopped repair (RSZ-0060).
+if {$::env(DESIGN_NAME) eq "atc_top"} {
+  repair_timing_helper -max_buffer_percent 60
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 source $::env(ATC_COMMON)/supply_connect.tcl
