@@ -66,3 +66,6 @@ export MAX_ROUTING_LAYER = M7
 # Repair on the global route's wires would meet the same hold paths as after
 # the tree, so the top is routed as the tree's repair left it.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(ATC_TOP_FLOW)/final_report.tcl
