@@ -37,6 +37,12 @@ estimate_parasitics -placement
 # The top's gated branches spread by up to 250 ps at FF after its tree, and
 # hold repair there ran past the buffer limit on paths it could not mend, so
 # the top repairs setup only until its tree is balanced.
+# SLEW AND CAPACITANCE
+# scan_order.tcl restitches the chains after the placement's repair_design,
+# and at the top some new hops reached 1.15 ns of slew on SI pins (330 pins
+# over 320 ps at SS in P14's sign-off). Design rules are repaired again here.
+repair_design_helper
+
 # At the top the input registers of the head strips start 60 to 114 ps short
 # of hold against their ports' zero minimum input delay, about three buffers
 # each, and the stock limit of 20% more instances stopped repair (RSZ-0060).
