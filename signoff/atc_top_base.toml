@@ -22,6 +22,17 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# BOUNDARY BITS THAT THE INTERFACE FIXES
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register block answers only OKAY (0) or SLVERR (2), so bit 0 of both responses is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb[0]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every register write is a full word, so the byte strobes are ignored, as the interface's AXI4-Lite port table states"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -31,16 +42,23 @@ reason = "the top's flops are swapped to scan flops after floorplan and stitched
 
 # RESETS
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronizer outputs inactive in shift, so the raw resets reach no logic beyond the synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs from outside the block, each into a two-flop synchronizer on core_clk"
+
+# PARTITION BITS WITHOUT A TIMING ARC
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.up_entry"]
+to = ["g_head[*].u_walk.u_up.out_data"]
+reason = "the slice ties up_entry[4:3] to zero (five bits for up to 32 miss entries, MISS_ENTRIES is 8), so its timing view has no arc for them and they never change"
+
+[[crossing]]
+scheme = "static"
+from = ["u_table.s*_dn_data"]
+to = ["g_head[*].u_walk.u_down.out_data"]
+reason = "the table ties bits 127:120 of each down channel to zero (a fill carries 112 entry bits and 8 check bits, a release its interval in bits 49:0), so its timing view has no arc for them and they never change"
 
 # POWER
 # Bumps on the M9 straps, each rail's 50 um apart. The points are printed by
