@@ -221,3 +221,38 @@ clock latency at SS against the launch's 738 ps). The flow's hold repair
 therefore inserted buffers on core-to-register paths that sign-off, one
 corner at a time, may not see missing hold; they cost setup on those
 paths. Sign-off's figures decide.
+
+P13 stopped: partition pins off the top's tracks
+------------------------------------------------
+
+P13's detailed route did not converge: 16,594 markers after the first
+pass, 11,355 after the second and 10,771 after the third, with about
+3,200 rect-only markers on M5, 2,070 shorts on M6 and 900 on V5 that no
+pass reduced. The partitions sat on the site and row grid, which put every
+partition pin 6 to 24 nm off the top's M4 and M5 tracks (origin 0.012 um,
+pitch 0.048 um): u_slice0 at x 40.662 um was 6 nm off, u_table at
+x 225.72 um 24 nm. The run was stopped. ``floorplan.py`` now puts every
+partition origin on a multiple of the track pitch, and the mirrored
+slices half a pitch off in y, since their pins mirror about the outline.
+The channels and corridors come out between 11.832 and 11.862 um (the
+keep-out channel 11.927 um) and the die is unchanged.
+
+P14: the top to GDS
+-------------------
+
+P14 is the top at f8bf689 with edf0fcf's final-report setting, from
+synthesis, with both partitions' routed views (S18, T14), at 12 threads.
+The tree's hold repair first ran past the buffer limit (RSZ-0060 at 4,807
+buffers), on ``core_clk`` to ``reg_clk`` paths whose misses come from the
+two corners sharing one session, then on the head input registers, which
+start 60 to 114 ps short of hold against their ports' zero minimum delay.
+The flow now leaves hold between the two clocks to sign-off and allows
+60% more instances at the top; repair then met hold with 7,237 buffers.
+The balance added 876 buffers. Global route had no overflow (7.34%,
+403,574 um), setup -331.0 ps (the ``reg_clk`` figure, not trusted) and
+hold -40.8 ps. Detailed routing went from 9,257 markers to none in 20
+passes (3,857 s at 12 threads); the final report first stopped on M8 and
+M9 having no resistance (PSM-0021), and with the extraction rules'
+figures set it wrote the GDS.
+
+.. image:: atc_top_routed.png

@@ -64,8 +64,8 @@ reason = "the table ties bits 127:120 of each down channel to zero (a fill carri
 # Bumps on the M9 straps, each rail's 50 um apart. The points are printed by
 # flow/atc_top/floorplan.py --sources from the same partition LEFs as the floorplan.
 [power]
-sources.VDD = [["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 12.5, 275.0], ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 62.5, 275.0], ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 112.5, 275.0], ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 162.5, 275.0], ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 212.5, 275.0], ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 262.5, 125.0], ["M9", 262.5, 175.0], ["M9", 262.5, 225.0], ["M9", 262.5, 275.0], ["M9", 312.5, 25.0], ["M9", 312.5, 75.0], ["M9", 312.5, 125.0], ["M9", 312.5, 175.0], ["M9", 312.5, 225.0], ["M9", 312.5, 275.0], ["M9", 362.5, 25.0], ["M9", 362.5, 75.0], ["M9", 362.5, 125.0], ["M9", 362.5, 175.0], ["M9", 362.5, 225.0], ["M9", 362.5, 275.0], ["M9", 412.5, 25.0], ["M9", 412.5, 75.0], ["M9", 412.5, 125.0], ["M9", 412.5, 175.0], ["M9", 412.5, 225.0], ["M9", 412.5, 275.0], ["M9", 462.5, 25.0], ["M9", 462.5, 75.0], ["M9", 462.5, 125.0], ["M9", 462.5, 175.0], ["M9", 462.5, 225.0], ["M9", 462.5, 275.0]]
-sources.VSS = [["M9", 37.5, 50.0], ["M9", 37.5, 100.0], ["M9", 37.5, 150.0], ["M9", 37.5, 200.0], ["M9", 37.5, 250.0], ["M9", 87.5, 50.0], ["M9", 87.5, 100.0], ["M9", 87.5, 150.0], ["M9", 87.5, 200.0], ["M9", 87.5, 250.0], ["M9", 137.5, 50.0], ["M9", 137.5, 100.0], ["M9", 137.5, 150.0], ["M9", 137.5, 200.0], ["M9", 137.5, 250.0], ["M9", 187.5, 50.0], ["M9", 187.5, 100.0], ["M9", 187.5, 150.0], ["M9", 187.5, 200.0], ["M9", 187.5, 250.0], ["M9", 237.5, 50.0], ["M9", 237.5, 100.0], ["M9", 237.5, 150.0], ["M9", 237.5, 200.0], ["M9", 237.5, 250.0], ["M9", 287.5, 50.0], ["M9", 287.5, 100.0], ["M9", 287.5, 150.0], ["M9", 287.5, 200.0], ["M9", 287.5, 250.0], ["M9", 337.5, 50.0], ["M9", 337.5, 100.0], ["M9", 337.5, 150.0], ["M9", 337.5, 200.0], ["M9", 337.5, 250.0], ["M9", 387.5, 50.0], ["M9", 387.5, 100.0], ["M9", 387.5, 150.0], ["M9", 387.5, 200.0], ["M9", 387.5, 250.0], ["M9", 437.5, 50.0], ["M9", 437.5, 100.0], ["M9", 437.5, 150.0], ["M9", 437.5, 200.0], ["M9", 437.5, 250.0]]
+sources.VDD = [["M9", 36.7, 25.0], ["M9", 36.7, 75.0], ["M9", 36.7, 125.0], ["M9", 36.7, 175.0], ["M9", 36.7, 225.0], ["M9", 36.7, 275.0], ["M9", 86.7, 25.0], ["M9", 86.7, 75.0], ["M9", 86.7, 125.0], ["M9", 86.7, 175.0], ["M9", 86.7, 225.0], ["M9", 86.7, 275.0], ["M9", 136.7, 25.0], ["M9", 136.7, 75.0], ["M9", 136.7, 125.0], ["M9", 136.7, 175.0], ["M9", 136.7, 225.0], ["M9", 136.7, 275.0], ["M9", 186.7, 25.0], ["M9", 186.7, 75.0], ["M9", 186.7, 125.0], ["M9", 186.7, 175.0], ["M9", 186.7, 225.0], ["M9", 186.7, 275.0], ["M9", 236.7, 25.0], ["M9", 236.7, 75.0], ["M9", 236.7, 125.0], ["M9", 236.7, 175.0], ["M9", 236.7, 225.0], ["M9", 236.7, 275.0], ["M9", 286.7, 25.0], ["M9", 286.7, 75.0], ["M9", 286.7, 125.0], ["M9", 286.7, 175.0], ["M9", 286.7, 225.0], ["M9", 286.7, 275.0], ["M9", 336.7, 25.0], ["M9", 336.7, 75.0], ["M9", 336.7, 125.0], ["M9", 336.7, 175.0], ["M9", 336.7, 225.0], ["M9", 336.7, 275.0], ["M9", 386.7, 25.0], ["M9", 386.7, 75.0], ["M9", 386.7, 125.0], ["M9", 386.7, 175.0], ["M9", 386.7, 225.0], ["M9", 386.7, 275.0], ["M9", 436.7, 25.0], ["M9", 436.7, 75.0], ["M9", 436.7, 125.0], ["M9", 436.7, 175.0], ["M9", 436.7, 225.0], ["M9", 436.7, 275.0]]
+sources.VSS = [["M9", 11.7, 50.0], ["M9", 11.7, 100.0], ["M9", 11.7, 150.0], ["M9", 11.7, 200.0], ["M9", 11.7, 250.0], ["M9", 61.7, 50.0], ["M9", 61.7, 100.0], ["M9", 61.7, 150.0], ["M9", 61.7, 200.0], ["M9", 61.7, 250.0], ["M9", 111.7, 50.0], ["M9", 111.7, 100.0], ["M9", 111.7, 150.0], ["M9", 111.7, 200.0], ["M9", 111.7, 250.0], ["M9", 161.7, 50.0], ["M9", 161.7, 100.0], ["M9", 161.7, 150.0], ["M9", 161.7, 200.0], ["M9", 161.7, 250.0], ["M9", 211.7, 50.0], ["M9", 211.7, 100.0], ["M9", 211.7, 150.0], ["M9", 211.7, 200.0], ["M9", 211.7, 250.0], ["M9", 261.7, 50.0], ["M9", 261.7, 100.0], ["M9", 261.7, 150.0], ["M9", 261.7, 200.0], ["M9", 261.7, 250.0], ["M9", 311.7, 50.0], ["M9", 311.7, 100.0], ["M9", 311.7, 150.0], ["M9", 311.7, 200.0], ["M9", 311.7, 250.0], ["M9", 361.7, 50.0], ["M9", 361.7, 100.0], ["M9", 361.7, 150.0], ["M9", 361.7, 200.0], ["M9", 361.7, 250.0], ["M9", 411.7, 50.0], ["M9", 411.7, 100.0], ["M9", 411.7, 150.0], ["M9", 411.7, 200.0], ["M9", 411.7, 250.0], ["M9", 461.7, 50.0], ["M9", 461.7, 100.0], ["M9", 461.7, 150.0], ["M9", 461.7, 200.0], ["M9", 461.7, 250.0]]
 
 # COVERAGE
 # The loops inside ecc_masks stay counted, because an exclusion by text would

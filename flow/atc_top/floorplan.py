@@ -12,6 +12,7 @@ ROW_HEIGHT = 0.27
 DBU = 0.001
 BUMP_PITCH = 50.0           # each rail's bumps
 M9_STRAP_PITCH = BUMP_PITCH / 2
+M9_STRAP_WIDTH = 1.6        # "wide" in pdn.tcl
 
 # PLAN
 CHANNEL = 44 * ROW_HEIGHT    # channels, corridors and the east strip: 11.88 um, whole rows and sites under 12
@@ -161,11 +162,15 @@ def derive(slice_size, table_size, slice_walk, table_walk):
 
     # M9 STRAPS AND BUMPS: VDD and VSS alternate every half bump pitch, and each rail's
     # bumps sit on its own straps every bump pitch, offset by half a pitch between rails.
+    # pdn.tcl lays the straps with their centres M9_STRAP_WIDTH / 2 west of the half
+    # pitch (pdngen's -offset is to the centre line) and VSS first, so the points follow
+    # the straps as laid: on P14's layout the points at the half pitch with VDD first
+    # lay on no VDD wire, and sign-off's IR check stopped.
     sources = {"VDD": [], "VSS": []}
-    x = M9_STRAP_PITCH / 2
+    x = M9_STRAP_PITCH / 2 - M9_STRAP_WIDTH / 2
     index = 0
     while x < width:
-        net = "VDD" if index % 2 == 0 else "VSS"
+        net = "VSS" if index % 2 == 0 else "VDD"
         y = BUMP_PITCH / 2 if net == "VDD" else BUMP_PITCH
         while y < height:
             sources[net].append((round(x, 3), round(y, 3)))
