@@ -256,3 +256,54 @@ M9 having no resistance (PSM-0021), and with the extraction rules'
 figures set it wrote the GDS.
 
 .. image:: atc_top_routed.png
+
+Sign-off of P14
+---------------
+
+``signoff run signoff/atc_top.toml -j 8 --record``, 41 minutes; the kit
+deck's DRC alone took 2,421 s::
+
+    SIGNOFF FAIL atc_top (not signed off): 19 passed; failed: structure, crossings, macros, routing, ir, drc, lvs, electrical, record; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Clocks pass (port-register skew 42.2 ps, clock-pin slew 40.8 ps, latency
+636 ps), as do equivalence, bench (hit latency 8 cycles, 2,000 lookups a
+kilocycle), coverage (99.2% of lines, 99.1% of branches), mutants (96.7%
+and 80%), gate simulation, power (243.3 mW, 232.9 of it the partitions'
+and SRAMs' own figures), grid and the SDC checks. The whole hierarchy
+counts 156,773 cells.
+
+==========  ===============================================================
+Check       Figure
+==========  ===============================================================
+slack       setup -111.9 ps at SS (a walk station's ``regs_wd_write`` into
+            a write-disable counter of ``u_regs.u_core``, 42 of 8,683
+            endpoints); scan_out -171.1 ps against the 400 ps catch-all
+            output budget (9 endpoints); hold -68.4 ps at FF
+            (``scan_in[16]`` into ``u_table/scan_in[0]``, 164 endpoints)
+electrical  330 pins over 320 ps of slew at SS, worst 1.154 ns on the SI
+            pins of head input registers; one QN at 49.2 fF
+lvs         25 shorts between top nets at partition pins: the top's copies
+            of the partition LEFs leave a 0.3 um band open along each edge,
+            and the top's wires there touch the partitions' own
+drc         70 V7.AUX.1 markers (V7 not inside M7 and M8) near
+            (468.6, 87.5) um, on the grid over the east end of ``u_slice3``;
+            the deck ran on 294 of the die's 1,470 windows
+structure   ``axil_bresp[0]`` and ``axil_rresp[0]`` constant,
+            ``axil_wstrb`` unread, as the interface states: now allowed
+crossings   the partitions' tied bits (no timing arc in their views), and a
+            shift-mode reset entry that matched nothing: now listed and
+            removed
+macros      the partitions' own LEFs compared with the trimmed copies the
+            top is made with: the configuration now names the copies
+ir          stopped: the source points lay on the other rail's M9 straps;
+            they now follow the straps as laid
+routing,    rows of ``signoff/pending`` for items that now pass (no
+record      overflow, a run on record): removed
+==========  ===============================================================
+
+Every timing figure rests on the typical-only fakeram views, so it is an
+estimate. The LVS shorts show that the 0.3 um pull-back of P10 cannot
+stay. A windowed obstruction (open only at each pin, on the pin's layer)
+was tried in a scratch run and stopped at pin access with DRT-0073 on the
+same three pins as before the pull-back (``mc_req_addr[0]`` of two slices,
+the table's ``core_clk``); the cause was not found in this pass.

@@ -52,8 +52,10 @@ table  T14   sign-off            9591db3      -27.8     -2,148     -3.2       0 
                                                                                                                      clocks, electrical
 top    P12   global route        9591db3      -222.2    -3,173.5   -303.5     0                          484 x 299   walk regions over each head's pins; no
                                                                                                                      balance, no hold repair; routing stopped
-top    P13   global route        ea6773c      -139.4               -27.7      0                          484 x 299   branch balance and hold repair; core_clk
-                                                                                                                     group (reg_clk figures unreliable)
+top    P13   detailed routing    ea6773c      -139.4               -27.7      0         10,771            484 x 299   global-route figures, core_clk group;
+                                                                                                                     routing stalled on off-track partition pins
+top    P14   sign-off            f8bf689      -111.9    -1,895     -68.4      0         0 / 70   68.0%   484 x 299   pins on track; SIGNOFF FAIL, 19 pass: slack,
+                                                                                                                     electrical, LVS shorts, DRC, configuration
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -1,0 +1,82 @@
+Project checks on the routed databases
+======================================
+
+The project's own checks (``scripts/``), run on the routed databases of
+slice S18, table T14 and top P14. Each check has been seen to fail on its
+planted faults (``make scan-flush-fault``, ``check-floorplan-cases``,
+``check-targets-cases``, ``flat-timing-fault``, ``ir-total-fault``, in CI).
+
+Scan flush
+----------
+
+``make scan-flush`` on each level's ``6_final.odb`` (the top with both
+partitions' routed databases)::
+
+    SCAN FLUSH PASS: atc_slice, 4 chains
+    SCAN FLUSH PASS: atc_table, 4 chains
+    SCAN FLUSH PASS: atc_top, 24 chains
+
+SLVT share, channels and floorplan
+----------------------------------
+
+``make check-slvt``, ``check-channels`` and ``check-floorplan`` on the
+routed databases::
+
+    PASS atc_slice SLVT share: 12.2% of 38646 standard cells, limit 35%
+    PASS atc_table SLVT share: 19.3% of 29023 standard cells, limit 35%
+    PASS atc_top SLVT share: 3.1% of 23009 standard cells, limit 35%
+    PASS north row channel: u_slice0 to u_slice1 11.856 um, limit 12.0 um
+    PASS north corridor: u_slice0 to u_table 11.862 um, limit 12.0 um
+    PASS south row channel: u_slice2 to u_slice3 11.856 um, limit 12.0 um
+    PASS south corridor: u_slice2 to u_table 11.832 um, limit 12.0 um
+    PASS keep-out channel: keep-out to u_table 11.927 um, limit 12.0 um
+    PASS east strip at u_slice1: u_slice1 to core edge 11.862 um, limit 12.0 um
+    PASS east strip at u_table: u_table to core edge 11.910 um, limit 12.0 um
+    PASS scan_chains: 24 of 24 chains from scan_in[k] to scan_out[k]
+    PASS keepout: box 173.816 164.334 213.816 194.334, empty
+    CHECK FLOORPLAN PASS
+
+Flat timing of the whole hierarchy
+----------------------------------
+
+``make flat-timing``: the top's and each partition's final netlist and
+extracted SPEF from their sign-off runs (P14, S18 for all four slice
+copies, T14), in OpenSTA, at SS and FF in both modes. It took about eight
+minutes at two jobs. 2,891 top nets reach a partition pin; 2,843 of them
+join the partition's own net; the other 48 were not traced further in
+this pass::
+
+    corner mode   check   WNS (ps)   TNS (ps)  failing  endpoints
+    SS     func   setup    -153.64 -127400.98     3604      69680
+    SS     func   hold      -60.14  -14287.47      366      69680
+    SS     shift  setup     863.35       0.00        0      69683
+    SS     shift  hold      -60.14  -14325.58      369      69683
+    FF     func   setup      46.90       0.00        0      69680
+    FF     func   hold      -65.20  -77344.75     5377      69680
+    FF     shift  setup     883.95       0.00        0      69683
+    FF     shift  hold      -65.20  -77558.35     5383      69683
+
+    worst paths (slack in ps, startpoint, endpoint)
+      SS func    setup  -153.64  scan_in[6] -> u_slice1/u_fill.scan_end[3][15]$_DFF_P_/SI
+      SS func    setup  -135.89  h2_req_valid -> g_head[2].u_req_input.u_input.u_gate.u_icg/ENA
+      SS func    hold    -60.14  g_head[1].u_req_output.u_output.out_data[10]$_SDFF_PN0_/QN -> m1_req_tag[4]
+
+Skew between the port registers inside each partition and the top
+registers on the other side of its ports (min / mean / max arrival, ps)::
+
+      SS func    u_slice1  inside  2682  744.6/ 784.0/ 820.1  outside   455  610.6/ 636.3/ 661.3  spread  209.5 (limit 90.9)
+      SS func    u_table   inside  1445  811.9/ 835.3/ 887.4  outside   936  602.8/ 646.5/ 678.1  spread  284.6
+      FF func    u_slice0  inside  2682  479.4/ 496.7/ 515.9  outside   455  392.9/ 404.6/ 417.1  spread  123.0
+      FF func    u_table   inside  1445  539.7/ 553.5/ 583.3  outside   936  381.5/ 417.0/ 445.4  spread  201.9
+
+    FLAT TIMING FAIL
+
+Flat timing is far worse than the top's own sign-off on the partitions'
+views (setup -111.9 ps on 42 endpoints, hold -68.4 ps on 164): 3,604
+setup and 5,377 hold endpoints miss. The partitions' registers are clocked
+120 to 285 ps after the top registers that face them, because the top's
+tree clocks each partition pin with its own registers while the
+partition's own tree adds its insertion delay behind the pin. Why the
+top's sign-off on the views reads so much less was not traced in this
+pass. The top's tree should clock the partition pins early by their
+insertion delay; that is the next change at the top.

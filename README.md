@@ -6,13 +6,13 @@ A slice partition per head looks up both headers every cycle in a 4-way, 64-set 
 Misses are coalesced and walked in one shared table partition that holds each host's sorted list of up to 512 extents.
 Firmware writes the tables and releases media over AXI4-Lite, and a release clears every overlapping cached way in all four slices before it completes.
 
-![atc_top placed with the partitions' views](runs/atc_top_placed.png)
+![atc_top routed](runs/atc_top_routed.png)
 
-The top placed with the abstract views of the placed partitions (run P7 in runs/atc_top_placed.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west.
+The top routed (run P14 in runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png and runs/atc_table_routed.png.
 
 ## Status
 
-The design is **not signed off**. Both partitions have been routed to GDS and had a whole sign-off run, each ending SIGNOFF FAIL with 22 checks passing (runs/signoff.csv): the slice in run S16, the table in run T13, which passes IR drop, DRC and LVS and misses setup by 48.1 ps and hold by 8.7 ps. The top has been placed with the partitions' views. In run P11 the router's pin access passes with the partitions' obstructions pulled 0.3 um back from every edge (63d9745), but global routing overflows where the four heads' walk stations crowd the corridors at the table's down-channel pins (runs/atc_top_route.rst), so the top has no routed database yet. Flat timing and the summed IR drop are scripted but have not run on the whole design, since the top has no routed database yet. The open items are in signoff/pending.
+The design is **not signed off**. Every level now has a routed database, GDS and a whole sign-off run on record (runs/signoff.csv): the slice in run S18 and the table in run T14 end SIGNOFF OPEN (24 checks pass each; open: slack, clocks, electrical), and the top in run P14 ends SIGNOFF FAIL with 19 checks passing (runs/atc_top_route.rst). The top misses setup by 111.9 ps and hold by 68.4 ps on the partitions' views, has 25 LVS shorts where its wires use the 0.3 um band that its copies of the partition LEFs leave open along each edge, 70 V7.AUX.1 DRC markers on its power grid and 330 slew misses; its structure, crossings, macros and IR items failed on the sign-off configuration, which is now corrected (faaece5, 68dae55). Flat timing of the whole hierarchy has run (runs/own_checks.rst) and fails: setup -153.6 ps and hold -65.2 ps, with the partitions' registers 120 to 285 ps after the top registers that face them. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. Later RTL changes need a reason from a report, a review or a failing test. The outlines follow from the first synthesis at freeze by the plan's formula:
 
@@ -27,28 +27,30 @@ The floorplans are set to these outlines.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 (also at MISS_ENTRIES 16 and 32) | fdd7578, top bench `test=workload` |
-| Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice | fdd7578, top bench; S16 sign-off record |
+| Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice | top bench in the P14 sign-off run; S18 sign-off run |
 | Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8 | c55ba4d, run S16 |
 | Table cells (plan) | 19,000 | 22,645 synthesized | bd76677, run T13 |
 | Top cells (plan) | 12,000 | 11,256 synthesized (55e6541), 14,560 placed (run P6) | 6ea7cbd, run P6 |
 | Slice placed WNS at SS | trial: no worse than -45 ps | -4.0 ps (TNS -20.6 ps), estimate | 5edd427, run S11 |
 | Table placed WNS at SS | trial: no worse than -45 ps | +17.7 ps, estimate | bc63353, run T4 |
 | Top placed WNS at SS | trial: no worse than -45 ps | +0.2 ps (TNS 0), estimate, with partition views written after their clock trees | 956b466, run P9 |
-| Slice routed setup at SS | 0 ps at sign-off | -50.3 ps (sign-off), estimate | c55ba4d, run S16 |
-| Table routed setup and hold | 0 ps at sign-off | setup -48.1 ps, hold -8.7 ps (sign-off), estimate | bd76677, run T13 |
-| Table IR drop | 1% a partition | 0.45% (3.2 mV) | bd76677, run T13 |
+| Slice routed setup and hold | 0 ps at sign-off | setup -91.9 ps, hold +6.8 ps (sign-off), estimate | 9591db3, run S18 |
+| Table routed setup and hold | 0 ps at sign-off | setup -27.8 ps, hold -3.2 ps (sign-off), estimate | 9591db3, run T14 |
+| Top routed setup and hold | 0 ps at sign-off | setup -111.9 ps (scan_out -171.1 ps), hold -68.4 ps (sign-off on the partitions' views), estimate | f8bf689, run P14 |
+| Flat timing, whole hierarchy | 0 ps | **setup -153.6 ps, hold -65.2 ps**; port registers across partition edges 120 to 285 ps apart against 90.9 ps, estimate | P14, S18, T14, make flat-timing |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.42%; top not yet measured (its first run's source points lay off the straps) | runs S18, T14, P14 |
 | Slice utilization | 54% | 53.6% | 5edd427, run S11 |
 | Table utilization | 52% | 52.4% | bc63353, run T4 |
-| SLVT share | at most 35% | slice 8.6%, table 21.3%, top 3.4% (placed) | runs S11, T4, P6 |
-| Top channels | at most 12 um | 11.88 um (channels, corridors, east strip) | 65de368, run P7, check-channels |
+| SLVT share | at most 35% | slice 12.2%, table 19.3%, top 3.1% (routed) | runs S18, T14, P14, check-slvt |
+| Top channels | at most 12 um | 11.832 to 11.927 um (channels, corridors, east strip) | 09fbd95, run P14, check-channels |
 | Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty of cells, blocked on M1 to M7 | 65de368, run P7, floorplan check |
 | Aspect ratio | about 1.5:1 | **1.62:1** (484.542 x 298.890 um) | 65de368, run P7 |
-| Scan chains | 4 a partition, 24 at the top | all 24 flushed on the placed databases | fdd7578, scan flush |
+| Scan chains | 4 a partition, 24 at the top | all 24 flushed on the routed databases | runs S18, T14, P14, scan flush |
 | Coverage | 90% of lines and branches | slice 100% / 100%, table 99.1% / 100%, top 99.2% / 99.1% | 7fd2b1d, CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, table 100% and 95%, top 96.7% and 80% | fdd7578, CI |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass: setup -50.3 ps, IR drop 8.91% (before the partition grid of 8b3fd1a), port skew 49.2 ps against 45.45 ps, clock slew 164.9 ps at TT, slew on the scan enable's pins, missing port buffers on scan_out[1..3]; structure (since allowed) | c55ba4d, run S16 |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass (IR drop, DRC, LVS, equivalence among them): setup -48.1 ps from scan_en, hold -8.7 ps at FF, port skew 83.8 ps against 45.45 ps, clock slew 82.4 ps at TT, one SI slew, scan_out[0..3] without port buffers | bd76677, run T13 |
-| Top sign-off | SIGNOFF PASS | not run: global routing overflows (9,757 after 30 iterations) at the walk stations | 63d9745, run P11 |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 24 checks pass (IR drop 0.27%, DRC, LVS among them): setup -91.9 ps, port skew 60.1 ps against 45.45 ps, 35 pins over the slew limit | 9591db3, run S18 |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 24 checks pass (IR drop 0.42%, DRC, LVS among them): setup -27.8 ps, hold -3.2 ps, port skew 56.8 ps, clock slew 75.0 ps at TT, 3 slew pins | 9591db3, run T14 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 19 checks pass (clocks, power 243 mW, gate simulation, coverage, mutants among them): slack, electrical, LVS (25 shorts), DRC (70 V7.AUX.1), and structure, crossings, macros, IR on the configuration since corrected | f8bf689, run P14 |
 
 Slack figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
@@ -60,8 +62,8 @@ Slack figures rest on the typical-only fakeram timing views, so they are estimat
 | `make bench-top`, `make bench-slice`, `make bench-table` | every bench run, and the workload at other MISS_ENTRIES settings |
 | `make model` | the Murphi protocol models with rumur (outside CI; installs the Debian package rumur if missing) |
 | `make atc_slice-place`, `make atc_table-place` | a partition through detailed placement; `make atc_slice-views` writes its views for the top |
-| `make atc_top-place` | the top through detailed placement, from the partitions' views |
-| `make check-floorplan`, `make scan-flush`, `make four-state` | the project's own checks, each with a planted fault that it must catch |
+| `make atc_top-place`, `make atc_top-route` | the top through detailed placement or to GDS, from the partitions' views |
+| `make check-floorplan`, `make scan-flush`, `make four-state`, `make flat-timing`, `make ir-total` | the project's own checks, each with a planted fault that it must catch |
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
 
