@@ -307,3 +307,18 @@ stay. A windowed obstruction (open only at each pin, on the pin's layer)
 was tried in a scratch run and stopped at pin access with DRT-0073 on the
 same three pins as before the pull-back (``mc_req_addr[0]`` of two slices,
 the table's ``core_clk``); the cause was not found in this pass.
+
+Second sign-off of P14
+----------------------
+
+The same layout, with the corrected configuration (faaece5, 68dae55) and
+``signoff/pending`` rows, 50 minutes at ``-j 6``::
+
+    SIGNOFF FAIL atc_top (not signed off): 23 passed; failed: ir; open: drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Structure, crossings, macros, routing and record now pass. With the source
+points on the straps as laid, IR drop reads VSS 18.85% and VDD 17.55%
+(132 mV) against 2%, worst over ``u_table`` at (348.6, 148.4) um; the
+cause is not yet traced, and the item is now in ``signoff/pending``.
+``levels`` stays open because both partitions' runs say OPEN. This run's
+figures are the top's rows of ``runs/signoff.csv``.

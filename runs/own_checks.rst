@@ -80,3 +80,14 @@ partition's own tree adds its insertion delay behind the pin. Why the
 top's sign-off on the views reads so much less was not traced in this
 pass. The top's tree should clock the partition pins early by their
 insertion delay; that is the next change at the top.
+
+Summed IR drop
+--------------
+
+``make ir-total`` on the reports of P14's second sign-off run, S18 and
+T14 (the worst partition under each point, per rail)::
+
+    rail      atc_top   atc_slice   atc_table     total   limit
+    VDD        17.55%       0.27%       0.36%    17.91%   3.00%
+    VSS        18.85%       0.26%       0.42%    19.27%   3.00%
+    IR TOTAL FAIL

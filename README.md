@@ -12,7 +12,7 @@ The top routed (run P14 in runs/atc_top_route.rst): four slices in two rows, the
 
 ## Status
 
-The design is **not signed off**. Every level now has a routed database, GDS and a whole sign-off run on record (runs/signoff.csv): the slice in run S18 and the table in run T14 end SIGNOFF OPEN (24 checks pass each; open: slack, clocks, electrical), and the top in run P14 ends SIGNOFF FAIL with 19 checks passing (runs/atc_top_route.rst). The top misses setup by 111.9 ps and hold by 68.4 ps on the partitions' views, has 25 LVS shorts where its wires use the 0.3 um band that its copies of the partition LEFs leave open along each edge, 70 V7.AUX.1 DRC markers on its power grid and 330 slew misses; its structure, crossings, macros and IR items failed on the sign-off configuration, which is now corrected (faaece5, 68dae55), and with the corrected bump points its IR drop reads 18.85% against 2%. Flat timing of the whole hierarchy has run (runs/own_checks.rst) and fails: setup -153.6 ps and hold -65.2 ps, with the partitions' registers 120 to 285 ps after the top registers that face them. The open items are in signoff/pending.
+The design is **not signed off**. Every level now has a routed database, GDS and a whole sign-off run on record (runs/signoff.csv): the slice in run S18 and the table in run T14 end SIGNOFF OPEN (24 checks pass each; open: slack, clocks, electrical), and the top in run P14 ends SIGNOFF FAIL with 23 checks passing on its second sign-off run, failing IR drop (runs/atc_top_route.rst). The top misses setup by 111.9 ps and hold by 68.4 ps on the partitions' views, has 25 LVS shorts where its wires use the 0.3 um band that its copies of the partition LEFs leave open along each edge, 70 V7.AUX.1 DRC markers on its power grid and 330 slew misses; its structure, crossings, macros and IR items failed on the sign-off configuration, which is now corrected (faaece5, 68dae55), and with the corrected bump points its IR drop reads 18.85% against 2%. Flat timing of the whole hierarchy has run (runs/own_checks.rst) and fails: setup -153.6 ps and hold -65.2 ps, with the partitions' registers 120 to 285 ps after the top registers that face them. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. Later RTL changes need a reason from a report, a review or a failing test. The outlines follow from the first synthesis at freeze by the plan's formula:
 
@@ -38,7 +38,7 @@ The floorplans are set to these outlines.
 | Table routed setup and hold | 0 ps at sign-off | setup -27.8 ps, hold -3.2 ps (sign-off), estimate | 9591db3, run T14 |
 | Top routed setup and hold | 0 ps at sign-off | setup -111.9 ps (scan_out -171.1 ps), hold -68.4 ps (sign-off on the partitions' views), estimate | f8bf689, run P14 |
 | Flat timing, whole hierarchy | 0 ps | **setup -153.6 ps, hold -65.2 ps**; port registers across partition edges 120 to 285 ps apart against 90.9 ps, estimate | P14, S18, T14, make flat-timing |
-| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.42%; **top 18.85%** (VSS, over the table; second sign-off run of P14) | runs S18, T14, P14 |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.42%; **top 18.85%** (VSS, over the table); **summed 19.27%** (make ir-total) | runs S18, T14, P14 |
 | Slice utilization | 54% | 53.6% | 5edd427, run S11 |
 | Table utilization | 52% | 52.4% | bc63353, run T4 |
 | SLVT share | at most 35% | slice 12.2%, table 19.3%, top 3.1% (routed) | runs S18, T14, P14, check-slvt |
@@ -50,7 +50,7 @@ The floorplans are set to these outlines.
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, table 100% and 95%, top 96.7% and 80% | fdd7578, CI |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 24 checks pass (IR drop 0.27%, DRC, LVS among them): setup -91.9 ps, port skew 60.1 ps against 45.45 ps, 35 pins over the slew limit | 9591db3, run S18 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 24 checks pass (IR drop 0.42%, DRC, LVS among them): setup -27.8 ps, hold -3.2 ps, port skew 56.8 ps, clock slew 75.0 ps at TT, 3 slew pins | 9591db3, run T14 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 19 checks pass (clocks, power 243 mW, gate simulation, coverage, mutants among them): slack, electrical, LVS (25 shorts), DRC (70 V7.AUX.1), and structure, crossings, macros, IR on the configuration since corrected | f8bf689, run P14 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks pass (clocks, power 243 mW, gate simulation, coverage, mutants among them): IR drop 18.85%; open: slack, electrical, LVS (25 shorts), DRC (70 V7.AUX.1), levels | f8bf689 layout, 5e877e3 configuration, run P14 (second sign-off run) |
 
 Slack figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
