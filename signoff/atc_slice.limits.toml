@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 54% utilization of the synthesized cell area gives a 209.52 x 82.08 um die (17,197 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 17025
+max = 17370

@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 52% utilization of the synthesized cell area gives 25,154 um2 of die; the aspect ratio is free.
+[[goal]]
+figure = "die_area_um2"
+min = 24900
+max = 25405

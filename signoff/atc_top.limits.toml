@@ -73,3 +73,9 @@ min = 1818.2
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# OUTLINE AT RTL FREEZE
+# The partitions, channels and strips at freeze give at most a 484.542 x 298.890 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 144825
