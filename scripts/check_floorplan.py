@@ -356,6 +356,70 @@ def check_layers(block, level, settings):
     report(not unique, "routing_layers", f"top layer {limit}" + ("; " + ", ".join(unique[:10]) if unique else ""))
 
 
+# Spare cells of the slice: about 1% of the cells, gathered at both rights
+# checks and spread over the core, every input tied
+SPARE_SHARE = 0.009
+SPARE_NEAR = 20.0                    # um from a rights check's registers
+SPARE_AT_CHECK = 30
+# The rights check reads the decide stage's rights, write-disable bit and
+# header (its opcode), and its result goes to the status output register.
+RIGHTS_CHECKS = {"u_req": ["decide_read", "decide_header", "mc_status"],
+                 "u_rwd": ["decide_write", "decide_wdis", "decide_header", "mc_status"]}
+
+
+def check_spares(block):
+    spares = []
+    cells = 0
+    checks = {channel: [] for channel in RIGHTS_CHECKS}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        name = inst.getName()
+        if name.startswith("spare_"):
+            if not master.getName().startswith("TIE"):
+                spares.append(inst)
+            continue
+        cells += 1
+        for channel, registers in RIGHTS_CHECKS.items():
+            if any(name.startswith(f"{channel}.{register}") for register in registers):
+                checks[channel].append(inst.getLocation())
+    report(bool(spares) and len(spares) >= SPARE_SHARE * cells, "spare_cells",
+           f"{len(spares)} spare cells for {cells} cells ({100.0 * len(spares) / max(cells, 1):.2f}%)")
+
+    untied = []
+    for inst in spares:
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            net = iterm.getNet()
+            drivers = [] if net is None else [t.getInst().getMaster().getName() for t in net.getITerms()
+                                              if t.isOutputSignal()]
+            if not drivers or not drivers[0].startswith("TIE"):
+                untied.append(inst.getName())
+                break
+    report(not untied, "spare_inputs", f"{len(spares) - len(untied)} of {len(spares)} spares with every input tied"
+           + ("; " + ", ".join(untied[:5]) if untied else ""))
+
+    for channel, places in checks.items():
+        if not places:
+            report(False, "spare_places", f"no rights-check register of {channel}")
+            continue
+        cx = sum(x for x, _ in places) / len(places)
+        cy = sum(y for _, y in places) / len(places)
+        near = [inst for inst in spares
+                if abs(inst.getLocation()[0] - cx) + abs(inst.getLocation()[1] - cy) <= SPARE_NEAR * 1000]
+        report(len(near) >= SPARE_AT_CHECK, "spare_places",
+               f"{len(near)} spares within {SPARE_NEAR:.0f} um of the {channel} rights check at "
+               f"({cx / 1000:.1f}, {cy / 1000:.1f}) um")
+
+    core = block.getCoreArea()
+    mid_x = (core.xMin() + core.xMax()) / 2
+    mid_y = (core.yMin() + core.yMax()) / 2
+    quadrants = {(inst.getLocation()[0] > mid_x, inst.getLocation()[1] > mid_y) for inst in spares}
+    report(len(quadrants) == 4, "spare_spread", f"spares in {len(quadrants)} of the core's 4 quadrants")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(MAX_LAYER))
@@ -380,6 +444,8 @@ def main():
     ]
     if args.level == "atc_top":
         checks += [lambda: check_keepout(block), lambda: check_channels(block)]
+    if args.level == "atc_slice":
+        checks.append(lambda: check_spares(block))
     for check in checks:
         try:
             check()

@@ -32,3 +32,7 @@ export TNS_END_PERCENT = 20
 # The floorplan stores the platform's layer adjustment in the database, so
 # the slice's own is set again ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
+# SPARE CELLS
+# Placed after global placement, once the rights checks have a place.
+export SPARE_CELLS_TCL = $(LEVEL_DIR)/spares.tcl
