@@ -10,6 +10,11 @@ import plan  # noqa: E402
 # repair added in the first placement.
 CELL_AREA = 4082          # um2, taps left out
 UTILIZATION = 0.52
+# The outline frozen at RTL freeze (52% of the free area) is kept, and its
+# width is set so that the top comes out near 1.5:1. The top's width is
+# (20 + 2 x 11.88 + table + 1.08) / 0.6 um, so a 229.8 um table gives 1.50:1.
+DIE_AREA = 25154.0        # um2
+DIE_WIDTH = 229.824       # um, 4,256 sites
 HALO = 2.0                # MACRO_ROWS_HALO_X and _Y
 MARGIN = 1.08             # die edge to core edge, room for the pins
 BANK = "fakeram_256x128"
@@ -24,6 +29,10 @@ PAIR_CHANNEL = 11.0 - 2 * HALO
 # and the port buffers, and carry the corrected entries east and west.
 # Strips of 5.6 um gave 78 overflows at global route, 7.7 um gave none.
 STRIP_MIN = 6.0
+
+# Where two macros turn their backs to each other no pin and no cell lies
+# between them, so they stand 10 sites apart rather than two halos.
+BACK_GAP = 0.54
 
 # Pin channels by the slot they lie west of, as shares of the spare width.
 # The index channel also holds the walk pipeline and was the densest in the
@@ -52,7 +61,8 @@ def main():
     args = plan.arguments(CELL_AREA, "atc_table floorplan")
     bank_w, bank_h = plan.macro_size(BANK)
     index_w, index_h = plan.macro_size(INDEX)
-    macro_row = 8 * bank_w + index_w + 9 * 2 * HALO
+    back_slots = len(SLOTS) - 1 - len(CHANNEL_SHARE)
+    macro_row = 8 * bank_w + index_w + len(CHANNEL_SHARE) * 2 * HALO + back_slots * BACK_GAP
     core_x0, core_y0 = MARGIN, MARGIN
 
     def layout(core_width, core_height):
@@ -64,8 +74,10 @@ def main():
         for number, (kind, glob, orient) in enumerate(SLOTS):
             master, width, height, y = ((BANK, bank_w, bank_h, bank_y) if kind == "bank"
                                         else (INDEX, index_w, index_h, index_y))
-            if number:
-                x += 2 * HALO + unit * CHANNEL_SHARE.get(number, 0.0)
+            if number in CHANNEL_SHARE:
+                x += 2 * HALO + unit * CHANNEL_SHARE[number]
+            elif number:
+                x += BACK_GAP
             placed.append((glob, master, orient, core_x0 + plan.snap_down(x, plan.SITE_WIDTH), y, width, height))
             x += width
         return unit, placed
@@ -76,22 +88,16 @@ def main():
         return core_width * core_height - plan.blocked_area(boxes, core, HALO)
 
     # CORE SIZE
-    # The height starts from the banks with the thinnest strips, and the
-    # width follows from utilization. Where that leaves a pair channel under
-    # the escape width, the width is held there and the height grows instead.
-    core_height = plan.snap_up(bank_h + 2 * HALO + 2 * STRIP_MIN, plan.ROW_HEIGHT)
-    narrowest = macro_row + PAIR_CHANNEL * sum(CHANNEL_SHARE.values())
-    core_width = narrowest
-    for _ in range(6):
-        needed = (args.cell_area + plan.taps_area(core_width, core_height)) / UTILIZATION
-        unit, placed = layout(core_width, core_height)
-        blocked = core_width * core_height - free_area(core_width, core_height, placed)
-        wanted = (needed + blocked) / core_height
-        if wanted >= narrowest:
-            core_width = plan.snap_up(wanted, 0.432)
-        else:
-            core_width = plan.snap_up(narrowest, 0.432)
-            core_height = plan.snap_up(max(core_height, (needed + blocked) / core_width), plan.ROW_HEIGHT)
+    # The width is fixed by the top's aspect ratio and the height by the
+    # frozen area. Every pair channel must still reach the escape width.
+    core_width = plan.snap_down(DIE_WIDTH - 2 * MARGIN, plan.SITE_WIDTH)
+    core_height = plan.snap_up(DIE_AREA / DIE_WIDTH - 2 * MARGIN, plan.ROW_HEIGHT)
+    unit, placed = layout(core_width, core_height)
+    if unit < PAIR_CHANNEL:
+        raise SystemExit(f"pair channel {unit:.2f} um is under the escape width {PAIR_CHANNEL:.2f} um")
+    needed = (args.cell_area + plan.taps_area(core_width, core_height)) / UTILIZATION
+    if free_area(core_width, core_height, placed) < needed:
+        raise SystemExit("the frozen area leaves too little room for the cells")
     unit, placed = layout(core_width, core_height)
     macros = [(glob, master, orient, x, y) for glob, master, orient, x, y, _, _ in placed]
     bank_y = placed[0][4]
