@@ -6,3 +6,6 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
+
+# EDGE KEEP-OUT
+source $::env(ATC_COMMON)/edge_keepout.tcl

@@ -3,3 +3,6 @@
 # its hold buffers kept 50 to 130 tracks of overflow in the strips beside
 # the index channel through 30 iterations. The table reserves 0.20.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+
+# EDGE KEEP-OUT
+source $::env(ATC_COMMON)/edge_keepout.tcl
