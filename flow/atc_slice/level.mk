@@ -1,6 +1,9 @@
 # ATC_SLICE
 $(eval $(call partition,atc_slice))
 
+# Threads are fixed for each level, so that a run repeats exactly.
+atc_slice-%: ORFS_THREADS = 6
+
 # CI stops after global placement, skips the metric reports and fails on
 # the checks in flow/common/ci_checks.tcl.
 .PHONY: ci-slice

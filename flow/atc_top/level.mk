@@ -10,7 +10,8 @@ TOP_VIEWS   := $(TOP_WORK)/views/atc_slice_slow.lib
 .PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-route atc_top-early atc_top-check atc_top-picture atc_top-report \
   atc_top-congestion
 
-atc_top-%: ORFS_THREADS = 4
+# Threads are fixed for each level, so that a run repeats exactly.
+atc_top-%: ORFS_THREADS = 12
 
 atc_top-plan: $(TOP_PLAN)
 

@@ -40,15 +40,15 @@ $(BUILD)/$(1)/floorplan/plan.tcl: $(ROOT)/flow/$(1)/floorplan.py $(ROOT)/flow/co
 	rm -f $(call orfs_results,$(1))/2_1_floorplan.odb
 
 $(1)-synth: $(BUILD)/$(1)/floorplan/plan.tcl
-	$(call orfs,$(1),synth)
+	$$(call orfs,$(1),synth)
 	$(PYTHON) $(ROOT)/flow/common/plan.py $(BUILD)/$(1)/reports/asap7/$(1)/base/synth_stat.txt
 
 $(1)-place: $(BUILD)/$(1)/floorplan/plan.tcl
-	$(call orfs,$(1),place)
+	$$(call orfs,$(1),place)
 
 # Figures, failing endpoints and pictures of one stage's database
 $(1)-report:
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/report_paths.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/report_paths.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
 	  REPORT_ODB=$(call orfs_results,$(1))/$(STAGE).odb \
 	  REPORT_FILE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE)_paths.txt)
 	DUMP_ODB=$(call orfs_results,$(1))/$(STAGE).odb DUMP_FILE=$(BUILD)/$(1)/reports/$(STAGE)_shapes.txt \
@@ -58,29 +58,29 @@ $(1)-report:
 
 # Global route of one stage's database, for its overflow
 $(1)-congestion:
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) \
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) \
 	  REPORT_ODB=$(call orfs_results,$(1))/$(STAGE).odb \
 	  REPORT_FILE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE)_congestion.txt)
 
 # Clock tree, routing, fill and GDS from the placed database
 $(1)-route:
-	$(call orfs,$(1),finish)
+	$$(call orfs,$(1),finish)
 
 # LEF, GDS and Liberty of the routed database in build/LEVEL/views for the
 # top. Each corner is written in a session of its own, since with several
 # loaded every view takes the slow corner's clock to output.
 $(1)-views: $(call orfs_results,$(1))/6_final.gds
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
 
 # The same views from the clock tree's database, on estimated wires, so that
 # the top can be placed before the partition is routed.
 $(1)-views-cts: $(call orfs_results,$(1))/4_cts.odb
 	rm -f $(BUILD)/$(1)/views/$(1).gds
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_slow VIEWS_STAGE=4_cts CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_typical VIEWS_STAGE=4_cts CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
-	$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_fast VIEWS_STAGE=4_cts CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_slow VIEWS_STAGE=4_cts CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_typical VIEWS_STAGE=4_cts CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_fast VIEWS_STAGE=4_cts CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
 
 $(1)-early:
 	signoff run signoff/$(1).toml --early $(call orfs_results,$(1))/$(STAGE).odb --out $(BUILD)/$(1)/early
