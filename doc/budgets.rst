@@ -64,22 +64,60 @@ timed like any input in ``func``, so that the flow repairs hold on the scan
 paths, and is held high by case analysis in ``shift``. ``test_mode`` is not
 read inside either partition and carries only the common budget.
 
-Clock arrival after the tree
-----------------------------
+Clock insertion delay across levels
+-----------------------------------
 
-The mean clock arrival that the port delays count from is set by each
-partition's tree. Sign-off of the first routed table (run T9) measured it
-as follows, and the top's tree must deliver its own port registers at the
-same time within the same 5%.
+Each partition builds its own tree behind its ``core_clk`` pin, so its port
+registers are clocked a partition insertion delay after that pin. The top
+clocks each partition pin early by that delay, so that the registers on both
+sides of every partition edge see the clock together.
 
-======  ====================  ==========================  ===========================
-Corner  Mean arrival (ps)     Worst port register (ps)    Port registers over 45 ps
-======  ====================  ==========================  ===========================
-SS      366.6                 472.2                       403 of 5,826
-TT      267.7                 343.6                       244 of 5,826
-FF      214.0                 273.7                       73 of 5,826
-======  ====================  ==========================  ===========================
+We give each partition an insertion-delay budget: the mean clock arrival at
+its port registers, measured from its clock pin, at each corner. The
+partition's tree must land within the tolerance of the budget, and the top's
+tree must deliver every partition pin the budget ahead of the top's own
+registers.
 
-These figures rest on the typical-only SRAM views and are estimates. The
-spread comes from the gated branches of the tree, and it must shrink before
-the rule is met. The slice has no routed figures yet.
+=========  ======  ===========  =============
+Level      Corner  Budget (ps)  Tolerance (ps)
+=========  ======  ===========  =============
+atc_slice  SS      380          23
+atc_slice  TT      285          17
+atc_slice  FF      230          14
+atc_table  SS      425          26
+atc_table  TT      310          19
+atc_table  FF      250          15
+=========  ======  ===========  =============
+
+Each budget is the mean port-register arrival that sign-off measured at
+that corner, on the slice run S18 and the table run T14. The tolerance is
+6% of the budget, so that a tree at its limit at SS stays within it at FF.
+The figures rest on the typical-only SRAM views and are estimates.
+``make check-clock-budget`` compares each partition's sign-off figures with
+its budget.
+
+Each partition's view is written from its routed database with its own
+SPEF, one corner a session, from a copy of the SDC without
+``set_driving_cell``, so its arcs count from its clock pin with the
+partition's own tree inside. The copy that the top reads has its clock tree
+path arcs set to the budget at that corner.
+
+The top holds the partition clock pins off its tree while the tree is
+built. Each pin then gets a trunk of its own from the ``core_clk`` port, a
+BUFx12 about every 50 um along the west edge and through the corridor that
+the pin faces, and BUFx2 delay stages at the head of the trunk bring the pin
+to the mean arrival of the top's registers less the budget, within 10 ps at
+SS. The scratch run P16 (P14's placement, the S18 and T14 views) put the
+slice pins 393.8 to 405.5 ps and the table pin 343.4 ps after the port,
+against targets of 397.7 and 352.7 ps.
+
+The last stage of the core reset pipe is copied beside each partition's
+``rst_n`` pin after global placement, because from one register beside the
+west edge the far slices could not be reached in the top's share of the
+cycle once their registers were clocked with the top's.
+
+The budgets hold where the same arrival is seen from both sides. The flat
+timing of the whole hierarchy, with every partition's netlist and SPEF, is
+the judge at the boundaries: a top register and the partition register that
+it faces must arrive within 10% of the period (90.9 ps) in all four slice
+placements, at SS and at FF.

@@ -15,7 +15,9 @@ Runs are named by bench and ``+test`` value: the top bench (``directed``,
 ``order``, ``storm``, ``reset``, ``wdis``, ``busy``, ``merge``) and the table
 bench (``walks``, ``ecc``, ``fairness``, ``hold``, ``release``, ``level1``,
 ``reset``, ``readback``). Model variants are those of the Protocol models
-document.
+document. The R3 findings come from a review of the clocking across levels
+(Partition port budgets, Clock insertion delay across levels) by a reviewer
+who had only the requirements and that plan.
 
 Findings
 --------
@@ -134,6 +136,46 @@ Findings
      - high
      - Fixed. RwD lookups keep their own address during the scan, which reads the Req copy alone.
      - slice ``release_full`` (RwD headers streamed through an unrelated release next to a released extent)
+   * - R3-1
+     - Clocking across levels. With the top port register 45 ps late, the table's tree 25 ps early and the table port register 45 ps early, the two registers of one boundary path are 115 ps apart against the 90.9 ps flat limit, and the top side of the path grows past its 300 ps budget once the budget's clock path takes 5% OCV.
+     - high
+     - The tolerance is now 6% of the budget (23 to 26 ps at SS). The per-side skew stays at sign-off's 45 ps, so a boundary path can still reach the limit, and flat timing with extracted parasitics judges every boundary path at SS and FF.
+     - ``make check-clock-budget``, ``make flat-timing``
+   * - R3-2
+     - Clocking across levels. Budgets scaled from SS by the views' arcs would miss the FF arrival of a tree whose gated branches scale differently.
+     - medium
+     - Each budget is the arrival that sign-off measured at that corner, not a scaled one.
+     - ``make check-clock-budget`` (SS, TT and FF)
+   * - R3-3
+     - Clocking across levels. Every top register is now clocked at least a partition budget after the ``core_clk`` port, so a chip that times the top's ports from the port edge loses that latency on every head and media path.
+     - high
+     - Open at the chip boundary. The top's port budgets count from the mean clock arrival, as for the partitions, and the integration notes give the top's insertion delay per corner from its sign-off.
+     - top sign-off (port budgets against the mean arrival), Integration notes
+   * - R3-4
+     - Clocking across levels. At FF a top register 45 ps early, a partition 15 ps late, 5% derate on the capture clock and 8 ps hold uncertainty need about 80 ps of minimum delay on a boundary path, and a top register beside the pin gives about 66 ps.
+     - medium
+     - The top's hold repair times each boundary path through the partition's FF view, and flat timing at FF judges it.
+     - top sign-off (hold at FF), ``make flat-timing``
+   * - R3-5
+     - ``reg_clk_phase`` has no budget of its own in the port table.
+     - medium
+     - It takes the top's catch-all output budget of 400 ps in ``func``, which leaves 479 ps from the divider flop to the pin.
+     - top sign-off (``constrained`` and port budgets)
+   * - R3-6
+     - A tolerance of 25 ps at SS and 15 ps at FF lets a tree pass SS at its limit and miss FF.
+     - low
+     - Fixed. The tolerance is 6% of the budget at every corner.
+     - ``make check-clock-budget``
+   * - R3-7
+     - In ``shift`` the scan ports pass through the top without a register, so a partition scan pin sees the die's 3 ns input budget plus the top's route, over the partition's own 3 ns.
+     - low
+     - Not fixed. Each partition's shift budget is its own bound, and the top's sign-off times every scan path whole in ``shift``, with 10 ns of period.
+     - top sign-off (``shift``)
+   * - R3-8
+     - A table 200 um wide, east of the keep-out and its channel, would reach into the east strip.
+     - low
+     - No change. The top's floorplan script refuses an outline in which the table reaches the east strip, and the reshaped table is 229.8 um wide in a 457.9 um die.
+     - ``make check-floorplan`` on the top
 
 Known weaknesses
 ----------------

@@ -14,9 +14,6 @@ export ATC_TOP_WORK ?= $(WORK_HOME)
 # PARTITION VIEWS
 export ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
 export ATC_TABLE_VIEWS ?= $(ATC_ROOT)/build/atc_table/views
-# The views come from partitions with their clock trees (4_cts or 6_final),
-# so their clock tree path arcs give the tree builder each partition's
-# insertion delay.
 export ATC_TOP_VIEWS = $(ATC_TOP_WORK)/views
 ATC_PARTITIONS = $(ATC_TOP_VIEWS)/atc_slice $(ATC_TOP_VIEWS)/atc_table
 
@@ -54,12 +51,11 @@ export PLACE_DENSITY         = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE
-# A partition's arcs count from its clock pin and already include its own
-# tree, so its pin is clocked with the top's registers. Read as insertion
-# delay, the views' clock tree paths made the tree builder delay every top
-# register by about 380 ps.
+# The partitions' views carry their insertion-delay budgets as clock tree
+# path arcs (route_views.py), and the tree builder clocks each partition
+# pin that much ahead of the top's registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+  -buf_list $(CTS_BUF_LIST)
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

@@ -1,4 +1,5 @@
 source $::env(ATC_TOP_FLOW)/regions.tcl
+source $::env(ATC_TOP_FLOW)/reset_copies.tcl
 source $::env(ATC_COMMON)/scan_stitch.tcl
 
 # SCAN ENABLE TREE

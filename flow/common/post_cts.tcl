@@ -14,6 +14,9 @@ if {$::env(DESIGN_NAME) eq "atc_top"} {
   source $::env(ATC_TOP_FLOW)/reg_clk_tap.tcl
 }
 source $::env(ATC_COMMON)/clock_balance.tcl
+if {$::env(DESIGN_NAME) eq "atc_top"} {
+  source $::env(ATC_TOP_FLOW)/partition_clock.tcl
+}
 
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival gives reference pins only once the tree is built, so the

@@ -59,3 +59,20 @@ foreach inst [$block getInsts] {
   utl::info FLW 944 "[$inst getName] will take the clock of [$nearest getName]"
 }
 utl::info FLW 942 "[llength $::sram_clock_sinks] SRAM clock pins held back from the tree"
+
+# PARTITION CLOCK PINS
+# At the top each partition's clock pin is held off the tree and gets a
+# trunk of its own after it (partition_clock.tcl), since it must be clocked
+# a partition insertion delay ahead of the top's registers.
+set ::partition_clock_pins {}
+if {$::env(DESIGN_NAME) eq "atc_top"} {
+  foreach inst [$block getInsts] {
+    if {![string match atc_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm core_clk]
+    $pin disconnect
+    lappend ::partition_clock_pins $pin
+  }
+  utl::info FLW 989 "[llength $::partition_clock_pins] partition clock pins held back from the tree"
+}

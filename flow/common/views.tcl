@@ -15,16 +15,17 @@ if {$stage eq "6_final"} {
 }
 
 # CONSTRAINTS
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the views read a copy of the SDC whose drivers leave the clock out.
+# write_timing_model counts a port's driving cell into every arc from it
+# (25 ps on the clock port), and the top drives each pin with its own
+# cells, so the views read a copy of the SDC without set_driving_cell.
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 set source [open $::env(ATC_SDC)]
 set text [read $source]
 close $source
-set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
-if {$count != 1} {
-  utl::error FLW 961 "views: expected one set_driving_cell on all_inputs in $::env(ATC_SDC), found $count"
+set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
+if {$count == 0} {
+  utl::error FLW 961 "views: no set_driving_cell in $::env(ATC_SDC)"
 }
 set sdc_copy $views_dir/$::env(DESIGN_NAME)_views.sdc
 set sink [open $sdc_copy w]

@@ -1,0 +1,165 @@
+# PARTITION CLOCK TRUNKS
+# Each partition clocks its port registers an insertion delay after its
+# core_clk pin. The pins were held off the tree (pre_cts.tcl), and each now
+# gets a trunk of its own from the clock port: a buffer every trunk_step
+# along an L-shaped path, first north or south beside the west edge, then
+# east through the corridor that the pin faces. Delay stages at the head of
+# the trunk then bring the pin to the mean arrival of the top's registers
+# less the partition's budget, so that the registers on both sides of each
+# partition edge are clocked together.
+
+set trunk_cell BUFx12_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_L
+set trunk_step 50.0                     ;# um between trunk buffers
+set corridor_offset 3.0                 ;# um from the partition edge into its corridor
+set west_lane 6.0                       ;# um east of the clock port
+set trunk_tolerance 10.0                ;# ps at SS, half a delay stage
+set max_delay_stages 24
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set budgets [exec python3 $::env(ATC_TOP_FLOW)/clock_budget.py slow]
+
+proc micron_xy {x y} {
+  return [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+}
+
+proc new_buffer {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation {*}[micron_xy $x $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [sta::sta_to_db_master [get_property [get_cells -of_objects $pin] liberty_cell]]
+    if {[$master isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# CLOCK PORT
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+lassign [$port getFirstPinLocation] found port_x port_y
+set port_x [ord::dbu_to_microns $port_x]
+set port_y [ord::dbu_to_microns $port_y]
+
+# TRUNKS
+set trunk_master [$db findMaster $trunk_cell]
+set trunks {}
+foreach iterm $::partition_clock_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set level [[$inst getMaster] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set pin_y [ord::dbu_to_microns $pin_y]
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+
+  # The last point lies in the corridor or channel just outside the pin's edge.
+  if {abs($pin_y - $y0) < 1.0} {
+    set end_x $pin_x
+    set end_y [expr {$pin_y - $corridor_offset}]
+  } elseif {abs($pin_y - $y1) < 1.0} {
+    set end_x $pin_x
+    set end_y [expr {$pin_y + $corridor_offset}]
+  } elseif {abs($pin_x - $x0) < 1.0} {
+    set end_x [expr {$pin_x - $corridor_offset}]
+    set end_y $pin_y
+  } else {
+    set end_x [expr {$pin_x + $corridor_offset}]
+    set end_y $pin_y
+  }
+  set lane_x [expr {$port_x + $west_lane}]
+  set points {}
+  set vertical [expr {abs($end_y - $port_y)}]
+  set horizontal [expr {abs($end_x - $lane_x)}]
+  set length [expr {$vertical + $horizontal}]
+  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set distance [expr {$length * $stage / $stages}]
+    if {$distance <= $vertical} {
+      set y [expr {$port_y + ($end_y > $port_y ? 1 : -1) * $distance}]
+      lappend points [list $lane_x $y]
+    } else {
+      set x [expr {$lane_x + ($end_x > $lane_x ? 1 : -1) * ($distance - $vertical)}]
+      lappend points [list $x $end_y]
+    }
+  }
+
+  # Head buffer at the port, then the chain, then the pin
+  set head [new_buffer $trunk_master ${name}_clock_trunk_0 $lane_x $port_y]
+  [$head findITerm A] connect $port_net
+  set driver $head
+  set number 0
+  foreach point $points {
+    incr number
+    set net [odb::dbNet_create $block ${name}_clock_trunk_net_$number]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    set driver [new_buffer $trunk_master ${name}_clock_trunk_$number {*}$point]
+    [$driver findITerm A] connect $net
+  }
+  set net [odb::dbNet_create $block ${name}_clock_pin_net]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  lappend trunks [list $name $level $head]
+  utl::info FLW 990 [format "%s: trunk of %d buffers over %.0f um to its clock pin at (%.1f, %.1f)" \
+    $name [expr {$number + 1}] $length $pin_x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# DELAY STAGES
+# Each stage goes between the port and the head buffer, so a trunk is
+# slowed where its wire is shortest. The arrival of the top's registers is
+# read once, since the trunks do not touch their tree.
+set delay_master [$db findMaster $delay_cell]
+set top_mean [top_register_mean]
+foreach trunk $trunks {
+  lassign $trunk name level head
+  set target [expr {$top_mean - [dict get $budgets $level]}]
+  set pin [get_pins $name/core_clk]
+  set stages 0
+  while 1 {
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {$target - $arrival}]
+    if {$early <= $trunk_tolerance || $stages >= $max_delay_stages} {
+      break
+    }
+    set input [$head findITerm A]
+    set net [$input getNet]
+    lassign [$head getLocation] x y
+    set stage [odb::dbInst_create $block $delay_master ${name}_clock_delay_$stages]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set stage_net [odb::dbNet_create $block ${name}_clock_delay_net_$stages]
+    $stage_net setSigType CLOCK
+    $input disconnect
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $stage_net
+    $input connect $stage_net
+    set head $stage
+    incr stages
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 991 [format "%s: clock pin at %.1f ps, target %.1f ps (top registers %.1f less %.0f), %d delay stages" \
+    $name $arrival $target $top_mean [dict get $budgets $level] $stages]
+  if {$early < -$trunk_tolerance} {
+    utl::warn FLW 992 [format "%s: clock pin %.1f ps later than its target" $name [expr {-$early}]]
+  }
+}
