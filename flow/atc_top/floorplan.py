@@ -12,7 +12,7 @@ ROW_HEIGHT = 0.27
 DBU = 0.001
 BUMP_PITCH = 50.0           # each rail's bumps
 M9_STRAP_PITCH = BUMP_PITCH / 2
-M9_STRAP_WIDTH = 1.6        # "wide" in pdn.tcl
+M9_GROUP = (-5.4, -1.8, 1.8, 5.4)  # strap centres of a bump column, 1.6 um wide (pdn.tcl)
 
 # PLAN
 CHANNEL = 44 * ROW_HEIGHT    # channels, corridors and the east strip: 11.88 um, whole rows and sites under 12
@@ -160,20 +160,20 @@ def derive(slice_size, table_size, slice_walk, table_walk):
         x1 = min(east_x, up(max(xs), SITE_WIDTH))
         regions[f"walk_{head}"] = (x0, corridor[head][0], x1, corridor[head][1])
 
-    # M9 STRAPS AND BUMPS: VDD and VSS alternate every half bump pitch, and each rail's
-    # bumps sit on its own straps every bump pitch, offset by half a pitch between rails.
-    # pdn.tcl lays the straps with their centres M9_STRAP_WIDTH / 2 west of the half
-    # pitch (pdngen's -offset is to the centre line) and VSS first, so the points follow
-    # the straps as laid: on P14's layout the points at the half pitch with VDD first
-    # lay on no VDD wire, and sign-off's IR check stopped.
+    # M9 STRAPS AND BUMPS: VDD and VSS bump columns alternate every half bump pitch from
+    # the die's origin, VDD first, and each rail's bumps sit every bump pitch along its
+    # columns, offset by half a pitch between rails. A bump covers the column's four
+    # straps (pdn.tcl), so it feeds each of them.
     sources = {"VDD": [], "VSS": []}
-    x = M9_STRAP_PITCH / 2 - M9_STRAP_WIDTH / 2
+    x = M9_STRAP_PITCH / 2
     index = 0
     while x < width:
-        net = "VSS" if index % 2 == 0 else "VDD"
+        net = "VDD" if index % 2 == 0 else "VSS"
         y = BUMP_PITCH / 2 if net == "VDD" else BUMP_PITCH
         while y < height:
-            sources[net].append((round(x, 3), round(y, 3)))
+            for place in M9_GROUP:
+                if 0.0 < x + place < width:
+                    sources[net].append((round(x + place, 3), round(y, 3)))
             y += BUMP_PITCH
         x += M9_STRAP_PITCH
         index += 1

@@ -16,14 +16,25 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
 
+# BUMP STRAPS
+# Each bump column carries a group of four M9 straps of its net, so that the
+# 16 um bump lands on all four, and VDD and VSS columns alternate every half
+# bump pitch from the die's origin, VDD first. M9 is 0.4 ohm a square and at
+# most 2 um wide, and with one 1.6 um strap a column the drop along M9 towards
+# the table reached 18.85% (P14). M8 straps alternate every quarter pitch.
+# pdngen's -offset is to a strap's centre line and counts from the core's corner.
 set core_x [lindex $::atc_floorplan(core) 0]
 set core_y [lindex $::atc_floorplan(core) 1]
 set m9_pitch $::atc_floorplan(m9_pitch)
 set wide 1.6
-add_pdn_stripe -grid top -layer M8 -width $wide -spacing [expr {$m9_pitch - $wide}] \
-  -pitch [expr {2 * $m9_pitch}] -offset [expr {$m9_pitch / 2 - $wide / 2 - $core_y}]
-add_pdn_stripe -grid top -layer M9 -width $wide -spacing [expr {$m9_pitch - $wide}] \
-  -pitch [expr {2 * $m9_pitch}] -offset [expr {$m9_pitch / 2 - $wide / 2 - $core_x}]
+foreach net {VDD VSS} column {0.5 1.5} {
+  foreach place {-5.4 -1.8 1.8 5.4} {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $wide -pitch [expr {2 * $m9_pitch}] \
+      -offset [expr {$column * $m9_pitch + $place - $core_x}]
+  }
+}
+add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $wide -spacing [expr {$m9_pitch / 2 - $wide}] \
+  -pitch $m9_pitch -offset [expr {$m9_pitch / 2 - $core_y}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -33,9 +44,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Their supply pins are M6 stripes, reached from M7 straps of their own.
+# Their supply pins are M6 stripes, reached from M7 straps of their own at
+# twice the top's density, since each partition draws its whole current
+# through them.
 define_pdn_grid -macro -name partitions -cells {atc_slice atc_table} -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
