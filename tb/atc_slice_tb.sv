@@ -447,6 +447,59 @@ module atc_slice_tb;
     if (verbose && st_ecc_error != 2'b00) $display("%0d: st_ecc_error %b", cycle, st_ecc_error);
   endtask
 
+  // HELD OUTPUTS
+  // Between transfers the media and walk outputs keep the last values sent, and every
+  // reset clears them. Checking starts at the first edge that samples rst_n low, so that
+  // no output is judged before the reset has acted.
+  bit          reset_sampled = 1'b0;
+  bit          reset_sampled_last = 1'b0;
+  bit          held_armed = 1'b0;
+  logic [67:0] held_media [2] = '{68'd0, 68'd0};   // addr, tag, opcode, status
+  logic [35:0] held_walk = 36'd0;                   // key, entry
+
+  always @(posedge core_clk) reset_sampled <= !rst_n;
+
+  always @(negedge core_clk) begin
+    logic [67:0] media [2];
+    logic [1:0]  media_valid;
+    logic [35:0] walk;
+    bit          events;
+
+    media[REQ]  = {mc_req_addr, mc_req_tag, mc_req_opcode, mc_req_status};
+    media[RWD]  = {mc_rwd_addr, mc_rwd_tag, mc_rwd_opcode, mc_rwd_status};
+    media_valid = {mc_rwd_valid, mc_req_valid};
+    walk        = {up_key, up_entry};
+    events      = media_valid != 2'b00 || up_valid || up_ack || st_wd_write || st_ecc_error != 2'b00;
+
+    if (reset_sampled) begin
+      held_armed = 1'b1;
+      held_media = '{68'd0, 68'd0};
+      held_walk  = 36'd0;
+    end
+
+    if (held_armed) begin
+      if ((reset_sampled || reset_sampled_last) && events) begin
+        fail("a valid or event output is high during or right after a reset");
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        if (media_valid[channel]) begin
+          held_media[channel] = media[channel];
+        end else if (media[channel] !== held_media[channel]) begin
+          fail($sformatf("%s media outputs %h with valid low, expected the last header or zero after a reset (%h)",
+                         channel == REQ ? "Req" : "RwD", media[channel], held_media[channel]));
+        end
+      end
+      if (up_valid) begin
+        held_walk = walk;
+      end else if (walk !== held_walk) begin
+        fail($sformatf("up_key %h and up_entry %0d with up_valid low, expected %h and %0d",
+                       up_key, up_entry, held_walk[35:5], held_walk[4:0]));
+      end
+    end
+
+    reset_sampled_last = reset_sampled;
+  end
+
   // TABLE MODEL
   typedef struct {
     logic [30:0] key;
