@@ -87,12 +87,15 @@ check-targets-cases:
 
 # Partition insertion delays against their budgets, from the partitions' sign-off reports.
 # The case with a late table tree must fail first.
-.PHONY: check-clock-budget
-check-clock-budget:
+.PHONY: check-clock-budget check-clock-budget-cases
+check-clock-budget: check-clock-budget-cases
+	python3 scripts/check_clock_budget.py atc_slice=$(BUILD)/signoff/atc_slice/report.json \
+	  atc_table=$(BUILD)/signoff/atc_table/report.json
+
+check-clock-budget-cases:
 	@mkdir -p $(CHECK_LOGS)
 	@if python3 scripts/check_clock_budget.py atc_slice=tests/cases/clock_budget_slice.json \
 	  atc_table=tests/cases/clock_budget_table_late.json > $(CHECK_LOGS)/clock_budget_late.log 2>&1; then \
 	  echo "clock budget: a table 55 ps late was accepted"; exit 1; fi
 	@grep -q '^FAIL atc_table slow' $(CHECK_LOGS)/clock_budget_late.log
-	python3 scripts/check_clock_budget.py atc_slice=$(BUILD)/signoff/atc_slice/report.json \
-	  atc_table=$(BUILD)/signoff/atc_table/report.json
+	@echo "tests/cases/clock_budget_table_late.json: rejected, FAIL atc_table slow"

@@ -38,7 +38,7 @@ step "early-atc_top" "make atc_top-ci-synth \
   && signoff run signoff/atc_top_early.toml --early build/atc_top/ci/atc_top_synth.v -j 1 --out $OUT/early-atc_top"
 step "model-self-test" "python3 model/atc_model.py --self-test"
 step "four-state" "make four-state four-state-fault"
-step "flat-and-ir-faults" "make flat-timing-fault ir-total-fault"
+step "flat-and-ir-faults" "make flat-timing-fault ir-total-fault check-clock-budget-cases"
 
 # RESULTS
 passed=0

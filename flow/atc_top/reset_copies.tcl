@@ -46,8 +46,12 @@ foreach inst [$block getInsts] {
 
   # The register gives QN, so an inverter restores the polarity.
   set copy [odb::dbInst_create $block $flop_master "u_clock_reset.core_pipe_rst_n_${name}\$_DFF_P_"]
+  # SI and SE are joined when the chains are stitched
   foreach terminal {D CLK SE SI} {
-    [$copy findITerm $terminal] connect [pin_net $source $terminal]
+    set net [pin_net $source $terminal]
+    if {$net ne "NULL"} {
+      [$copy findITerm $terminal] connect $net
+    }
   }
   set inverted [odb::dbNet_create $block ${name}_rst_copy_n]
   [$copy findITerm QN] connect $inverted
