@@ -44,6 +44,18 @@ synthesis of the slice in the flow, which gave these cell counts against the
 Eight entries come nearest to the estimate. Every figure below that depends on
 the entry count uses 8.
 
+The slice stays 46% over the estimate at 8 entries: the frozen RTL
+synthesizes to 33,571 cells (31,292 without buffers and ties). Its 5,216
+flops take 16% of the count, 1,871 of them in the miss entries, about 990 in
+each channel's pipeline and in the fill, and 384 in the way state. Most of
+the rest is the per-way checking behind the SRAM read: 3,185 XOR2 cells form
+the SEC-DED syndromes and encoders of eight ways, and the AO21, NOR and AND
+cells form the range compares, the one-hot way select and the miss-entry key
+compares. The table synthesizes to 22,645 cells and the top to 11,251, so
+the die holds 4 x 33,571 + 22,645 + 11,251 = 168,180 cells from synthesis,
+and about 157,000 placed cells in the routed top run P14 with repair and
+hold buffers, against the planned 123,000.
+
 Translation
 -----------
 
@@ -311,38 +323,45 @@ the next stage.
 Floorplan
 ---------
 
-The die is a rectangle of about 420 x 291 um, wide east-west. Heads 0 and 1
-enter on the north edge and heads 2 and 3 on the south edge, translated
-headers leave east, and AXI4-Lite, scan and clocks enter west.
+The die is a rectangle of 457.92 x 306.18 um (1.50:1), wide east-west.
+Heads 0 and 1 enter on the north edge and heads 2 and 3 on the south edge,
+translated headers leave east, and AXI4-Lite, scan and clocks enter west.
 
 - Slices 0 and 1 form the north row, placed R0 with their head side against a
   thin strip of top input registers at the north edge. Slices 2 and 3 form the
   south row, placed MX so that their head side faces south.
 - Every slice's media side faces east. Slices 1 and 3 reach the east strip
-  directly. Slices 0 and 2 route east through the 12 um channel between the
-  slices of their row and then along a 12 um corridor between their row and
+  directly. Slices 0 and 2 route east through the 11.88 um channel between
+  the slices of their row and then along a corridor between their row and
   the middle band.
 - The middle band holds, from west to east, the register block with the
   clock, reset and scan logic, the thermal-monitor keep-out, and the table,
   as near the centre of the four slices as the keep-out allows, because all
   four fill buses converge on it.
 
-The sizes follow from the partitions:
+The partition outlines were fixed at RTL freeze from the synthesized cell
+area and the utilization targets below: the slice is 209.52 x 82.08 um
+(17,197 um2) and the table 25,154 um2. The top's floorplan script derives
+the die from them. With a channel of 11.88 um, a core margin of 1.08 um and a
+40 um keep-out whose centre lies at 40% of the width, the table must fit
+between the keep-out and the east strip, so
 
-- width: 180 + 12 + 180 = 372 um for a slice row, plus 48 um for the east
-  strip of stations and output registers, gives 420 um;
-- height: 80 + 12 + 106 + 12 + 80 = 290 um for the rows, corridors and middle
-  band, plus the two head strips of a few 0.27 um rows each, gives about
-  291 um.
+- width = (20 + 11.88 + table width + 11.88 + 1.08) / 0.6, unless a slice
+  row (2 x 209.52 + 2 x 11.88 + 2 x 1.08 = 444.96 um) is wider;
+- height = 2 x (1.08 + strip + 82.08 + 11.88) + table height, with a strip
+  of 3.24 um for the 148 input and ready flops of a head.
 
-The keep-out is 40 x 30 um, centred 40% of the width from the west and 60% of
-the height from the south (168, 174.6 um). It spans x 148 to 188 um and y
-159.6 to 189.6 um, and it holds no cells and no metal on M1 to M7. With the
-middle band at about y 92.5 to 198.5 um, the keep-out lies inside the band
-with about 9 um to spare below the north corridor, so neither partition
-carries it. The table's west edge must then lie at x 188 um or further east.
-From the media side of slice 0 (x 180 um) to the east edge is about 260 um of
-route, or about 90 um for each of the three hops, within the 150 um limit.
+A table 246 um wide gave a 484.5 x 299.2 um die (1.62:1). At the frozen
+area, a table 229.824 um wide and 109.62 um tall gives 457.92 x 306.18 um,
+which is 1.496:1 and 140,206 um2, so the table is built to that shape
+(25,193 um2, within the frozen area's goal). Its two macros of a
+back-to-back pair stand 0.54 um apart, which keeps 7.10 um between halos in
+each pair channel, against the 7.0 um that the banks' pin escape needs.
+
+The keep-out is 40 x 30 um, centred 40% of the width from the west and 60%
+of the height from the south, at x 163.2 to 203.2 um and y 168.7 to
+198.7 um, and it holds no cells and no metal on M1 to M7. It lies inside the
+middle band, west of the table, so neither partition carries it.
 
 Macros are placed R0 or MY only, so their M4 pins on the long edge face the
 logic that reads them. In each slice the four macros stand in one row of two
@@ -363,7 +382,16 @@ table        200 x 106    21,200      16,479          4,721         52%         
 ===========  ===========  ==========  ==============  ============  ===========  ===================
 
 The outlines are fixed from these targets at RTL freeze, with the cell area of
-the first synthesis in place of the estimate. Plain top channels are at most
+the first synthesis in place of the estimate:
+
+===========  ==================  ==========  =================  ===========
+Partition    Outline (um)        Die (um2)   Cell area (um2)    Target
+===========  ==================  ==========  =================  ===========
+slice        209.52 x 82.08      17,197      4,866 with scan    54%
+table        229.824 x 109.62    25,193      4,082 with scan    52%
+===========  ==================  ==========  =================  ===========
+
+The table's shape follows from the top's aspect ratio, as derived above. Plain top channels are at most
 12 um wide.
 
 Partitions route M1 to M6, with supply pins on M6. The top routes M1 to M7
@@ -395,9 +423,10 @@ simulation checks every chain.
 
 The slice is built for the write-disable ECO. The selected write-disable bit
 already travels through the match register to the rights check, which reports
-such writes. Spare cells (inverters, NAND, NOR, AOI and a few flops, about 1%
-of the cells) are scattered through the slice and gathered near the rights
-check of both channels. The ECO adds ``is_write and write_disable`` to the
+such writes. Spare cells (inverters, NAND, NOR, AOI, OAI and buffers, 1% of
+the cells, in clusters of ten on one tie-low cell) are scattered through the
+slice and gathered near the rights check of both channels. There are no
+spare flops, because a flop with a tied clock is an unclocked endpoint. The ECO adds ``is_write and write_disable`` to the
 violation condition there, keeps the slice's outline, pins and hit latency,
 and leaves at least 98% of its placed instances where they are.
 

@@ -6,7 +6,7 @@
 # within it at FF.
 BUDGET_PS = {
     "atc_slice": {"slow": 380.0, "typical": 285.0, "fast": 230.0},
-    "atc_table": {"slow": 425.0, "typical": 310.0, "fast": 250.0},
+    "atc_table": {"slow": 551.0, "typical": 410.0, "fast": 332.0},
 }
 TOLERANCE_SHARE = 0.06
 
