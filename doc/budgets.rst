@@ -84,13 +84,16 @@ Level      Corner  Budget (ps)  Tolerance (ps)
 atc_slice  SS      380          23
 atc_slice  TT      285          17
 atc_slice  FF      230          14
-atc_table  SS      425          26
-atc_table  TT      310          19
-atc_table  FF      250          15
+atc_table  SS      551          33
+atc_table  TT      410          25
+atc_table  FF      332          20
 =========  ======  ===========  =============
 
 Each budget is the mean port-register arrival that sign-off measured at
-that corner, on the slice run S18 and the table run T14. The tolerance is
+that corner, on the slice run S18 and the table run T15. The reshaped
+table's tree came out 125 ps longer at SS than T14's (426.5 ps), because
+the tree builder put nine more delay buffers ahead of its register tree,
+and the budget follows the table as built. The tolerance is
 6% of the budget, so that a tree at its limit at SS stays within it at FF.
 The figures rest on the typical-only SRAM views and are estimates.
 ``make check-clock-budget`` compares each partition's sign-off figures with
