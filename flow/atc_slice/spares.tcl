@@ -111,7 +111,15 @@ for {set index 0} {$index < $spread && int($index * $step) < [llength $candidate
 }
 
 # INSTANCES
+# global_connect passes over do-not-touch cells, so each spare is put on the
+# supply nets here, before it is marked.
 set tie_master [$db findMaster $spare_tie]
+set supplies [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
+proc spare_supplies {inst supplies} {
+  dict for {pin net} $supplies {
+    [$inst findITerm $pin] connect $net
+  }
+}
 set count 0
 set numbers [dict create]
 foreach place $places {
@@ -124,6 +132,7 @@ foreach place $places {
   $tie setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${cluster}_low]
   [$tie findITerm L] connect $net
+  spare_supplies $tie $supplies
   $tie setDoNotTouch 1
   set offset 0
   set number 0
@@ -138,6 +147,7 @@ foreach place $places {
         $iterm connect $net
       }
     }
+    spare_supplies $inst $supplies
     $inst setDoNotTouch 1
     incr number
   }
