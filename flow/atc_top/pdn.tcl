@@ -17,21 +17,21 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
 
 # BUMP STRAPS
-# Each bump column carries a group of four M9 straps of its net, so that the
-# 16 um bump lands on all four, and VDD and VSS columns alternate every half
-# bump pitch from the die's origin, VDD first. M9 is 0.4 ohm a square and at
-# most 2 um wide, and with one 1.6 um strap a column the drop along M9 towards
-# the table reached 18.85% (P14). M8 straps alternate every quarter pitch.
-# pdngen's -offset is to a strap's centre line and counts from the core's corner.
+# Each bump column carries a group of four M9 straps of its net, 2 um apart,
+# so that the 16 um bump lands on all four. VDD and VSS columns alternate
+# every half bump pitch from the die's origin, VDD first. M9 is 0.4 ohm a
+# square and at most 2 um wide, and with one 1.6 um strap a column the drop
+# along M9 towards the table reached 18.85% (P14). Each group is one call,
+# since a call for each strap kept only every other one. M8 straps alternate
+# every quarter pitch. pdngen's -offset is to a strap's centre line and
+# counts from the core's corner.
 set core_x [lindex $::atc_floorplan(core) 0]
 set core_y [lindex $::atc_floorplan(core) 1]
 set m9_pitch $::atc_floorplan(m9_pitch)
 set wide 1.6
 foreach net {VDD VSS} column {0.5 1.5} {
-  foreach place {-5.4 -1.8 1.8 5.4} {
-    add_pdn_stripe -grid top -layer M9 -nets $net -width $wide -pitch [expr {2 * $m9_pitch}] \
-      -offset [expr {$column * $m9_pitch + $place - $core_x}]
-  }
+  add_pdn_stripe -grid top -layer M9 -nets [lrepeat 4 $net] -width $wide -spacing 2.0 \
+    -pitch [expr {2 * $m9_pitch}] -offset [expr {$column * $m9_pitch - 5.4 - $core_x}]
 }
 add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $wide -spacing [expr {$m9_pitch / 2 - $wide}] \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 2 - $core_y}]
