@@ -121,3 +121,52 @@ ir-total-fault: ir-total-cases
 	  grep -q "^IR TOTAL FAIL" $$log || { echo "$$name: check did not finish ($$log)"; exit 1; }; \
 	  echo "$$name: rejected, $$(grep -m1 "^FAIL .*$$expect" $$log)"; \
 	done
+
+# BOUNDARY PATHS ON THE VIEWS AND FLAT
+# Each flat-timing session writes boundary.tsv, the worst setup and hold path through every
+# partition pin. boundary-views writes the same table from the top on the partitions' timing
+# views, and boundary-compare sets the two side by side.
+BOUNDARY_WORK  ?= $(BUILD)/boundary
+BOUNDARY_VIEWS ?= $(BUILD)/atc_top/views
+BOUNDARY_FLAT  ?= $(FLAT_WORK)/atc_top
+BOUNDARY_LIMIT ?= 10
+
+boundary_view_libs = $(BOUNDARY_VIEWS)/atc_slice_$(1).lib $(BOUNDARY_VIEWS)/atc_table_$(1).lib
+boundary_parts     = $(foreach copy,0 1 2 3,--part u_slice$(copy) atc_slice) --part u_table atc_table
+boundary_sessions  = $(foreach corner,SS FF,$(foreach mode,func shift, \
+  --session '$(corner) $(mode)' $(BOUNDARY_WORK)/views/$(corner)_$(mode)/boundary.tsv $(BOUNDARY_FLAT)/$(corner)_$(mode)/boundary.tsv))
+
+.PHONY: boundary-views boundary-compare boundary-compare-cases
+
+boundary-views: $(call flat_seq,SS) $(call flat_seq,FF)
+	python3 scripts/flat_timing.py views --jobs $(FLAT_JOBS) --work $(BOUNDARY_WORK)/views \
+	  --top atc_top $(FLAT_TOP_NETLIST) '$(FLAT_TOP_SPEF)' $(boundary_parts) \
+	  --liberty SS $(call flat_cells,SS) $(call boundary_view_libs,slow) \
+	  --liberty FF $(call flat_cells,FF) $(call boundary_view_libs,fast) \
+	  --mode func constraints/atc_top/func.sdc --mode shift constraints/atc_top/shift.sdc
+
+# The planted cases run first. The flat tables come from the last make flat-timing with the
+# same FLAT_WORK, and a missing one fails the comparison.
+boundary-compare: boundary-compare-cases
+	$(MAKE) --no-print-directory boundary-views
+	python3 scripts/boundary_compare.py --limit $(BOUNDARY_LIMIT) $(boundary_sessions)
+
+# The clean pair must pass, and each planted fault must fail with its own message. The cases
+# are set for a limit of 10 ps.
+BOUNDARY_CASES = tests/cases/boundary
+boundary-compare-cases:
+	@mkdir -p $(BOUNDARY_WORK)/cases
+	@python3 scripts/boundary_compare.py --session case $(BOUNDARY_CASES)_views.tsv $(BOUNDARY_CASES)_flat.tsv \
+	  > $(BOUNDARY_WORK)/cases/clean.log || { echo "clean: rejected, but must pass ($(BOUNDARY_WORK)/cases/clean.log)"; exit 1; }
+	@echo "clean: $$(tail -1 $(BOUNDARY_WORK)/cases/clean.log)"
+	@for fault in far:"more than 10 ps" missing:"missing from" unparsed:"unparsed line" absent:"no file"; do \
+	  name=$${fault%%:*}; expect=$${fault#*:}; log=$(BOUNDARY_WORK)/cases/$$name.log; \
+	  flat=$(BOUNDARY_CASES)_flat_$$name.tsv; \
+	  [ $$name = absent ] && flat=$(BOUNDARY_WORK)/cases/absent.tsv; \
+	  if python3 scripts/boundary_compare.py --session case $(BOUNDARY_CASES)_views.tsv $$flat > $$log 2>&1; then \
+	    echo "$$name: accepted, but must fail ($$log)"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL .*$$expect" $$log || { echo "$$name: no FAIL line with '$$expect' ($$log)"; exit 1; }; \
+	  grep -q "^BOUNDARY COMPARE FAIL" $$log || { echo "$$name: comparison did not finish ($$log)"; exit 1; }; \
+	  echo "$$name: rejected, $$(grep -m1 "^FAIL .*$$expect" $$log)"; \
+	done

@@ -319,6 +319,7 @@ def session(args, corner, libraries, mode, sdc, stitched):
     out = Path(args.work) / f"{corner}_{mode}"
     out.mkdir(parents=True, exist_ok=True)
     (out / "summary.txt").unlink(missing_ok=True)
+    (out / "boundary.tsv").unlink(missing_ok=True)
     parts = []
     for instance, module, _, spef in args.part:
         parts += [instance, module, str(Path(spef.format(corner=corner)).resolve())]
@@ -330,20 +331,37 @@ def session(args, corner, libraries, mode, sdc, stitched):
                FLAT_TOP_SPEF=str(Path(args.top[2].format(corner=corner)).resolve()),
                FLAT_STITCHED_SPEF=str(stitched.resolve()), FLAT_SDC=str(Path(sdc).resolve()),
                FLAT_ROOT=str(Path.cwd()), FLAT_OUT=str(out.resolve()), FLAT_CORNER=corner, FLAT_MODE=mode)
-    command = ["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT_DIR / "flat_timing.tcl")]
+    return corner, mode, out, run_sta("flat_timing.tcl", env, out, args.timeout)
+
+
+def views_session(args, corner, libraries, mode, sdc):
+    out = Path(args.work) / f"{corner}_{mode}"
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "boundary.tsv").unlink(missing_ok=True)
+    env = dict(os.environ,
+               BOUNDARY_LIBERTY=" ".join(str(Path(library).resolve()) for library in libraries),
+               BOUNDARY_NETLIST=str(Path(args.top[1]).resolve()), BOUNDARY_TOP=args.top[0],
+               BOUNDARY_PARTS=" ".join(word for part in args.part for word in part),
+               BOUNDARY_SPEF=str(Path(args.top[2].format(corner=corner)).resolve()),
+               BOUNDARY_SDC=str(Path(sdc).resolve()), BOUNDARY_ROOT=str(Path.cwd()), BOUNDARY_OUT=str(out.resolve()))
+    return corner, mode, out, run_sta("boundary_views.tcl", env, out, args.timeout)
+
+
+def run_sta(script, env, out, timeout):
+    command = ["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT_DIR / script)]
     with open(out / "sta.log", "w") as log:
         try:
             status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
+                                    timeout=timeout).returncode
         except subprocess.TimeoutExpired:
-            return corner, mode, out, f"timed out after {args.timeout} s"
+            return f"timed out after {timeout} s"
         except OSError as error:
-            return corner, mode, out, f"sta did not start ({error})"
+            return f"sta did not start ({error})"
     if status != 0:
         errors = [line for line in (out / "sta.log").read_text(errors="replace").splitlines()
                   if line.startswith("Error")]
-        return corner, mode, out, f"sta exited with {status} ({errors[-1] if errors else 'no error line'})"
-    return corner, mode, out, None
+        return f"sta exited with {status} ({errors[-1] if errors else 'no error line'})"
+    return None
 
 
 # JUDGEMENT
@@ -401,6 +419,8 @@ def judge(args, results):
         except CheckError as error:
             failures.append(f"{label}: {error}")
             continue
+        if not (out / "boundary.tsv").is_file():
+            failures.append(f"{label}: no {out / 'boundary.tsv'}")
 
         loaded, partial, examples = summary["annotation"]
         if loaded or partial:
@@ -499,6 +519,41 @@ def run(args):
     return judge(args, results)
 
 
+def views(args):
+    files = [(f"top netlist ({args.top[0]})", args.top[1])]
+    for corner, *libraries in args.liberty:
+        files.append((f"top SPEF at {corner}", args.top[2].format(corner=corner)))
+        files += [(f"Liberty at {corner}", library) for library in libraries]
+    files += [(f"SDC of {mode}", sdc) for mode, sdc in args.mode]
+    missing = [(what, path) for what, path in files if not Path(path).is_file()]
+    if missing:
+        for what, path in missing:
+            print(f"FAIL missing {what}: {path}")
+        print("BOUNDARY VIEWS FAIL")
+        return 1
+
+    jobs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for corner, *libraries in args.liberty:
+            for mode, sdc in args.mode:
+                jobs.append(pool.submit(views_session, args, corner, libraries, mode, sdc))
+        results = [job.result() for job in jobs]
+
+    failures = []
+    for corner, mode, out, problem in results:
+        table = out / "boundary.tsv"
+        if problem:
+            failures.append(f"{corner} {mode}: {problem}")
+        elif not table.is_file():
+            failures.append(f"{corner} {mode}: no {table}")
+        else:
+            print(f"{corner} {mode}: {len(table.read_text().splitlines()) - 1} pins in {table}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("BOUNDARY VIEWS " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -514,6 +569,15 @@ def main():
     timing.add_argument("--jobs", type=int, default=2)
     timing.add_argument("--timeout", type=int, default=3600)
     timing.add_argument("--show", type=int, default=3)
+
+    boundary = commands.add_parser("views")
+    boundary.add_argument("--top", nargs=3, required=True, metavar=("MODULE", "NETLIST", "SPEF"))
+    boundary.add_argument("--part", nargs=2, action="append", required=True, metavar=("INSTANCE", "MODULE"))
+    boundary.add_argument("--liberty", nargs="+", action="append", required=True, metavar="CORNER FILE")
+    boundary.add_argument("--mode", nargs=2, action="append", required=True, metavar=("NAME", "SDC"))
+    boundary.add_argument("--work", required=True)
+    boundary.add_argument("--jobs", type=int, default=2)
+    boundary.add_argument("--timeout", type=int, default=3600)
 
     wrapper = commands.add_parser("wrap")
     wrapper.add_argument("netlist")
@@ -531,10 +595,10 @@ def main():
             raise CheckError("no partition given")
         if any(len(entry) < 2 for entry in args.liberty):
             raise CheckError("--liberty needs a corner and at least one file")
-        return run(args)
+        return views(args) if args.command == "views" else run(args)
     except CheckError as error:
         print(f"FAIL {error}")
-        print("FLAT TIMING FAIL")
+        print("BOUNDARY VIEWS FAIL" if args.command == "views" else "FLAT TIMING FAIL")
         return 1
 
 

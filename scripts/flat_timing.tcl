@@ -201,5 +201,38 @@ foreach {instance module spef} $parts {
   puts $summary "boundary $instance [llength $inputs] [llength $outputs]"
 }
 
+# BOUNDARY PATHS
+# With -through alone, find_timing_paths searches every endpoint of the design, a second or
+# more a query at this size. Every path through a pin ends in the pin's fanout, so those
+# endpoints are given with -to, which finds the same path in a few milliseconds.
+# A path end is freed by the next find_timing_paths, so its figures are read at once.
+set table [open $out/boundary.tsv.part w]
+puts $table [join {pin direction setup setup_startpoint setup_endpoint hold hold_startpoint hold_endpoint} \t]
+foreach {instance module spef} $parts {
+  foreach direction {input output} {
+    foreach pin [boundary_pins $instance $direction] {
+      set row [list [get_full_name $pin] $direction]
+      set reached [get_fanout -from $pin -endpoints_only -flat]
+      foreach side {max min} {
+        set ends {}
+        if {[llength $reached]} {
+          set ends [find_timing_paths -through $pin -to $reached -path_delay $side -group_path_count 1 \
+            -endpoint_path_count 1 -sort_by_slack]
+        }
+        if {![llength $ends]} {
+          lappend row - - -
+          continue
+        }
+        set end [lindex $ends 0]
+        lappend row [format %.3f [sta::time_sta_ui [$end slack]]] [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]]
+      }
+      puts $table [join $row \t]
+    }
+  }
+}
+close $table
+file rename -force $out/boundary.tsv.part $out/boundary.tsv
+
 puts $summary "done"
 close $summary
