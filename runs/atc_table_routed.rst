@@ -326,3 +326,43 @@ electrical  3 pins over the 320 ps slew limit at SS, worst
 
 The SRAM figures rest on the typical-only fakeram views, so slack and
 power are estimates. The picture above is T14's.
+
+T15: the reshaped table
+-----------------------
+
+T15 is the first table on its final shape, 229.824 x 109.620 um at the
+frozen area (commits 2204973 to d32a1e3, 5 threads), so that the top comes
+out at 1.496:1. It also keeps its own wires 0.5 um inside its edges except
+on each edge's pin layer (``edge_keepout.tcl``, 17 obstructions). Global
+route had no overflow, with -2.8 ps setup and -1.3 ps hold. Detailed
+routing ended with no marker.
+
+``signoff run signoff/atc_table.toml -j 3 --record``, 14 minutes::
+
+    SIGNOFF OPEN atc_table (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The outline goal, IR drop (0.30%), DRC, LVS, equivalence, bench, coverage,
+mutants and gate simulation pass. Power is 79.4 mW.
+
+==========  ===============================  ===============================
+Figure      T14 (244 x 100)                  T15 (229.8 x 109.6)
+==========  ===============================  ===============================
+setup       -27.8 ps                         -77.8 ps, ``s3_up_valid`` into
+                                             ``g_queue[3]`` write pointer
+                                             (410 endpoints, 6.02 ns)
+hold        -3.2 ps                          -6.6 ps, 1 endpoint
+port skew   56.8 ps at SS                    80.2 ps at SS, 61.9 TT, 58.5 FF
+clock slew  75.0 ps at TT                    90.2 ps at TT (35 pins)
+slew pins   3                                1 (``clkload49/A``, 378 ps)
+latency     426.5 ps mean at SS              551.0 ps mean at SS
+==========  ===============================  ===============================
+
+The tree is the cause of most of the change. The tree builder put nine
+delay buffers (``delaybuf_33`` to ``_41``, about 200 ps) ahead of the
+register tree to match the clock gates' macro tree, against four in T14,
+so the port registers arrive 125 ps later and the registers under the
+gates spread further from the mean. The worst setup path starts at the
+input port 300 ps after a reference register at 585 ps, and its capture
+register is clocked at 466 ps, 85 ps before the mean. We did not rerun the
+table with a changed tree in this record. The top's insertion-delay budget
+for the table follows T15 (551, 410 and 332 ps at SS, TT and FF).
