@@ -123,12 +123,54 @@ foreach iterm $::partition_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# DELAY STAGES
-# Each stage goes between the port and the head buffer, so a trunk is
-# slowed where its wire is shortest. The arrival of the top's registers is
-# read once, since the trunks do not touch their tree.
+# REGISTER TREE DELAY
+# A trunk that cannot reach its pin by the target, such as the table's
+# with its long budget, holds the top's registers back instead: delay
+# stages go between the port and the root of the register tree until every
+# trunk's pin is early enough.
 set delay_master [$db findMaster $delay_cell]
 set top_mean [top_register_mean]
+set late 0.0
+foreach trunk $trunks {
+  lassign $trunk name level head
+  set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
+  set late [expr {max($late, $arrival - ($top_mean - [dict get $budgets $level]))}]
+}
+set root_loads {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match *_clock_trunk_0 [$inst getName]]} {
+    lappend root_loads $iterm
+  }
+}
+set root_stages 0
+set start_mean $top_mean
+while {$late > $top_mean - $start_mean + $trunk_tolerance && $root_stages < $max_delay_stages} {
+  set net [[lindex $root_loads 0] getNet]
+  lassign [[[lindex $root_loads 0] getInst] getLocation] x y
+  set stage [odb::dbInst_create $block $delay_master register_clock_delay_$root_stages]
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  set stage_net [odb::dbNet_create $block register_clock_delay_net_$root_stages]
+  $stage_net setSigType CLOCK
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $stage_net
+  set root_loads [list [$stage findITerm A]]
+  incr root_stages
+  detailed_placement
+  estimate_parasitics -placement
+  set top_mean [top_register_mean]
+}
+utl::info FLW 995 [format "register tree: %d delay stages, top registers at %.1f ps (%.1f before), trunks %.1f ps late before" \
+  $root_stages $top_mean $start_mean $late]
+
+# TRUNK DELAY STAGES
+# Each stage goes between the port and the head buffer, so a trunk is
+# slowed where its wire is shortest.
 foreach trunk $trunks {
   lassign $trunk name level head
   set target [expr {$top_mean - [dict get $budgets $level]}]
