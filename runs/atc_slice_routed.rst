@@ -9,7 +9,7 @@ every slack here is an estimate.
 
 .. image:: atc_slice_routed.png
 
-The picture is S18's routed slice.
+The picture is S19's routed slice.
 
 Clock tree
 ----------
@@ -179,6 +179,67 @@ The mutants check passes but names two survivors: the clock of one
 header gate inverted, and bit 0 of the constant in ``u_miss``'s reset
 branch of ``up_entry``. Slack and power rest on the typical-only fakeram
 views, so they are estimates.
+
+S19
+---
+
+S19 is the slice on the files of d32a1e3 at 6 threads, from an empty
+results folder: S18's flow with 360 spare cells placed after global
+placement (``spares.tcl``: 36 clusters of ten gates on one tie-low cell,
+eight clusters at the two rights checks), the 0.5 um edge keep-out of its
+own wires, the repair of design rules after the scan reorder (acae83d),
+and threads fixed per level. Clock tree 8 min 11 s, global route 13 min
+14 s, detailed route 71 min 12 s. The balance added 267 buffers (five
+branches short of 411.2 ps after three passes) and the tree's repair 1,410
+hold buffers. Global routing had no overflow (405,258 um) and repair on
+its wires ended at -23.3 ps setup with 134 more hold buffers. Detailed
+routing went from 11,895 markers in its first pass to none after five. The
+flow's final report read -38.5 ps setup and +3.0 ps hold.
+
+S18 and S19 differ in the spares, the edge keep-out and the repair after
+the scan reorder, so S19 does not show whether the slice repeats at a fixed
+thread count; the threads of every stage are now pinned (slice 6, table 5,
+top 12) for the runs that follow.
+
+S19's sign-off found the 396 spare and tie cells on no supply net
+(``grid``), because ``global_connect`` passes over do-not-touch cells.
+``spares.tcl`` now connects them itself (7487a6e), and S19's routed
+database got the same connection from a one-off script before the run
+below; placement and wiring were not touched.
+
+Sign-off of S19
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/atc_slice.toml -j 4``, 15 minutes::
+
+    SIGNOFF FAIL atc_slice (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` failed only because the figures moved from S18's row, and the
+run was repeated with ``--record``. The outline goal, IR drop (0.27%),
+DRC, LVS, equivalence, bench, coverage, mutants (90% and 95%) and gate
+simulation pass. Power is 38.2 mW. The floorplan check counts 360 spares,
+0.94% of 38,286 cells on the routed database, with 103 and 101 within
+20 um of the Req and RwD rights checks.
+
+==========  ==================================  ==================================
+Check       S18                                 S19
+==========  ==================================  ==================================
+setup       -91.9 ps, 653 endpoints             -38.5 ps, 192 endpoints,
+                                                ``u_fill.queue_read[0]`` into
+                                                ``u_req_b``'s SRAM ``wd_in[90]``
+hold        +6.8 ps                             +3.4 ps
+port skew   60.1 ps at SS (58 over)             55.2 ps at SS (46 over),
+                                                ``u_req.decide_slot[1]`` early
+slew pins   35 at SS, 43 at FF                  25 at SS and FF, 19 at TT,
+                                                worst 342.4 ps at FF
+latency     382.2 / 283.7 / 229.5 ps            362.3 / 269.0 / 217.9 ps
+(SS/TT/FF)
+==========  ==================================  ==================================
+
+The setup miss is still the fill queue's read select into the SRAM write
+data: the queue register is clocked about 150 ps after the SRAM, which the
+read paths out of the SRAM need. The mean arrivals lie within the slice's
+insertion-delay budget (380, 285 and 230 ps, 6% tolerance).
 
 Results
 -------

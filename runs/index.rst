@@ -52,10 +52,18 @@ table  T14   sign-off            9591db3      -27.8     -2,148     -3.2       0 
                                                                                                                      clocks, electrical
 top    P12   global route        9591db3      -222.2    -3,173.5   -303.5     0                          484 x 299   walk regions over each head's pins; no
                                                                                                                      balance, no hold repair; routing stopped
-top    P13   detailed routing    ea6773c      -139.4               -27.7      0         10,771            484 x 299   global-route figures, core_clk group;
+top    P13   detailed routing    ea6773c      -139.4               -27.7      0         10,771           484 x 299   global-route figures, core_clk group;
                                                                                                                      routing stalled on off-track partition pins
 top    P14   sign-off            f8bf689      -111.9    -1,895     -68.4      0         0 / 70   68.0%   484 x 299   pins on track; SIGNOFF FAIL, 19 pass: slack,
                                                                                                                      electrical, LVS shorts, DRC, configuration
+slice  S19   sign-off            d32a1e3      -38.5     -1,744     +3.4       0         0 / 0            209.5 x 82  360 spares, edge keep-out; SIGNOFF OPEN, 25
+                                                                                                                     pass: slack, clocks, electrical
+table  T15   sign-off            d32a1e3      -77.8     -6,018     -6.6       0         0 / 0            228 x 107   reshaped for the top's 1.5:1; SIGNOFF OPEN, 25
+                                                                                                                     pass: slack, clocks, electrical
+top    P16   clock tree          uncommitted                                                             484 x 299   P14's placement: partition clock trunks, pins
+                                                                                                                     at 393.8 to 405.5 ps against 397.7
+top    P17   global route        uncommitted  -67.3     -309.3     -39.4      0                          458 x 306   new outline, trunks and reset copies, S18 and
+                                                                                                                     T15 views; 4,887 hold buffers
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
