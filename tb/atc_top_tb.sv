@@ -53,6 +53,10 @@ module atc_top_tb;
   logic [23:0] scan_in = '0;
   logic [23:0] scan_out;
 
+  // Random scan inputs in every run. With scan_en low no function may depend on them,
+  // which the functional SDC's false path from scan_in rests on.
+  always @(negedge core_clk) scan_in <= $urandom;
+
   logic [CHANNELS-1:0]       head_valid;
   logic [CHANNELS-1:0]       head_ready;
   logic [CHANNELS-1:0][51:0] head_addr;

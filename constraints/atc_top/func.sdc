@@ -68,6 +68,13 @@ set_input_delay {*}$core_side -min 0 $test_inputs
 set_output_delay {*}$core_side -max 400 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
+# SCAN INPUTS
+# scan_in carries the chains in shift mode only. Here scan_en is held low, so no flop
+# takes its SI, but the partitions' timing views keep their SI arcs and would time each
+# scan_in port into a partition's first flop. The top bench drives scan_in at random in
+# every run, so gate simulation of the final netlist shows that no function reads it.
+set_false_path -from [get_ports scan_in*]
+
 # RESETS
 # Both resets are asynchronous and enter two-flop synchronizers on core_clk. The bound
 # keeps the raw reset wire within one core period, and hold has no meaning for it.
