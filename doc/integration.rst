@@ -29,6 +29,16 @@ block. Its phase is given at the boundary instead:
 While ``reg_rst_n`` is asserted, ``reg_clk_phase`` is high in every cycle. A core
 reset never changes it.
 
+Inside the block each partition has its own tree behind its clock pin, and
+the top gives each partition pin a trunk of its own from the ``core_clk`` port
+that reaches it one partition insertion delay ahead of the top's registers
+(the Partition port budgets note gives the budgets). The top's registers
+therefore sit about 816 ps after the port at SS, on estimated wires, in the
+last top run. The block's Liberty view carries its own insertion delay as
+clock tree path arcs, and its port budgets count from the mean arrival at its
+registers, so a chip that times the ports from the ``core_clk`` pin must clock
+the block that much early or budget the difference.
+
 Resets
 ------
 
@@ -111,6 +121,10 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is on M7, M8 and
 M9, and it is fed at C4 bump points on M9, with each rail's bumps 50 um apart.
+VDD and VSS bump columns alternate every 25 um from the block's west edge,
+VDD first at x 12.5 um, and each column is a group of four 1.6 um M9 straps
+2 um apart that a 16 um bump covers. VDD bumps sit at y 25 um and every 50 um
+above, and VSS bumps at y 50 um and every 50 um above.
 The block's share of the specification's 3% static IR-drop limit is 1% in
 each partition and 2% in the top's grid, counted from the M9 bump points. The
 chip's own drop must come on top of that. For IR drop each ``fakeram7_64x256``
@@ -133,10 +147,15 @@ Chains              Level
 ``23:20``           top's own flops
 ==================  ==============================
 
-Every flop is an ``SDFH`` scan flop, whose only output is inverted, so a chain
-may invert the data between ``scan_in`` and ``scan_out``. ``scan_en`` opens every
-clock gate. The RTL ties ``scan_out`` low, and the chains exist only in the
-netlist after scan stitching.
+A slice chain holds 1,304 flops, a table chain 1,456 or 1,457, and a top chain
+905 or 906. Every flop is an ``SDFH`` scan flop, whose only output is inverted,
+so a chain may invert the data between ``scan_in`` and ``scan_out``. ``scan_en``
+opens every clock gate. The RTL ties ``scan_out`` low, and the chains exist only
+in the netlist after scan stitching.
+
+``scan_in`` and ``scan_out`` carry no function. They are sampled only in shift
+mode, with ``scan_en`` high, and the chip must not read ``scan_out`` in function
+mode. Their budget is 3 ns of the 10 ns shift cycle each way.
 
 Hand-off views
 --------------
@@ -153,3 +172,15 @@ consists of:
 All of them are built from the checkout into the build folder and are never
 committed. Figures that rest on the typical-only fakeram views (the macros'
 timing and the paths through them) are estimates.
+
+Write-disable ECO
+-----------------
+
+The write-disable ECO changes the slice's behaviour and nothing at its ports
+or the top's. An RwD header that hits an extent whose write-disable bit is set
+now leaves with the access-violation status and no media address, as one
+without the write right does, and a read of the same extent still translates.
+The Interface document of the ECO gives the outcome and its counters. The
+slice keeps its outline, pins and pin order, the hit latency stays 8 core
+cycles at the top, and the hand-off views of the ECO slice and of the top
+that holds it replace the base ones.
