@@ -2,18 +2,18 @@ name,figure,value
 atc_slice,bench_hit_latency_cycles,4
 atc_slice,bench_lookups_per_kcycle,2000
 atc_slice,bench_refill_lookups_per_kcycle,2000
-atc_slice,cell_area_um2,5322.17
+atc_slice,cell_area_um2,5334.76
 atc_slice,core_area_um2,16572.2
 atc_slice,die_area_um2,17197.4
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,1
-atc_slice,hold_slack_ns,0.006815
+atc_slice,hold_slack_ns,0.003382
 atc_slice,period_ns,0.909
-atc_slice,power_mw,38.4817
-atc_slice,setup_slack_ns,-0.091935
+atc_slice,power_mw,38.1729
+atc_slice,setup_slack_ns,-0.038519
 atc_slice,synth_cells,33571
 atc_slice,timed_endpoints,28667
-atc_slice,wire_length_um,338257
+atc_slice,wire_length_um,337383
 atc_table,bench_table_walks_per_kcycle,1000
 atc_table,cell_area_um2,4663.41
 atc_table,core_area_um2,24464.8
