@@ -60,12 +60,20 @@ from = ["u_table.s*_dn_data"]
 to = ["g_head[*].u_walk.u_down.out_data"]
 reason = "the table ties bits 127:120 of each down channel to zero (a fill carries 112 entry bits and 8 check bits, a release its interval in bits 49:0), so its timing view has no arc for them and they never change"
 
+# SCAN INPUTS IN FUNCTION MODE
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in", "u_table.scan_in"]
+modes = ["func"]
+reason = "scan_in carries the chains in shift mode only; in func scan_en holds every flop off its SI pin, the functional SDC has a false path from scan_in, and the top bench drives scan_in at random in every run"
+
 # POWER
 # Bumps on the M9 straps, each rail's 50 um apart. The points are printed by
 # flow/atc_top/floorplan.py --sources from the same partition LEFs as the floorplan.
 [power]
-sources.VDD = [["M9", 36.7, 25.0], ["M9", 36.7, 75.0], ["M9", 36.7, 125.0], ["M9", 36.7, 175.0], ["M9", 36.7, 225.0], ["M9", 36.7, 275.0], ["M9", 86.7, 25.0], ["M9", 86.7, 75.0], ["M9", 86.7, 125.0], ["M9", 86.7, 175.0], ["M9", 86.7, 225.0], ["M9", 86.7, 275.0], ["M9", 136.7, 25.0], ["M9", 136.7, 75.0], ["M9", 136.7, 125.0], ["M9", 136.7, 175.0], ["M9", 136.7, 225.0], ["M9", 136.7, 275.0], ["M9", 186.7, 25.0], ["M9", 186.7, 75.0], ["M9", 186.7, 125.0], ["M9", 186.7, 175.0], ["M9", 186.7, 225.0], ["M9", 186.7, 275.0], ["M9", 236.7, 25.0], ["M9", 236.7, 75.0], ["M9", 236.7, 125.0], ["M9", 236.7, 175.0], ["M9", 236.7, 225.0], ["M9", 236.7, 275.0], ["M9", 286.7, 25.0], ["M9", 286.7, 75.0], ["M9", 286.7, 125.0], ["M9", 286.7, 175.0], ["M9", 286.7, 225.0], ["M9", 286.7, 275.0], ["M9", 336.7, 25.0], ["M9", 336.7, 75.0], ["M9", 336.7, 125.0], ["M9", 336.7, 175.0], ["M9", 336.7, 225.0], ["M9", 336.7, 275.0], ["M9", 386.7, 25.0], ["M9", 386.7, 75.0], ["M9", 386.7, 125.0], ["M9", 386.7, 175.0], ["M9", 386.7, 225.0], ["M9", 386.7, 275.0], ["M9", 436.7, 25.0], ["M9", 436.7, 75.0], ["M9", 436.7, 125.0], ["M9", 436.7, 175.0], ["M9", 436.7, 225.0], ["M9", 436.7, 275.0]]
-sources.VSS = [["M9", 11.7, 50.0], ["M9", 11.7, 100.0], ["M9", 11.7, 150.0], ["M9", 11.7, 200.0], ["M9", 11.7, 250.0], ["M9", 61.7, 50.0], ["M9", 61.7, 100.0], ["M9", 61.7, 150.0], ["M9", 61.7, 200.0], ["M9", 61.7, 250.0], ["M9", 111.7, 50.0], ["M9", 111.7, 100.0], ["M9", 111.7, 150.0], ["M9", 111.7, 200.0], ["M9", 111.7, 250.0], ["M9", 161.7, 50.0], ["M9", 161.7, 100.0], ["M9", 161.7, 150.0], ["M9", 161.7, 200.0], ["M9", 161.7, 250.0], ["M9", 211.7, 50.0], ["M9", 211.7, 100.0], ["M9", 211.7, 150.0], ["M9", 211.7, 200.0], ["M9", 211.7, 250.0], ["M9", 261.7, 50.0], ["M9", 261.7, 100.0], ["M9", 261.7, 150.0], ["M9", 261.7, 200.0], ["M9", 261.7, 250.0], ["M9", 311.7, 50.0], ["M9", 311.7, 100.0], ["M9", 311.7, 150.0], ["M9", 311.7, 200.0], ["M9", 311.7, 250.0], ["M9", 361.7, 50.0], ["M9", 361.7, 100.0], ["M9", 361.7, 150.0], ["M9", 361.7, 200.0], ["M9", 361.7, 250.0], ["M9", 411.7, 50.0], ["M9", 411.7, 100.0], ["M9", 411.7, 150.0], ["M9", 411.7, 200.0], ["M9", 411.7, 250.0], ["M9", 461.7, 50.0], ["M9", 461.7, 100.0], ["M9", 461.7, 150.0], ["M9", 461.7, 200.0], ["M9", 461.7, 250.0]]
+sources.VDD = [["M9", 7.1, 25.0], ["M9", 10.7, 25.0], ["M9", 14.3, 25.0], ["M9", 17.9, 25.0], ["M9", 7.1, 75.0], ["M9", 10.7, 75.0], ["M9", 14.3, 75.0], ["M9", 17.9, 75.0], ["M9", 7.1, 125.0], ["M9", 10.7, 125.0], ["M9", 14.3, 125.0], ["M9", 17.9, 125.0], ["M9", 7.1, 175.0], ["M9", 10.7, 175.0], ["M9", 14.3, 175.0], ["M9", 17.9, 175.0], ["M9", 7.1, 225.0], ["M9", 10.7, 225.0], ["M9", 14.3, 225.0], ["M9", 17.9, 225.0], ["M9", 7.1, 275.0], ["M9", 10.7, 275.0], ["M9", 14.3, 275.0], ["M9", 17.9, 275.0], ["M9", 57.1, 25.0], ["M9", 60.7, 25.0], ["M9", 64.3, 25.0], ["M9", 67.9, 25.0], ["M9", 57.1, 75.0], ["M9", 60.7, 75.0], ["M9", 64.3, 75.0], ["M9", 67.9, 75.0], ["M9", 57.1, 125.0], ["M9", 60.7, 125.0], ["M9", 64.3, 125.0], ["M9", 67.9, 125.0], ["M9", 57.1, 175.0], ["M9", 60.7, 175.0], ["M9", 64.3, 175.0], ["M9", 67.9, 175.0], ["M9", 57.1, 225.0], ["M9", 60.7, 225.0], ["M9", 64.3, 225.0], ["M9", 67.9, 225.0], ["M9", 57.1, 275.0], ["M9", 60.7, 275.0], ["M9", 64.3, 275.0], ["M9", 67.9, 275.0], ["M9", 107.1, 25.0], ["M9", 110.7, 25.0], ["M9", 114.3, 25.0], ["M9", 117.9, 25.0], ["M9", 107.1, 75.0], ["M9", 110.7, 75.0], ["M9", 114.3, 75.0], ["M9", 117.9, 75.0], ["M9", 107.1, 125.0], ["M9", 110.7, 125.0], ["M9", 114.3, 125.0], ["M9", 117.9, 125.0], ["M9", 107.1, 175.0], ["M9", 110.7, 175.0], ["M9", 114.3, 175.0], ["M9", 117.9, 175.0], ["M9", 107.1, 225.0], ["M9", 110.7, 225.0], ["M9", 114.3, 225.0], ["M9", 117.9, 225.0], ["M9", 107.1, 275.0], ["M9", 110.7, 275.0], ["M9", 114.3, 275.0], ["M9", 117.9, 275.0], ["M9", 157.1, 25.0], ["M9", 160.7, 25.0], ["M9", 164.3, 25.0], ["M9", 167.9, 25.0], ["M9", 157.1, 75.0], ["M9", 160.7, 75.0], ["M9", 164.3, 75.0], ["M9", 167.9, 75.0], ["M9", 157.1, 125.0], ["M9", 160.7, 125.0], ["M9", 164.3, 125.0], ["M9", 167.9, 125.0], ["M9", 157.1, 175.0], ["M9", 160.7, 175.0], ["M9", 164.3, 175.0], ["M9", 167.9, 175.0], ["M9", 157.1, 225.0], ["M9", 160.7, 225.0], ["M9", 164.3, 225.0], ["M9", 167.9, 225.0], ["M9", 157.1, 275.0], ["M9", 160.7, 275.0], ["M9", 164.3, 275.0], ["M9", 167.9, 275.0], ["M9", 207.1, 25.0], ["M9", 210.7, 25.0], ["M9", 214.3, 25.0], ["M9", 217.9, 25.0], ["M9", 207.1, 75.0], ["M9", 210.7, 75.0], ["M9", 214.3, 75.0], ["M9", 217.9, 75.0], ["M9", 207.1, 125.0], ["M9", 210.7, 125.0], ["M9", 214.3, 125.0], ["M9", 217.9, 125.0], ["M9", 207.1, 175.0], ["M9", 210.7, 175.0], ["M9", 214.3, 175.0], ["M9", 217.9, 175.0], ["M9", 207.1, 225.0], ["M9", 210.7, 225.0], ["M9", 214.3, 225.0], ["M9", 217.9, 225.0], ["M9", 207.1, 275.0], ["M9", 210.7, 275.0], ["M9", 214.3, 275.0], ["M9", 217.9, 275.0], ["M9", 257.1, 25.0], ["M9", 260.7, 25.0], ["M9", 264.3, 25.0], ["M9", 267.9, 25.0], ["M9", 257.1, 75.0], ["M9", 260.7, 75.0], ["M9", 264.3, 75.0], ["M9", 267.9, 75.0], ["M9", 257.1, 125.0], ["M9", 260.7, 125.0], ["M9", 264.3, 125.0], ["M9", 267.9, 125.0], ["M9", 257.1, 175.0], ["M9", 260.7, 175.0], ["M9", 264.3, 175.0], ["M9", 267.9, 175.0], ["M9", 257.1, 225.0], ["M9", 260.7, 225.0], ["M9", 264.3, 225.0], ["M9", 267.9, 225.0], ["M9", 257.1, 275.0], ["M9", 260.7, 275.0], ["M9", 264.3, 275.0], ["M9", 267.9, 275.0], ["M9", 307.1, 25.0], ["M9", 310.7, 25.0], ["M9", 314.3, 25.0], ["M9", 317.9, 25.0], ["M9", 307.1, 75.0], ["M9", 310.7, 75.0], ["M9", 314.3, 75.0], ["M9", 317.9, 75.0], ["M9", 307.1, 125.0], ["M9", 310.7, 125.0], ["M9", 314.3, 125.0], ["M9", 317.9, 125.0], ["M9", 307.1, 175.0], ["M9", 310.7, 175.0], ["M9", 314.3, 175.0], ["M9", 317.9, 175.0], ["M9", 307.1, 225.0], ["M9", 310.7, 225.0], ["M9", 314.3, 225.0], ["M9", 317.9, 225.0], ["M9", 307.1, 275.0], ["M9", 310.7, 275.0], ["M9", 314.3, 275.0], ["M9", 317.9, 275.0], ["M9", 357.1, 25.0], ["M9", 360.7, 25.0], ["M9", 364.3, 25.0], ["M9", 367.9, 25.0], ["M9", 357.1, 75.0], ["M9", 360.7, 75.0], ["M9", 364.3, 75.0], ["M9", 367.9, 75.0], ["M9", 357.1, 125.0], ["M9", 360.7, 125.0], ["M9", 364.3, 125.0], ["M9", 367.9, 125.0], ["M9", 357.1, 175.0], ["M9", 360.7, 175.0], ["M9", 364.3, 175.0], ["M9", 367.9, 175.0], ["M9", 357.1, 225.0], ["M9", 360.7, 225.0], ["M9", 364.3, 225.0], ["M9", 367.9, 225.0], ["M9", 357.1, 275.0], ["M9", 360.7, 275.0], ["M9", 364.3, 275.0], ["M9", 367.9, 275.0], ["M9", 407.1, 25.0], ["M9", 410.7, 25.0], ["M9", 414.3, 25.0], ["M9", 417.9, 25.0], ["M9", 407.1, 75.0], ["M9", 410.7, 75.0], ["M9", 414.3, 75.0], ["M9", 417.9, 75.0], ["M9", 407.1, 125.0], ["M9", 410.7, 125.0], ["M9", 414.3, 125.0], ["M9", 417.9, 125.0], ["M9", 407.1, 175.0], ["M9", 410.7, 175.0], ["M9", 414.3, 175.0], ["M9", 417.9, 175.0], ["M9", 407.1, 225.0], ["M9", 410.7, 225.0], ["M9", 414.3, 225.0], ["M9", 417.9, 225.0], ["M9", 407.1, 275.0], ["M9", 410.7, 275.0], ["M9", 414.3, 275.0], ["M9", 417.9, 275.0]]
+sources.VSS = [["M9", 32.1, 50.0], ["M9", 35.7, 50.0], ["M9", 39.3, 50.0], ["M9", 42.9, 50.0], ["M9", 32.1, 100.0], ["M9", 35.7, 100.0], ["M9", 39.3, 100.0], ["M9", 42.9, 100.0], ["M9", 32.1, 150.0], ["M9", 35.7, 150.0], ["M9", 39.3, 150.0], ["M9", 42.9, 150.0], ["M9", 32.1, 200.0], ["M9", 35.7, 200.0], ["M9", 39.3, 200.0], ["M9", 42.9, 200.0], ["M9", 32.1, 250.0], ["M9", 35.7, 250.0], ["M9", 39.3, 250.0], ["M9", 42.9, 250.0], ["M9", 32.1, 300.0], ["M9", 35.7, 300.0], ["M9", 39.3, 300.0], ["M9", 42.9, 300.0], ["M9", 82.1, 50.0], ["M9", 85.7, 50.0], ["M9", 89.3, 50.0], ["M9", 92.9, 50.0], ["M9", 82.1, 100.0], ["M9", 85.7, 100.0], ["M9", 89.3, 100.0], ["M9", 92.9, 100.0], ["M9", 82.1, 150.0], ["M9", 85.7, 150.0], ["M9", 89.3, 150.0], ["M9", 92.9, 150.0], ["M9", 82.1, 200.0], ["M9", 85.7, 200.0], ["M9", 89.3, 200.0], ["M9", 92.9, 200.0], ["M9", 82.1, 250.0], ["M9", 85.7, 250.0], ["M9", 89.3, 250.0], ["M9", 92.9, 250.0], ["M9", 82.1, 300.0], ["M9", 85.7, 300.0], ["M9", 89.3, 300.0], ["M9", 92.9, 300.0], ["M9", 132.1, 50.0], ["M9", 135.7, 50.0], ["M9", 139.3, 50.0], ["M9", 142.9, 50.0], ["M9", 132.1, 100.0], ["M9", 135.7, 100.0], ["M9", 139.3, 100.0], ["M9", 142.9, 100.0], ["M9", 132.1, 150.0], ["M9", 135.7, 150.0], ["M9", 139.3, 150.0], ["M9", 142.9, 150.0], ["M9", 132.1, 200.0], ["M9", 135.7, 200.0], ["M9", 139.3, 200.0], ["M9", 142.9, 200.0], ["M9", 132.1, 250.0], ["M9", 135.7, 250.0], ["M9", 139.3, 250.0], ["M9", 142.9, 250.0], ["M9", 132.1, 300.0], ["M9", 135.7, 300.0], ["M9", 139.3, 300.0], ["M9", 142.9, 300.0], ["M9", 182.1, 50.0], ["M9", 185.7, 50.0], ["M9", 189.3, 50.0], ["M9", 192.9, 50.0], ["M9", 182.1, 100.0], ["M9", 185.7, 100.0], ["M9", 189.3, 100.0], ["M9", 192.9, 100.0], ["M9", 182.1, 150.0], ["M9", 185.7, 150.0], ["M9", 189.3, 150.0], ["M9", 192.9, 150.0], ["M9", 182.1, 200.0], ["M9", 185.7, 200.0], ["M9", 189.3, 200.0], ["M9", 192.9, 200.0], ["M9", 182.1, 250.0], ["M9", 185.7, 250.0], ["M9", 189.3, 250.0], ["M9", 192.9, 250.0], ["M9", 182.1, 300.0], ["M9", 185.7, 300.0], ["M9", 189.3, 300.0], ["M9", 192.9, 300.0], ["M9", 232.1, 50.0], ["M9", 235.7, 50.0], ["M9", 239.3, 50.0], ["M9", 242.9, 50.0], ["M9", 232.1, 100.0], ["M9", 235.7, 100.0], ["M9", 239.3, 100.0], ["M9", 242.9, 100.0], ["M9", 232.1, 150.0], ["M9", 235.7, 150.0], ["M9", 239.3, 150.0], ["M9", 242.9, 150.0], ["M9", 232.1, 200.0], ["M9", 235.7, 200.0], ["M9", 239.3, 200.0], ["M9", 242.9, 200.0], ["M9", 232.1, 250.0], ["M9", 235.7, 250.0], ["M9", 239.3, 250.0], ["M9", 242.9, 250.0], ["M9", 232.1, 300.0], ["M9", 235.7, 300.0], ["M9", 239.3, 300.0], ["M9", 242.9, 300.0], ["M9", 282.1, 50.0], ["M9", 285.7, 50.0], ["M9", 289.3, 50.0], ["M9", 292.9, 50.0], ["M9", 282.1, 100.0], ["M9", 285.7, 100.0], ["M9", 289.3, 100.0], ["M9", 292.9, 100.0], ["M9", 282.1, 150.0], ["M9", 285.7, 150.0], ["M9", 289.3, 150.0], ["M9", 292.9, 150.0], ["M9", 282.1, 200.0], ["M9", 285.7, 200.0], ["M9", 289.3, 200.0], ["M9", 292.9, 200.0], ["M9", 282.1, 250.0], ["M9", 285.7, 250.0], ["M9", 289.3, 250.0], ["M9", 292.9, 250.0], ["M9", 282.1, 300.0], ["M9", 285.7, 300.0], ["M9", 289.3, 300.0], ["M9", 292.9, 300.0], ["M9", 332.1, 50.0], ["M9", 335.7, 50.0], ["M9", 339.3, 50.0], ["M9", 342.9, 50.0], ["M9", 332.1, 100.0], ["M9", 335.7, 100.0], ["M9", 339.3, 100.0], ["M9", 342.9, 100.0], ["M9", 332.1, 150.0], ["M9", 335.7, 150.0], ["M9", 339.3, 150.0], ["M9", 342.9, 150.0], ["M9", 332.1, 200.0], ["M9", 335.7, 200.0], ["M9", 339.3, 200.0], ["M9", 342.9, 200.0], ["M9", 332.1, 250.0], ["M9", 335.7, 250.0], ["M9", 339.3, 250.0], ["M9", 342.9, 250.0], ["M9", 332.1, 300.0], ["M9", 335.7, 300.0], ["M9", 339.3, 300.0], ["M9", 342.9, 300.0], ["M9", 382.1, 50.0], ["M9", 385.7, 50.0], ["M9", 389.3, 50.0], ["M9", 392.9, 50.0], ["M9", 382.1, 100.0], ["M9", 385.7, 100.0], ["M9", 389.3, 100.0], ["M9", 392.9, 100.0], ["M9", 382.1, 150.0], ["M9", 385.7, 150.0], ["M9", 389.3, 150.0], ["M9", 392.9, 150.0], ["M9", 382.1, 200.0], ["M9", 385.7, 200.0], ["M9", 389.3, 200.0], ["M9", 392.9, 200.0], ["M9", 382.1, 250.0], ["M9", 385.7, 250.0], ["M9", 389.3, 250.0], ["M9", 392.9, 250.0], ["M9", 382.1, 300.0], ["M9", 385.7, 300.0], ["M9", 389.3, 300.0], ["M9", 392.9, 300.0], ["M9", 432.1, 50.0], ["M9", 435.7, 50.0], ["M9", 439.3, 50.0], ["M9", 442.9, 50.0], ["M9", 432.1, 100.0], ["M9", 435.7, 100.0], ["M9", 439.3, 100.0], ["M9", 442.9, 100.0], ["M9", 432.1, 150.0], ["M9", 435.7, 150.0], ["M9", 439.3, 150.0], ["M9", 442.9, 150.0], ["M9", 432.1, 200.0], ["M9", 435.7, 200.0], ["M9", 439.3, 200.0], ["M9", 442.9, 200.0], ["M9", 432.1, 250.0], ["M9", 435.7, 250.0], ["M9", 439.3, 250.0], ["M9", 442.9, 250.0], ["M9", 432.1, 300.0], ["M9", 435.7, 300.0], ["M9", 439.3, 300.0], ["M9", 442.9, 300.0]]
 
 # COVERAGE
 # The loops inside ecc_masks stay counted, because an exclusion by text would
