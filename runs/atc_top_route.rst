@@ -322,3 +322,95 @@ points on the straps as laid, IR drop reads VSS 18.85% and VDD 17.55%
 cause is not yet traced, and the item is now in ``signoff/pending``.
 ``levels`` stays open because both partitions' runs say OPEN. This run's
 figures are the top's rows of ``runs/signoff.csv``.
+
+P18: clocking across levels, reset copies and the new grid
+-----------------------------------------------------------
+
+P18 is the top on the final outline (457.92 x 306.18 um, 1.496:1) with the
+views of S19 and T15, on the files of f859fb7 and 9047a6a at 12 threads.
+Three changes came in together, each from a run record:
+
+- The partition clock pins are held off the tree and get trunks of their
+  own (``partition_clock.tcl``), so that each partition's registers are
+  clocked with the top registers that face them. P14's flat timing had put
+  them 120 to 285 ps late.
+- The last reset stage is copied beside each partition's ``rst_n`` pin
+  (``reset_copies.tcl``). From one register the far slices' ``rst_n`` missed
+  by up to 377.5 ps before repair once the partitions were clocked early
+  (scratch run P16, P14's placement).
+- The M9 straps are centred on the bump columns, VDD first, four to a
+  column, with M8 straps every 12.5 um and the partition M7 grid at 5.4 um.
+
+The scratch run P17 (P18's placement on S18's slice views) put the slice
+pins within 9 ps of their targets. In P18 the table's budget of 551 ps
+asked for its pin at 183.0 ps, and its trunk alone took 253.9 ps, so the
+register tree is now held back too::
+
+    [INFO FLW-0995] register tree: 4 delay stages, top registers at 815.8 ps (734.0 before), trunks 74.1 ps late before
+    [INFO FLW-0991] u_slice0: clock pin at 437.1 ps, target 435.8 ps (top registers 815.8 less 380), 14 delay stages
+    [INFO FLW-0991] u_slice1: clock pin at 443.0 ps, target 435.8 ps (top registers 815.8 less 380), 5 delay stages
+    [INFO FLW-0991] u_slice2: clock pin at 444.1 ps, target 435.8 ps (top registers 815.8 less 380), 15 delay stages
+    [INFO FLW-0991] u_slice3: clock pin at 429.0 ps, target 435.8 ps (top registers 815.8 less 380), 6 delay stages
+    [INFO FLW-0991] u_table: clock pin at 267.3 ps, target 264.8 ps (top registers 815.8 less 551), 1 delay stages
+
+The tree's repair ended at -90.4 ps on 17 endpoints (the AXI4-Lite stage
+gates' enables on ``reg_clk``) and inserted 6,716 hold buffers (P14:
+7,237). Global routing had no overflow (407,717 um, 8.2%). An SS-only
+timing of the global-route database on placement estimates failed only
+on ``scan_in`` into the partitions (worst -80.4 ps at ``u_table/scan_in[1]``),
+which the functional SDC now excludes (9047a6a). Before the clocking
+change those paths were hidden by the late partition registers.
+
+==============  ========================  ========================
+Figure          P14                       P18
+==============  ========================  ========================
+die             484.542 x 298.890 um      457.92 x 306.18 um
+hold buffers    7,237                     6,716
+top registers   636 ps mean at SS         815.8 ps at SS, estimate
+                (sign-off)                after the tree
+==============  ========================  ========================
+
+Detailed routing went from 10,640 markers after the first pass to none
+after 27 (about two hours at 12 threads, the last 14 markers all in one
+knot of the register block west of the keep-out, at x 151 to 161 um). The
+flow's final report read -114.0 ps setup and -44.1 ps hold.
+
+Sign-off of P18
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/atc_top.toml -j 8``, with the bump points of the new
+grid but before the ``scan_in`` crossing entry of 41479d1:
+
+==============  ==============================  ==============================
+Check           P14 (second run)                P18
+==============  ==============================  ==============================
+LVS             25 shorts                       pass
+IR drop         VSS 18.85%, VDD 17.55%          VSS 4.50% at ``u_slice2``,
+                                                VDD 9.07% at ``u_table``
+setup           -111.9 ps                       -107.4 ps, the core reset
+                                                pipe into ``g_head[0]``'s
+                                                input strip (219 endpoints)
+scan_out        -171.1 ps                       -60.9 ps (5 endpoints)
+hold            -68.4 ps                        -43.0 ps at FF (33 endpoints)
+slew pins       330 at SS                       84 at SS, 3 at TT and FF
+clocks          pass                            port skew 51.8 ps at TT, 62.3
+                                                ps at FF (4 registers)
+crossings       pass                            ``scan_in`` unlisted (listed
+                                                since, not rerun)
+gate sim.       pass                            ``core_reset`` fails on the
+                                                final netlist from two starts
+==============  ==============================  ==============================
+
+Routing, grid, equivalence, structure, power, bench, coverage and mutants
+pass. The ``core_reset`` run's headers of heads 0 and 3 never leave after
+the core reset (``ERROR at cycle 31611: headers never left the design``);
+it passes on the synthesized netlist and in the RTL bench, and its cause
+was not traced. The reset copies and zero-delay ordering between the
+partition trunks and the top's tree are the first suspects.
+
+The top's worst setup path is now its own: the last reset stage, beside
+the west edge, drives the input strip of head 0 at the north edge. Copying
+that stage beside each head strip, as was done for the partitions, is the
+next change. IR drop now peaks at the slices and the table, where the
+analysis draws each partition's whole current at the centre of each of
+its supply pins.

@@ -91,3 +91,44 @@ T14 (the worst partition under each point, per rail)::
     VDD        17.55%       0.27%       0.36%    17.91%   3.00%
     VSS        18.85%       0.26%       0.42%    19.27%   3.00%
     IR TOTAL FAIL
+
+Flat timing on P18, S19 and T15
+-------------------------------
+
+``make flat-timing FLAT_JOBS=2`` (9 minutes) on the sign-off folders of P18,
+S19 and T15, with the partition clock pins now on their own trunks::
+
+      SS func    u_slice0  inside  2682  683.9/ 717.1/ 751.7  outside   455  691.1/ 714.2/ 742.3  spread   67.8 (limit 90.9)
+      SS func    u_slice1  inside  2682  714.9/ 748.0/ 782.7  outside   455  684.9/ 716.0/ 755.2  spread   97.8 (limit 90.9)
+      SS func    u_table   inside  1449  664.3/ 724.3/ 805.2  outside   936  684.6/ 720.8/ 759.1  spread  140.9 (limit 90.9)
+      FF func    u_table   inside  1449  407.1/ 458.8/ 515.6  outside   936  429.2/ 451.2/ 496.3  spread  108.5 (limit 90.9)
+    FAIL SS func: setup WNS -107.4 ps, TNS -16042.8 ps, 903 failing endpoints
+    FAIL FF func: hold WNS -43.0 ps, TNS -2438.8 ps, 306 failing endpoints
+    FLAT TIMING FAIL
+
+The means on both sides of every partition edge now lie within 32 ps of
+each other (P14: 120 to 285 ps apart). The spread that still fails comes
+from the partitions' own skew: the table's port registers alone span 141 ps
+at SS, and slice 1's run 32 ps late on its long trunk. The worst setup path
+is the top's own (the last reset stage into ``g_head[0]``'s input strip),
+the same path as in the top's sign-off.
+
+Boundary paths, views against flat
+----------------------------------
+
+``make boundary-compare`` pairs the worst slack through each of the 2,793
+partition boundary pins in the top's timing on the views with flat timing
+(views minus flat, ps)::
+
+    SS func  setup  2773  min -25.4  10% -15.9  median  8.2  90% 56.6  max 125.3   2582 over 10 ps
+    SS func  hold   2773  min -99.3  10%   4.5  median 21.3  90% 32.3  max  39.1   2458 over 10 ps
+    FF func  setup  2773  min  -9.3  10%  -8.8  median 15.5  90% 28.5  max 122.6   1389 over 10 ps
+    FF func  hold   2773  min -77.7  10%   4.8  median 12.1  90% 17.0  max  25.5   1996 over 10 ps
+    BOUNDARY COMPARE FAIL
+
+The views read most boundary paths 10 to 50 ps better than flat timing, so
+the top's own sign-off is optimistic at the boundaries and flat timing
+stays the judge. The largest setup differences are the table's ``fw_data``
+inputs from the register block (+48 to +125 ps). One known cause is that the
+views were written with an ideal clock edge at the partition pin; the rest
+was not traced.
