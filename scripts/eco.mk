@@ -135,3 +135,99 @@ eco-bench-base: $(ECO_DIR)/$(ECO_BASE)/slice/obj/bench $(ECO_DIR)/$(ECO_BASE)/to
 	for args in $(ECO_SLICE_RUNS); do check_base $(ECO_BASE)/slice "$$args" '$(ECO_SLICE_ERROR)'; done; \
 	for args in $(ECO_TOP_RUNS); do check_base $(ECO_BASE)/top "$$args" '$(ECO_TOP_ERROR)'; done; \
 	[ $$failed = 0 ] && echo "ECO BENCH BASE PASS" || { echo "ECO BENCH BASE FAIL"; exit 1; }
+
+# ECO SYNTHESIS AND LAYOUT
+# make eco-synth     the patched RTL through the slice's own synthesis, the reference for equivalence
+# make eco-layout    the ECO on the base's routed slice, then its GDS, SPEF and views
+# make eco-moves     base instances that the ECO moved, removed or resized
+# make eco-top-gds   the top's GDS with the ECO slice in it
+# Both ECO steps run as the ORFS variant eco, so their results sit beside the base's.
+ECO_VARIANT      := eco
+ECO_RESULTS      := $(BUILD)/atc_slice/results/asap7/atc_slice/$(ECO_VARIANT)
+ECO_BASE_RESULTS := $(call orfs_results,atc_slice)
+ECO_LAYOUT       := $(ECO_DIR)/layout
+ECO_VIEWS        := $(BUILD)/atc_slice/views_eco
+ECO_ORFS_RTL     := $(addprefix $(ECO_SRC)/rtl/,atc_pkg.sv atc_clock_gate.sv atc_reset_sync.sv atc_sram_64x256.sv \
+  atc_sram_256x128.sv) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/atc_slice*.sv)))
+
+.PHONY: eco-synth eco-layout eco-views eco-moves eco-moves-case
+
+# The main flow keeps the other cores.
+eco-synth eco-layout eco-views $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds: ORFS_THREADS = 3
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied flow/atc_slice/config.mk flow/common/settings.mk
+	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_ORFS_RTL)' do-yosys-canonicalize do-yosys)
+
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+# The ECO reads the base's routed database and writes 6_1_fill.odb of the
+# variant, from which ORFS's own final report and GDS merge take over. An
+# attempt that stops with FLW-0978 has listed nets to reroute, and the
+# next attempt destroys their wires too.
+ECO_REROUTE   := $(ECO_LAYOUT)/reroute_nets.txt
+ECO_ROUTE_LOG := $(BUILD)/atc_slice/logs/asap7/atc_slice/$(ECO_VARIANT)/6_0_eco.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb flow/atc_slice/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)
+	rm -f $@
+	[ $(ECO_REROUTE) -nt $(ECO_BASE_RESULTS)/6_final.odb ] || rm -f $(ECO_REROUTE)
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	for attempt in 1 2 3; do \
+	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/atc_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc ECO_REROUTE_FILE=$(ECO_REROUTE)) \
+	  && break; \
+	  grep -q "FLW-0978" $(ECO_ROUTE_LOG) || exit 1; \
+	done
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
+
+# Views for the top, one corner a session as for the base
+eco-views: $(ECO_RESULTS)/6_final.gds
+	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(ECO_VIEWS))
+	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(ECO_VIEWS))
+	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(ECO_VIEWS))
+
+eco-layout: eco-views
+
+# MOVED INSTANCES
+# The planted case must fail before the ECO database is judged.
+ECO_MOVES_CASE := tests/cases/eco_moves_planted.tcl
+
+eco-moves-case: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_LAYOUT)
+	@expect=$$(sed -n '1s/^# expect: //p' $(ECO_MOVES_CASE)); \
+	log=$(ECO_LAYOUT)/moves_case.log; \
+	test -n "$$expect" || { echo "$(ECO_MOVES_CASE): no expect line"; exit 1; }; \
+	CASE_IN=$(ECO_RESULTS)/6_final.odb CASE_OUT=$(ECO_LAYOUT)/moves_case.odb \
+	  openroad -no_init -no_splash -exit -threads 3 $(ECO_MOVES_CASE) > $(ECO_LAYOUT)/moves_case_build.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT)/moves_case_build.log; exit 1; }; \
+	if $(PYTHON) scripts/check_eco_moves.py --base $(ECO_BASE_RESULTS)/6_final.odb \
+	  --eco $(ECO_LAYOUT)/moves_case.odb > $$log 2>&1; then \
+	  echo "$(ECO_MOVES_CASE): accepted, but must fail ($$log)"; exit 1; \
+	fi; \
+	grep -q "^$$expect" $$log || { echo "$(ECO_MOVES_CASE): no '$$expect' ($$log)"; exit 1; }; \
+	grep -q "^ECO MOVES FAIL" $$log || { echo "$(ECO_MOVES_CASE): check did not finish ($$log)"; exit 1; }; \
+	echo "$(ECO_MOVES_CASE): rejected, $$(grep "^$$expect" $$log)"
+
+eco-moves: eco-moves-case
+	$(PYTHON) scripts/check_eco_moves.py --base $(ECO_BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb
+
+# TOP GDS WITH THE ECO SLICE
+# The top's routed database stays as it is, since the slice keeps its
+# abstract. Only its GDS is merged again, with the ECO slice's cells, and
+# the merge log goes to the ECO's folder to leave the top's own alone.
+ECO_TOP_GDS := $(ECO_LAYOUT)/atc_top_eco.gds
+
+.PHONY: eco-top-gds
+
+eco-top-gds $(ECO_TOP_GDS): ORFS_THREADS = 3
+
+$(ECO_TOP_GDS): $(call orfs_results,atc_top)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_LAYOUT)
+	$(call orfs,atc_top,do-gds-merged GDS_MERGED_FILE=$@ LOG_DIR=$(ECO_LAYOUT) \
+	  ADDITIONAL_GDS='$(ECO_RESULTS)/6_final.gds $(BUILD)/atc_top/views/atc_table.gds')
+
+eco-top-gds: $(ECO_TOP_GDS)
