@@ -404,9 +404,14 @@ gate sim.       pass                            ``core_reset`` fails on the
 Routing, grid, equivalence, structure, power, bench, coverage and mutants
 pass. The ``core_reset`` run's headers of heads 0 and 3 never leave after
 the core reset (``ERROR at cycle 31611: headers never left the design``);
-it passes on the synthesized netlist and in the RTL bench, and its cause
-was not traced. The reset copies and zero-delay ordering between the
-partition trunks and the top's tree are the first suspects.
+it passes on the synthesized netlist and in the RTL bench. The bench's
+random ``scan_in`` (9047a6a) draws from the bench's own generator, so this
+run's stimulus differs from P14's. Rebuilt by hand with ``scan_in`` drawn
+from a generator of its own, the same run keeps the earlier stimulus and
+passes on the same final netlist (12,733 cycles), so ``scan_in`` does not
+reach any function. The failing stimulus was not traced further. The reset
+copies and zero-delay ordering between the partition trunks and the top's
+tree are the first suspects.
 
 The top's worst setup path is now its own: the last reset stage, beside
 the west edge, drives the input strip of head 0 at the north edge. Copying

@@ -12,7 +12,7 @@ The top routed (run P18 in runs/atc_top_route.rst): four slices in two rows, the
 
 ## Status
 
-The design is **not signed off**. Every level has a routed database, GDS and a whole sign-off run on its final outline: the slice in run S19 and the table in run T15 end SIGNOFF OPEN (25 checks pass each; open: slack, clocks, electrical), and the top in run P18 ends SIGNOFF FAIL (runs/atc_top_route.rst). The partitions' clock pins are now clocked one insertion-delay budget ahead of the top's registers, which took flat timing of the whole hierarchy from -153.6 to -107.4 ps setup and from -65.2 to -43.0 ps hold; the worst setup path is now the top's own reset pipe into a head input strip. The top's LVS shorts are gone, and its IR drop fell from 18.85% to 4.50% (VSS) and 9.07% (VDD) against 2%. The write-disable ECO has its patches, benches and layout script; its sign-off is not on record. The open items are in signoff/pending.
+The design is **not signed off**. Every level has a routed database, GDS and a whole sign-off run on its final outline: the slice in run S19 and the table in run T15 end SIGNOFF OPEN (25 checks pass each; open: slack, clocks, electrical), and the top in run P18 ends SIGNOFF FAIL with 22 checks passing, DRC and LVS among them (runs/atc_top_route.rst). The partitions' clock pins are now clocked one insertion-delay budget ahead of the top's registers, which took flat timing of the whole hierarchy from -153.6 to -107.4 ps setup and from -65.2 to -43.0 ps hold; the worst setup path is now the top's own reset pipe into a head input strip. The top's LVS shorts are gone, and its IR drop fell from 18.85% to 4.50% (VSS) and 9.07% (VDD) against 2%. The write-disable ECO is laid on S19 with two spare cells and leaves every placed instance where it was; its slice sign-off misses only what the base misses, and the top with the ECO slice has not been signed off. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -35,7 +35,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Flat timing, whole hierarchy | 0 ps | **setup -107.4 ps (903 endpoints), hold -43.0 ps (306)**; port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | P18, S19, T15, make flat-timing |
 | Views against flat timing | within 10 ps a boundary pin | **median +8.2 ps setup, +21.3 ps hold at SS; 2,582 of 2,773 pins over 10 ps** | P18, make boundary-compare |
 | Partition insertion delay | within 6% of the budget | slice 362.3 / 269.0 / 217.9 ps against 380 / 285 / 230; table on its budget (set from T15) | S19, T15, make check-clock-budget |
-| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.30%; **top 4.50% (VSS), 9.07% (VDD)** | runs S19, T15, P18 |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.30%; **top 4.50% (VSS), 9.07% (VDD)**; **summed 4.78% and 9.36%** (make ir-total) | runs S19, T15, P18 |
 | SLVT share | at most 35% | slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | check-slvt, not rerun on S19, T15, P18 |
 | Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
 | Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 | run P18, floorplan check |
@@ -45,8 +45,8 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -38.5 ps, port skew 55.2 ps against 45.45 ps, 25 slew pins | d32a1e3, run S19 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -77.8 ps, hold -6.6 ps, port skew 80.2 ps, clock slew 90.2 ps at TT, 1 slew pin | d32a1e3, run T15 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: LVS, routing, grid, equivalence, power pass; failed: crossings (scan_in, since listed), clocks (port skew 62.3 ps at FF, 4 registers), gate simulation (core_reset on the final netlist); open: slack, electrical, IR drop | fdc9712 layout, 41479d1 configuration (its scan_in crossing entry came after the run), run P18 |
-| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | patches and benches pass (the new tests fail on the base); layout and sign-off not on record | 3925f2a |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass (DRC, LVS, routing, grid, equivalence, power, mutants among them); failed: crossings (scan_in, since listed and passing on its own), clocks (port skew 62.3 ps at FF, 4 registers), gate simulation (core_reset on the final netlist), record (new outline); open: slack, electrical, IR drop, levels | fdc9712 layout, 41479d1 configuration (its scan_in crossing entry came after the run), run P18 |
+| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 83,155 placed instances unmoved (two spares rewired); slice ECO sign-off: frozen, equivalence, patched bench pass; slack, clocks, electrical as in the base; the top with the ECO slice not signed off | da3382b, on S19 |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
