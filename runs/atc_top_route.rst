@@ -378,13 +378,20 @@ flow's final report read -114.0 ps setup and -44.1 ps hold.
 Sign-off of P18
 ~~~~~~~~~~~~~~~
 
-``signoff run signoff/atc_top.toml -j 8``, with the bump points of the new
-grid but before the ``scan_in`` crossing entry of 41479d1:
+``signoff run signoff/atc_top.toml -j 8``, 43 minutes, with the bump points
+of the new grid but before the ``scan_in`` crossing entry of 41479d1::
+
+    SIGNOFF FAIL atc_top (not signed off): 22 passed; failed: gatesim, crossings, clocks, record; open: ir, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` fails because the outline and the exceptions changed (no
+``--record`` run yet). ``crossings`` passes on the same layout with the
+entry (``--only crossings``).
 
 ==============  ==============================  ==============================
 Check           P14 (second run)                P18
 ==============  ==============================  ==============================
 LVS             25 shorts                       pass
+DRC             70 V7.AUX.1 markers             pass
 IR drop         VSS 18.85%, VDD 17.55%          VSS 4.50% at ``u_slice2``,
                                                 VDD 9.07% at ``u_table``
 setup           -111.9 ps                       -107.4 ps, the core reset

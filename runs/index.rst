@@ -64,7 +64,7 @@ top    P16   clock tree          uncommitted                                    
                                                                                                                      at 393.8 to 405.5 ps against 397.7
 top    P17   global route        uncommitted  -67.3     -309.3     -39.4      0                          458 x 306   new outline, trunks and reset copies, S18 and
                                                                                                                      T15 views; 4,887 hold buffers
-top    P18   sign-off            fdc9712      -107.4     -9,623    -43.0      0         0 /              458 x 306   partition trunks, reset copies, new grid;
+top    P18   sign-off            fdc9712      -107.4     -9,623    -43.0      0         0 / 0            458 x 306   partition trunks, reset copies, new grid;
                                                                                                                      SIGNOFF FAIL: LVS passes, IR 9.07%
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 

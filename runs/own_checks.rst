@@ -132,3 +132,12 @@ stays the judge. The largest setup differences are the table's ``fw_data``
 inputs from the register block (+48 to +125 ps). One known cause is that the
 views were written with an ideal clock edge at the partition pin; the rest
 was not traced.
+
+Summed IR drop on P18
+---------------------
+
+``make ir-total`` on the reports of P18, S19 and T15::
+
+    VDD         9.07%       0.27%       0.30%     9.36%   3.00%
+    VSS         4.50%       0.26%       0.28%     4.78%   3.00%
+    IR TOTAL FAIL
