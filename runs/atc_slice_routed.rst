@@ -241,6 +241,33 @@ data: the queue register is clocked about 150 ps after the SRAM, which the
 read paths out of the SRAM need. The mean arrivals lie within the slice's
 insertion-delay budget (380, 285 and 230 ps, 6% tolerance).
 
+Write-disable ECO on S19
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` (``flow/atc_slice/eco.tcl``, 3 threads) read S19's
+routed database. In the base netlist ``u_rwd.decide_write`` reaches the
+status logic at one pin, ``_52340_/A2``, the AO21 that forms
+``out_status[0]``, and the ECO makes that pin read
+``!decide_write || decide_wdis``: an INVx2 and a NAND2x1 of the spare
+cluster ``spare_core_9``, about 11 um from the gate, on the QN nets of the
+two flops. The clusters placed for the RwD check sit 52 um away, because
+their centre was taken with the decide-stage header registers. Routing
+went from 611 markers to none in five passes and rerouted 352 nets, the
+fillers went back to the same names and places, and ``make eco-moves``
+counts 100.00% of 83,155 placed instances unmoved (the planted case with
+2,719 moved cells is rejected at 96.73%).
+
+``signoff run signoff/atc_slice_eco.toml -j 6 --record``, 14 minutes::
+
+    SIGNOFF OPEN atc_slice_eco (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+It passed ``frozen`` (pins, pin
+order, outline, placement, clock tree and base layers against S19),
+equivalence with the resynthesized patched RTL, the patched bench, gate
+simulation, DRC and LVS. Setup (-38.5 ps on 197 endpoints), port skew
+(55.3 ps) and the slew pins are the base's own misses. The top with the
+ECO slice was not signed off in this record.
+
 Results
 -------
 

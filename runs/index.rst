@@ -66,6 +66,8 @@ top    P17   global route        uncommitted  -67.3     -309.3     -39.4      0 
                                                                                                                      T15 views; 4,887 hold buffers
 top    P18   sign-off            fdc9712      -107.4     -9,623    -43.0      0         0 / 0            458 x 306   partition trunks, reset copies, new grid;
                                                                                                                      SIGNOFF FAIL: LVS passes, IR 9.07%
+slice  E1    sign-off            da3382b      -38.5     -1,774     +3.1       0         0 / 0            209.5 x 82  write-disable ECO on S19, two spares, 100%
+                                                                                                                     unmoved; SIGNOFF OPEN, 26 pass
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

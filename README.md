@@ -12,7 +12,7 @@ The top routed (run P18 in runs/atc_top_route.rst): four slices in two rows, the
 
 ## Status
 
-The design is **not signed off**. Every level has a routed database, GDS and a whole sign-off run on its final outline: the slice in run S19 and the table in run T15 end SIGNOFF OPEN (25 checks pass each; open: slack, clocks, electrical), and the top in run P18 ends SIGNOFF FAIL with 22 checks passing, DRC and LVS among them (runs/atc_top_route.rst). The partitions' clock pins are now clocked one insertion-delay budget ahead of the top's registers, which took flat timing of the whole hierarchy from -153.6 to -107.4 ps setup and from -65.2 to -43.0 ps hold; the worst setup path is now the top's own reset pipe into a head input strip. The top's LVS shorts are gone, and its IR drop fell from 18.85% to 4.50% (VSS) and 9.07% (VDD) against 2%. The write-disable ECO is laid on S19 with two spare cells and leaves every placed instance where it was; its slice sign-off misses only what the base misses, and the top with the ECO slice has not been signed off. The open items are in signoff/pending.
+The design is **not signed off**. Every level has a routed database, GDS and a whole sign-off run on its final outline: the slice in run S19 and the table in run T15 end SIGNOFF OPEN (25 checks pass each; open: slack, clocks, electrical), and the top in run P18 ends SIGNOFF FAIL with 22 checks passing, DRC and LVS among them (runs/atc_top_route.rst). The partitions' clock pins are now clocked one insertion-delay budget ahead of the top's registers, which took flat timing of the whole hierarchy from -153.6 to -107.4 ps setup and from -65.2 to -43.0 ps hold; the worst setup path is now the top's own reset pipe into a head input strip. The top's LVS shorts are gone, and its IR drop fell from 18.85% to 4.50% (VSS) and 9.07% (VDD) against 2%. The write-disable ECO is laid on S19 with two spare cells and leaves every placed instance where it was; its slice sign-off ends SIGNOFF OPEN on the base's own misses, and the top with the ECO slice has not been signed off. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -46,7 +46,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -38.5 ps, port skew 55.2 ps against 45.45 ps, 25 slew pins | d32a1e3, run S19 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -77.8 ps, hold -6.6 ps, port skew 80.2 ps, clock slew 90.2 ps at TT, 1 slew pin | d32a1e3, run T15 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 checks pass (DRC, LVS, routing, grid, equivalence, power, mutants among them); failed: crossings (scan_in, since listed and passing on its own), clocks (port skew 62.3 ps at FF, 4 registers), gate simulation (core_reset on the final netlist), record (new outline); open: slack, electrical, IR drop, levels | fdc9712 layout, 41479d1 configuration (its scan_in crossing entry came after the run), run P18 |
-| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 83,155 placed instances unmoved (two spares rewired); slice ECO sign-off: frozen, equivalence, patched bench pass; slack, clocks, electrical as in the base; the top with the ECO slice not signed off | da3382b, on S19 |
+| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 83,155 placed instances unmoved (two spares rewired); slice ECO **SIGNOFF OPEN**, 26 checks pass (frozen, equivalence, patched bench among them); open: slack, clocks, electrical, as in the base; the top with the ECO slice not signed off | da3382b, on S19 |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
