@@ -413,7 +413,8 @@ In ``test_mode`` the synchronizers' outputs are held inactive.
 The core reset is then stretched to at least 32 cycles and passes two more pipeline registers.
 The last of them drives ``rst_n`` of all four slices and the table, and resets the top's own core-side registers, so every level leaves reset in the same cycle.
 The head ready registers take their reset from the stage before the last.
-A head ``ready`` is therefore low in every cycle in which the partitions are in reset, and a header taken at a head port is never dropped by a reset that is already asserted.
+A head ``ready`` is therefore low in every cycle in which the partitions are in reset, and a header taken at a head port is never dropped by a reset that has already reached the ports.
+A header taken while ``ready`` is still high, up to four cycles after the edge that samples the reset input, may be lost with the others in flight.
 
 The register reset passes two pipeline registers after its synchronizer.
 The AXI4-Lite ready outputs are already held low by the synchronizer's output, because a register clock edge can follow the start of the reset by a single core cycle.

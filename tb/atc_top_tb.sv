@@ -859,8 +859,20 @@ module atc_top_tb;
   task automatic core_reset_begin();
     core_rst_n = 1'b0;
     retract_request = 1'b1;
+    mark_vanish_later();
     while (head_ready != '0) @(posedge core_clk);
-    mark_vanish();
+  endtask
+
+  // Ready follows the slices until the reset reaches the ports four cycles after the edge
+  // that samples it, and back-pressure can hold every ready low before then. A header taken
+  // in those cycles can still be dropped, so the marking waits for the reset to arrive.
+  task automatic mark_vanish_later();
+    fork
+      begin
+        wait_cycles(6);
+        mark_vanish();
+      end
+    join_none
   endtask
 
   task automatic core_reset_end(output int low_cycles);
@@ -1193,8 +1205,8 @@ module atc_top_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     retract_request = 1'b1;
+    mark_vanish_later();
     while (head_ready != '0) @(posedge core_clk);
-    mark_vanish();
     start_phase("pulse", 0);
     begin
       longint start = cycle;
