@@ -51,17 +51,20 @@ export PLACE_DENSITY         = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE
-# The partitions' views carry their insertion-delay budgets as clock tree
-# path arcs (route_views.py), and the tree builder clocks each partition
-# pin that much ahead of the top's registers.
+# The partition clock pins are held off the tree and get trunks of their
+# own (partition_clock.tcl), one insertion-delay budget ahead of the top's
+# registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list $(CTS_BUF_LIST)
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
-# Repair on the global route's wires would meet the same hold paths as after
-# the tree, so the top is routed as the tree's repair left it.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on the global route's wires: without it P18 left -43.0 ps of hold at
+# FF and 84 slew pins at sign-off. A repair of the routed database is no
+# substitute, because each new cell changes the detailed router's pin access
+# for whole classes of cells (424,642 violations halfway through its first
+# pass on P18).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(ATC_TOP_FLOW)/final_report.tcl

@@ -18,3 +18,4 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 source $::env(ATC_COMMON)/supply_connect.tcl
+source $::env(ATC_TOP_FLOW)/reset_cleanup.tcl

@@ -128,23 +128,60 @@ proc carry_cone {inst x y depth} {
 # Each register is moved into its region straight after global placement. Kept as
 # groups, the regions held the detailed placer for over six minutes without end, so
 # they stay out of the database and legalization only nudges the registers.
+# A region whose cells lie mostly outside it takes the group's whole extent, scaled
+# to fit, since clamping each cell to the nearest edge piled 599 of the register
+# block's 663 cells against its east edge, where detailed routing spent its last
+# 17 passes (P18).
+proc fit_span {low high start end} {
+  if {$high - $low <= $end - $start} {
+    set shift [expr {max($start - $low, 0) + min($end - $high, 0)}]
+    return [list $shift 1.0 $low]
+  }
+  return [list [expr {$start - $low}] [expr {double($end - $start) / ($high - $low)}] $low]
+}
+
 proc move_into {name insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {![llength $insts]} { error "region $name would hold no cells" }
   lassign [lmap value $::atc_floorplan(region,$name) { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set outside 0
+  set gx0 ""
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+      incr outside
+    }
+    if {$gx0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMin] [$box yMin]] gx0 gy0 gx1 gy1
+    }
+    set gx0 [expr {min($gx0, [$box xMin])}]
+    set gy0 [expr {min($gy0, [$box yMin])}]
+    set gx1 [expr {max($gx1, [$box xMin])}]
+    set gy1 [expr {max($gy1, [$box yMin])}]
+  }
+  set scaled [expr {2 * $outside > [llength $insts]}]
+  set margin [expr {round(2.0 * $dbu)}]
+  lassign [fit_span $gx0 $gx1 $x0 [expr {$x1 - $margin}]] x_shift x_scale x_low
+  lassign [fit_span $gy0 $gy1 $y0 [expr {$y1 - $margin}]] y_shift y_scale y_low
   set moved 0
   foreach inst $insts {
     set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
-    set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$scaled} {
+      set x [expr {round($x_low + $x_shift + ($x - $x_low) * $x_scale)}]
+      set y [expr {round($y_low + $y_shift + ($y - $y_low) * $y_scale)}]
+    }
+    set x [expr {min(max($x, $x0), $x1 - [$box getDX])}]
+    set y [expr {min(max($y, $y0), $y1 - [$box getDY])}]
     if {$x != [$box xMin] || $y != [$box yMin]} {
       $inst setLocation $x $y
       carry_cone $inst $x $y 3
       incr moved
     }
   }
-  puts "region $name: [llength $insts] cells, $moved moved in"
+  puts "region $name: [llength $insts] cells, $moved moved in[expr {$scaled ? {, scaled} : {}}]"
 }
 
 # INPUT STRIPS: input and ready registers of each head
