@@ -421,6 +421,14 @@ Slice ``s`` uses ``scan_in[4s+3:4s]``, the table bits 19:16 and the top bits
 23:20. Scan ports stand in the RTL with their outputs tied low, and a shift
 simulation checks every chain.
 
+``scan_in`` and ``scan_out`` carry no function. The chip drives ``scan_in`` and
+samples ``scan_out`` only in shift mode, with ``scan_en`` high, where the 3 ns
+budget holds. In function mode the top's SDC therefore has a false path from
+``scan_in`` and no setup check to ``scan_out``, whose last flop of each chain
+is a functional register of a partition or of the top. The top bench drives
+``scan_in`` at random in every test, so gate simulation shows that no function
+reads it. The hold check to ``scan_out`` stays.
+
 The slice is built for the write-disable ECO. The selected write-disable bit
 already travels through the match register to the rights check, which reports
 such writes. Spare cells (inverters, NAND, NOR, AOI, OAI and buffers, 1% of

@@ -75,6 +75,14 @@ set_output_delay {*}$core_side -min 0 $core_outputs
 # every run, so gate simulation of the final netlist shows that no function reads it.
 set_false_path -from [get_ports scan_in*]
 
+# SCAN OUTPUTS
+# scan_out is read only in shift mode, and the chip must not sample it in function
+# mode, so its setup check here is dropped. Each chain ends on a partition or top flop
+# whose functional data reaches the port through the last scan buffer, which missed
+# the catch-all 400 ps output budget by 60.9 ps in P18. shift.sdc keeps the 3 ns
+# budget, and the hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
+
 # RESETS
 # Both resets are asynchronous and enter two-flop synchronizers on core_clk. The bound
 # keeps the raw reset wire within one core period, and hold has no meaning for it.
