@@ -1,29 +1,51 @@
 # FULL BUILD AND SIGN-OFF
 # make signoff takes every level from the checkout to GDS and runs the sign-off
-# command on each, then the project's own checks. It runs for hours, outside CI.
-SIGNOFF_OUT = $(BUILD)/signoff
+# command on each, then the project's own checks and the ECO. It runs for hours,
+# outside CI. The steps below run side by side as their inputs allow, each at its
+# level's fixed thread count, and a failed check never stops the others: each
+# step that fails adds its name to $(SIGNOFF_FAILED), and make signoff fails at
+# the end if that file is not empty.
+SIGNOFF_OUT    = $(BUILD)/signoff
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed.txt
+SIGNOFF_JOBS  ?= 3
 final_odb = $(call orfs_results,$(1))/6_final.odb
 
-.PHONY: signoff signoff-partitions signoff-top signoff-runs signoff-own signoff-eco
+# A step's commands run in one shell, and a failure is noted instead of raised.
+define signoff_step
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff step $@ started $$(date -u +%FT%TZ)"
+	@( set -e; $(1) ) || echo $@ >> $(SIGNOFF_FAILED)
+	@echo "signoff step $@ ended $$(date -u +%FT%TZ)"
+endef
 
-# Each level runs at its own fixed thread count (its level.mk).
-signoff-partitions:
-	$(MAKE) atc_slice-route atc_table-route
-	$(MAKE) atc_slice-views atc_table-views
+.PHONY: signoff signoff-steps signoff-slice-route signoff-table-route signoff-top-route \
+  signoff-slice signoff-table signoff-top signoff-own signoff-eco-layout signoff-eco-bench \
+  signoff-eco-slice signoff-eco-top signoff-eco-own
 
-signoff-top: signoff-partitions
-	$(MAKE) atc_top-route
+# LAYOUT
+signoff-slice-route:
+	$(call signoff_step,$(MAKE) atc_slice-route && $(MAKE) atc_slice-views)
 
-# Every level is judged even when an earlier one fails, and the target fails if any did.
-signoff-runs: signoff-top
-	@failed=0; \
-	for level in atc_slice atc_table atc_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
-	done; \
-	exit $$failed
+signoff-table-route:
+	$(call signoff_step,$(MAKE) atc_table-route && $(MAKE) atc_table-views)
 
-signoff-own: signoff-runs
-	@failed=0; \
+signoff-top-route: signoff-slice-route signoff-table-route
+	$(call signoff_step,$(MAKE) atc_top-route)
+
+# SIGN-OFF RUNS
+signoff-slice: signoff-slice-route
+	$(call signoff_step,signoff run signoff/atc_slice.toml -j 2 --out $(SIGNOFF_OUT)/atc_slice)
+
+signoff-table: signoff-table-route
+	$(call signoff_step,signoff run signoff/atc_table.toml -j 2 --out $(SIGNOFF_OUT)/atc_table)
+
+# The top's check 'levels' reads the partitions' verdicts.
+signoff-top: signoff-top-route signoff-slice signoff-table
+	$(call signoff_step,signoff run signoff/atc_top.toml -j 4 --out $(SIGNOFF_OUT)/atc_top)
+
+# PROJECT CHECKS
+signoff-own: signoff-top
+	$(call signoff_step,failed=0; \
 	$(MAKE) four-state four-state-fault || failed=1; \
 	for level in atc_slice atc_table; do \
 	  $(MAKE) scan-flush LEVEL=$$level DB=$(call final_odb,$$level) || failed=1; \
@@ -39,19 +61,26 @@ signoff-own: signoff-runs
 	$(MAKE) boundary-compare || failed=1; \
 	$(MAKE) ir-total || failed=1; \
 	$(MAKE) atc_top-views handoff || failed=1; \
-	exit $$failed
+	exit $$failed)
 
 # WRITE-DISABLE ECO
-# After the base: the patched benches, the ECO on the base's routed slice,
-# its moved-instance count, sign-off of the ECO slice and of the top that
-# holds it, and flat timing and the summed IR drop on that hierarchy.
-signoff-eco: signoff-runs
-	@failed=0; \
-	$(MAKE) eco-bench eco-bench-base || failed=1; \
-	$(MAKE) eco-layout eco-moves eco-top-gds || failed=1; \
-	for level in atc_slice_eco atc_top_eco; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
-	done; \
+# The patched benches, the ECO on the base's routed slice and its
+# moved-instance count, sign-off of the ECO slice and of the top that holds
+# it, and flat timing and the summed IR drop on that hierarchy.
+signoff-eco-bench:
+	$(call signoff_step,$(MAKE) eco-bench eco-bench-base)
+
+signoff-eco-layout: signoff-slice-route
+	$(call signoff_step,$(MAKE) eco-layout && $(MAKE) eco-moves)
+
+signoff-eco-slice: signoff-eco-layout
+	$(call signoff_step,signoff run signoff/atc_slice_eco.toml -j 2 --out $(SIGNOFF_OUT)/atc_slice_eco)
+
+signoff-eco-top: signoff-eco-layout signoff-top-route signoff-eco-slice signoff-table
+	$(call signoff_step,$(MAKE) eco-top-gds && signoff run signoff/atc_top_eco.toml -j 4 --out $(SIGNOFF_OUT)/atc_top_eco)
+
+signoff-eco-own: signoff-eco-top signoff-own
+	$(call signoff_step,failed=0; \
 	$(MAKE) flat-timing FLAT_WORK=$(BUILD)/flat_eco \
 	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/atc_top_eco/layout/final.v \
 	  FLAT_TOP_SPEF='$(SIGNOFF_OUT)/atc_top_eco/parasitics/{corner}.spef' \
@@ -59,6 +88,12 @@ signoff-eco: signoff-runs
 	  FLAT_SLICE_SPEF='$(SIGNOFF_OUT)/atc_slice_eco/parasitics/{corner}.spef' || failed=1; \
 	$(MAKE) ir-total IR_TOP_REPORT=$(SIGNOFF_OUT)/atc_top_eco/report.json \
 	  IR_SLICE_REPORT=$(SIGNOFF_OUT)/atc_slice_eco/report.json || failed=1; \
-	exit $$failed
+	exit $$failed)
 
-signoff: signoff-runs signoff-own signoff-eco
+signoff-steps: signoff-own signoff-eco-bench signoff-eco-own
+
+signoff:
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-steps
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff: every step passed"
