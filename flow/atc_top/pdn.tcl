@@ -22,9 +22,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset
 # every half bump pitch from the die's origin, VDD first. M9 is 0.4 ohm a
 # square and at most 2 um wide, and with one 1.6 um strap a column the drop
 # along M9 towards the table reached 18.85% (P14). Each group is one call,
-# since a call for each strap kept only every other one. M8 straps alternate
-# every quarter pitch. pdngen's -offset is to a strap's centre line and
-# counts from the core's corner.
+# since a call for each strap kept only every other one. pdngen's -offset is
+# to a strap's centre line and counts from the core's corner.
 set core_x [lindex $::atc_floorplan(core) 0]
 set core_y [lindex $::atc_floorplan(core) 1]
 set m9_pitch $::atc_floorplan(m9_pitch)
@@ -33,8 +32,13 @@ foreach net {VDD VSS} column {0.5 1.5} {
   add_pdn_stripe -grid top -layer M9 -nets [lrepeat 4 $net] -width $wide -spacing 2.0 \
     -pitch [expr {2 * $m9_pitch}] -offset [expr {$column * $m9_pitch - 5.4 - $core_x}]
 }
-add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $wide -spacing [expr {$m9_pitch / 2 - $wide}] \
-  -pitch $m9_pitch -offset [expr {$m9_pitch / 2 - $core_y}]
+
+# M8 straps come in blocks of four a rail, 6.25 um apart, so that every bump
+# row lies on a strap of its own rail. VDD and VSS bump rows are half a bump
+# pitch apart, so straps that alternate rails put each VDD bump over a VSS
+# strap, and its current ran 12.5 um down the M9 straps first (P18).
+add_pdn_stripe -grid top -layer M8 -nets {VSS VSS VDD VDD VDD VDD VSS VSS} -width $wide \
+  -spacing [expr {$m9_pitch / 4 - $wide}] -pitch [expr {2 * $m9_pitch}] -offset [expr {$m9_pitch / 4 - $core_y}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
