@@ -412,6 +412,45 @@ Counting 3 mW for each ``fakeram7_64x256`` and 5 mW for each
 ``fakeram_256x128``, a slice's macros draw 12 mW, the table's 43 mW and the
 die's 91 mW.
 
+Top IR-drop check
+~~~~~~~~~~~~~~~~~
+
+The top's sign-off run draws each partition's whole current at the centres of
+its M6 supply pins. No grid feeds a partition that way, and on P18 it read
+VDD 9.07% where the same current spread along the pins gives 2.71%. The item
+stays open in sign-off, and ``make ir-top`` stands in for the top's figure.
+
+- A copy of the routed top database gets a load cell every 2.7 um along each
+  partition's M6 supply pins, the pitch of the partition's M5 straps. The
+  solver must read the copy in a new session, because PSM stops on masters
+  made in the same one.
+- Each partition's power, as the top's sign-off power check counts it from the
+  partition's own run, is shared evenly between its loads on each rail. Every
+  other instance draws its own power from the sign-off run's
+  ``power/instances.tsv``.
+- ``analyze_power_grid`` solves VDD and VSS at the typical corner's supply,
+  fed at the bump points of ``[power]`` in ``signoff/atc_top_base.toml``.
+
+Layer resistances are those of the platform's ``setRC.tcl``, per micron of
+default width for M1 to M7 and per cut for V1 to V8, as in sign-off. Neither
+the kit nor the platform states M8, M9 or V9, so they take M7's 0.401 ohm a
+square and V8's 6.3 ohm a cut, again as sign-off does.
+
+The figure of a rail is its worst instance pin in the solver's voltage file,
+held to the top's share of 2% (``ir_drop_pct`` in
+``signoff/atc_top.limits.toml``). The check prints a line per rail and
+``IR TOP PASS`` or ``IR TOP FAIL``. It fails on a missing or unparsed input,
+a power table that differs from the report's total by more than 0.1%, a bump
+point on no wire of its rail, an OpenROAD error and a drop over the limit.
+``make ir-top-fault`` runs it on a missing database, a power table with an
+unparsed value, a file that is not a database and the real database with the
+table at ten times its power, and each must fail.
+
+A partition's pins still meet at one node inside the solver, which stands for
+the partition's own grid. That grid's drop is the partition's own 1%.
+``make ir-total IR_TOTAL_TOP=ir-top`` adds the partitions' sign-off figures to
+the top's from the last ``make ir-top`` instead of the top's sign-off report.
+
 Scan and ECO provisions
 -----------------------
 
@@ -456,5 +495,6 @@ Verification
 - Sign-off is the ``signoff`` command for each level and flat. The project's
   own scripts cover the scan shift simulation, a four-state Icarus run in
   which no control output is unknown after reset, flat timing across the
-  hierarchy, and the floorplan check (utilization, keep-out, pin sides, macro
+  hierarchy, the top's IR drop with the partitions' current spread along their
+  pins, and the floorplan check (utilization, keep-out, pin sides, macro
   orientation, chains and routing layers).

@@ -141,3 +141,36 @@ Summed IR drop on P18
     VDD         9.07%       0.27%       0.30%     9.36%   3.00%
     VSS         4.50%       0.26%       0.28%     4.78%   3.00%
     IR TOTAL FAIL
+
+Top IR drop with spread partition loads
+---------------------------------------
+
+``make ir-top`` on P18's sign-off database and power outputs (70 s with two
+sessions side by side). The 216 bump points of each rail all landed on M9
+straps of their own rail, and the loads drew the report's 243.3 mW::
+
+    u_table       79.43 mW over 1680 VDD and 1680 VSS loads
+    VDD    2.71 %   18.98 mV at u_slice3 (440.4, 84.4)           limit 2.00 %
+    VSS    1.19 %    8.30 mV at u_slice2 (165.0, 9.2)            limit 2.00 %
+    FAIL VDD: 2.71% over 2.00%
+    IR TOP FAIL
+
+=====  ==================  ========  ===================================
+Rail   Sign-off (centres)  ir-top    Summed with ``IR_TOTAL_TOP=ir-top``
+=====  ==================  ========  ===================================
+VDD    9.07%               2.71%     3.01%
+VSS    4.50%               1.19%     1.47%
+=====  ==================  ========  ===================================
+
+P18 was routed with the earlier M8 grid, whose straps alternate rails, so
+each VDD bump lands over a VSS strap and VDD stays over the top's 2%. On a
+scratch copy of P18 whose supply wires were rebuilt by the grid now in
+``flow/atc_top/pdn.tcl``, without rerouting, the same check read VDD 1.24%
+and VSS 1.07% (IR TOP PASS).
+
+``make ir-top-fault`` on the same inputs::
+
+    missing_db: rejected, FAIL missing database .../fault/absent.odb
+    unparsed_power: rejected, FAIL unparsed power of _08574_ '-'
+    not_database: rejected, FAIL loads: openroad stopped with exit 1, 'Error: ir_top.tcl, 1 database file is not an OpenDB Database' (...)
+    table_tenfold: rejected, FAIL VDD: 21.99% over 2.00%

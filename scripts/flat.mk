@@ -86,34 +86,80 @@ flat-timing-fault: flat-timing-tiny
 	  echo "$$name: rejected, $$(grep -m1 "^FAIL .*$$expect" $$log)"; \
 	done
 
+# TOP IR DROP WITH SPREAD PARTITION LOADS
+# The top's sign-off draws each partition's whole current at the centres of its
+# supply pins. make ir-top puts it on load cells along the pins instead.
+IR_TOP_SIGNOFF ?= $(FLAT_SIGNOFF)/atc_top
+IR_TOP_DB      ?= $(IR_TOP_SIGNOFF)/layout/final.odb
+IR_TOP_REPORT  ?= $(IR_TOP_SIGNOFF)/report.json
+IR_TOP_WORK    ?= $(BUILD)/ir_top
+
+ir_top = python3 scripts/ir_top.py --power $(IR_TOP_SIGNOFF)/power/instances.tsv --report $(IR_TOP_REPORT) \
+  --config signoff/atc_top_base.toml --limits signoff/atc_top.limits.toml \
+  --liberty $(FLAT_NLDM)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+.PHONY: ir-top ir-top-fault
+
+ir-top:
+	$(ir_top) --db $(IR_TOP_DB) --work $(IR_TOP_WORK)
+
+# Each planted fault must fail with its own message. The last one solves the real
+# database with the table partition at ten times its power.
+ir-top-fault:
+	@mkdir -p $(IR_TOP_WORK)/fault
+	@for fault in missing_db:missing unparsed_power:unparsed not_database:stopped table_tenfold:over; do \
+	  name=$${fault%%:*}; expect=$${fault##*:}; log=$(IR_TOP_WORK)/fault/$$name.log; \
+	  options="--db $(IR_TOP_DB)"; \
+	  case $$name in \
+	    missing_db) options="--db $(IR_TOP_WORK)/fault/absent.odb" ;; \
+	    unparsed_power) options="$$options --power tests/cases/ir_top_power_unparsed.tsv" ;; \
+	    not_database) options="--db tests/cases/ir_top_not_database.txt" ;; \
+	    table_tenfold) options="$$options --scale u_table 10" ;; \
+	  esac; \
+	  if $(ir_top) $$options --work $(IR_TOP_WORK)/fault/$$name > $$log 2>&1; then \
+	    echo "$$name: accepted, but must fail ($$log)"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL .*$$expect" $$log || { echo "$$name: no FAIL line with '$$expect' ($$log)"; exit 1; }; \
+	  grep -q "^IR TOP FAIL" $$log || { echo "$$name: check did not finish ($$log)"; exit 1; }; \
+	  echo "$$name: rejected, $$(grep -m1 "^FAIL .*$$expect" $$log)"; \
+	done
+
 # SUMMED IR DROP
-IR_TOP_REPORT   ?= $(FLAT_SIGNOFF)/atc_top/report.json
+# The top's figures come from its sign-off report, or with IR_TOTAL_TOP=ir-top from
+# the last make ir-top in the same IR_TOP_WORK.
 IR_SLICE_REPORT ?= $(FLAT_SIGNOFF)/atc_slice/report.json
 IR_TABLE_REPORT ?= $(FLAT_SIGNOFF)/atc_table/report.json
+IR_TOTAL_TOP    ?= signoff
+
+ir_total_top = $(if $(filter ir-top,$(IR_TOTAL_TOP)),--top-own atc_top $(IR_TOP_WORK)/drops.json,$(if \
+  $(filter signoff,$(IR_TOTAL_TOP)),--top atc_top $(IR_TOP_REPORT),$(error IR_TOTAL_TOP must be signoff or ir-top)))
 
 .PHONY: ir-total ir-total-cases ir-total-fault
 
 ir-total:
-	python3 scripts/ir_total.py --top atc_top $(IR_TOP_REPORT) \
+	python3 scripts/ir_total.py $(ir_total_top) \
 	  --part atc_slice $(IR_SLICE_REPORT) --part atc_table $(IR_TABLE_REPORT)
 
 ir-total-cases:
 	python3 scripts/ir_total.py --top atc_top tests/cases/ir_top.json \
 	  --part atc_slice tests/cases/ir_slice.json --part atc_table tests/cases/ir_table.json
+	python3 scripts/ir_total.py --top-own atc_top tests/cases/ir_top_own.json \
+	  --part atc_slice tests/cases/ir_slice.json --part atc_table tests/cases/ir_table.json
 
 # The clean reports must pass. Each bad report replaces one of them and must fail with its own message.
 ir-total-fault: ir-total-cases
 	@mkdir -p $(FLAT_WORK)/ir_fault
-	@for fault in table_over:over slice_no_vss:drop/VSS top_unparsed:unparsed top_missing:missing; do \
+	@for fault in table_over:over slice_no_vss:drop/VSS top_unparsed:unparsed top_missing:missing top_own_no_vss:VSS; do \
 	  name=$${fault%%:*}; expect=$${fault##*:}; log=$(FLAT_WORK)/ir_fault/$$name.log; \
-	  top=tests/cases/ir_top.json; slice=tests/cases/ir_slice.json; table=tests/cases/ir_table.json; \
+	  top="--top atc_top tests/cases/ir_top.json"; slice=tests/cases/ir_slice.json; table=tests/cases/ir_table.json; \
 	  case $$name in \
 	    table_over) table=tests/cases/ir_table_over.json ;; \
 	    slice_no_vss) slice=tests/cases/ir_slice_no_vss.json ;; \
-	    top_unparsed) top=tests/cases/ir_top_unparsed.json ;; \
-	    top_missing) top=$(FLAT_WORK)/ir_fault/absent.json ;; \
+	    top_unparsed) top="--top atc_top tests/cases/ir_top_unparsed.json" ;; \
+	    top_missing) top="--top atc_top $(FLAT_WORK)/ir_fault/absent.json" ;; \
+	    top_own_no_vss) top="--top-own atc_top tests/cases/ir_top_own_no_vss.json" ;; \
 	  esac; \
-	  if python3 scripts/ir_total.py --top atc_top $$top --part atc_slice $$slice --part atc_table $$table \
+	  if python3 scripts/ir_total.py $$top --part atc_slice $$slice --part atc_table $$table \
 	      > $$log 2>&1; then \
 	    echo "$$name: accepted, but must fail ($$log)"; exit 1; \
 	  fi; \

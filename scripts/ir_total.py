@@ -41,24 +41,54 @@ def worst_drop(level, path):
     return drops
 
 
+def own_drop(level, path):
+    """The worst static drop of each rail, in percent, from the drops.json of make ir-top."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{level}: missing ir-top result {path}")
+    try:
+        result = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{level}: {path} is not JSON ({error})")
+    if result.get("name") != level:
+        raise CheckError(f"{level}: {path} is the ir-top result of {result.get('name')!r}")
+    rails = result.get("rails")
+    if not isinstance(rails, dict):
+        raise CheckError(f"{level}: {path} has no rails")
+    drops = {}
+    for rail in RAILS:
+        if not isinstance(rails.get(rail), dict):
+            raise CheckError(f"{level}: {path} has no rail {rail}")
+        figure = rails[rail].get("drop_pct")
+        if isinstance(figure, bool) or not isinstance(figure, (int, float)):
+            raise CheckError(f"{level}: {rail} unparsed figure '{figure}'")
+        drops[rail] = float(figure)
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", nargs=2, required=True, metavar=("LEVEL", "REPORT"))
+    top = parser.add_mutually_exclusive_group(required=True)
+    top.add_argument("--top", nargs=2, metavar=("LEVEL", "REPORT"), help="the top's figures from its sign-off report")
+    top.add_argument("--top-own", nargs=2, metavar=("LEVEL", "RESULT"), help="the top's figures from make ir-top")
     parser.add_argument("--part", nargs=2, action="append", required=True, metavar=("LEVEL", "REPORT"))
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply, each rail")
     args = parser.parse_args()
 
-    levels = [tuple(args.top)] + [tuple(part) for part in args.part]
+    top, source = args.top_own or args.top
+    levels = [(top, source)] + [tuple(part) for part in args.part]
     drops = {}
     failures = []
-    for level, path in levels:
+    for index, (level, path) in enumerate(levels):
+        read = own_drop if args.top_own and index == 0 else worst_drop
         try:
-            drops[level] = worst_drop(level, path)
+            drops[level] = read(level, path)
         except CheckError as error:
             failures.append(str(error))
 
     if not failures:
-        top = args.top[0]
+        if args.top_own:
+            print(f"{top} from make ir-top ({source})")
         parts = [level for level, _ in args.part]
         print(f"{'rail':5}" + "".join(f"{level:>12}" for level, _ in levels) + f"{'total':>10}{'limit':>8}")
         for rail in RAILS:

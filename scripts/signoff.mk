@@ -59,7 +59,8 @@ signoff-own: signoff-top
 	$(MAKE) check-clock-budget || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) boundary-compare || failed=1; \
-	$(MAKE) ir-total || failed=1; \
+	$(MAKE) ir-top ir-top-fault || failed=1; \
+	$(MAKE) ir-total IR_TOTAL_TOP=ir-top || failed=1; \
 	$(MAKE) atc_top-views handoff || failed=1; \
 	exit $$failed)
 
@@ -86,7 +87,8 @@ signoff-eco-own: signoff-eco-top signoff-own
 	  FLAT_TOP_SPEF='$(SIGNOFF_OUT)/atc_top_eco/parasitics/{corner}.spef' \
 	  FLAT_SLICE_NETLIST=$(SIGNOFF_OUT)/atc_slice_eco/layout/final.v \
 	  FLAT_SLICE_SPEF='$(SIGNOFF_OUT)/atc_slice_eco/parasitics/{corner}.spef' || failed=1; \
-	$(MAKE) ir-total IR_TOP_REPORT=$(SIGNOFF_OUT)/atc_top_eco/report.json \
+	$(MAKE) ir-top IR_TOP_SIGNOFF=$(SIGNOFF_OUT)/atc_top_eco IR_TOP_WORK=$(BUILD)/ir_top_eco || failed=1; \
+	$(MAKE) ir-total IR_TOTAL_TOP=ir-top IR_TOP_WORK=$(BUILD)/ir_top_eco \
 	  IR_SLICE_REPORT=$(SIGNOFF_OUT)/atc_slice_eco/report.json || failed=1; \
 	exit $$failed)
 
