@@ -84,16 +84,18 @@ Level      Corner  Budget (ps)  Tolerance (ps)
 atc_slice  SS      380          23
 atc_slice  TT      285          17
 atc_slice  FF      230          14
-atc_table  SS      551          33
-atc_table  TT      410          25
-atc_table  FF      332          20
+atc_table  SS      478          29
+atc_table  TT      357          21
+atc_table  FF      290          17
 =========  ======  ===========  =============
 
 Each budget is the mean port-register arrival that sign-off measured at
-that corner, on the slice run S18 and the table run T15. The reshaped
-table's tree came out 125 ps longer at SS than T14's (426.5 ps), because
-the tree builder put nine more delay buffers ahead of its register tree,
-and the budget follows the table as built. The tolerance is
+that corner, on the slice run S18 and the table run T16. The reshaped
+table's tree first came out 125 ps longer at SS than T14's (T15, 551 ps),
+because the tree builder put nine more delay buffers ahead of its register
+tree. T16 balances the table's branches again on a global route and lets
+late branches give back stages, which took 73 ps off at SS, and the budget
+follows the table as built. The tolerance is
 6% of the budget, so that a tree at its limit at SS stays within it at FF.
 The figures rest on the typical-only SRAM views and are estimates.
 ``make check-clock-budget`` compares each partition's sign-off figures with

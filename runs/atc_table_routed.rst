@@ -366,3 +366,106 @@ input port 300 ps after a reference register at 585 ps, and its capture
 register is clocked at 466 ps, 85 ps before the mean. We did not rerun the
 table with a changed tree in this record. The top's insertion-delay budget
 for the table follows T15 (551, 410 and 332 ps at SS, TT and FF).
+
+T16: the clock balanced on a global route
+-----------------------------------------
+
+We traced T15's misses to the tree on its own figures. Our own OpenSTA
+sessions on T15's databases (SDC read after the parasitics, one corner
+each) give exactly sign-off's port skew, clock slew and setup path, so we
+judged each change with them at global route before routing.
+
+The balance after the tree measured the branches on placement estimates.
+Timed on the same routed database, those estimates put the clock
+arrivals 14 ps rms and up to 54 ps off the extracted ones, and global
+route parasitics 7.5 ps rms and 23.5 ps. The router took clock leaves up to
+twice their Steiner length and put 30% of the clock wire on M2 and M3, and
+placement estimates show no slew degradation along a wire. One leaf of
+``u_command.rdata_clk`` shows all three::
+
+    estimate   wire 9.8 fF    slew at fw_rdata[24]/CLK 40.7 ps (TT)
+    extracted  wire 18.1 fF   slew 90.2 ps, 122.5 um routed for 55.6 um HPWL
+
+From estimate to extraction the ungated registers moved 44 ps early against
+the mean at SS and ``g_down[2]`` 33 ps late, since the gated branches carry
+their delay in long wires (the 126 um from the clock pin to the macro tree's
+root alone grew from 47 to 84 ps at TT) and the register tree carries it
+in the nine ``delaybuf_33`` to ``_41``. The tree builder adds those because it
+puts the 89 clock gates on a macro tree of their own and pads the
+71-register tree to that tree's latency, the gates' own subtrees included::
+
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 89 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 71 sinks.
+    [INFO CTS-0036]  inserted 42 delay buffers
+
+The rest of the misses came from the same balance:
+
+- The worst register (``command_index[2]`` at +80.2 ps) sat behind two leaf
+  buffers that the last step of the balance added after its chains
+  (``clock_leaf6679`` and ``_6680``, +80 and +70 ps).
+- ``clkload49``, a dummy load of the tree builder, stayed at (71.6, 33.2)
+  when its leaf buffer moved 60 um east, and its net was routed 240 um long.
+- The capture register of the setup path and the launch register of the
+  hold path are both on the early register tree.
+
+T16 keeps the balance after the tree and balances again on a global route
+of its own at the start of the global route stage (``global_route.tcl``).
+There the long leaves are measured with their real slew, a late branch
+gives back stages from the top of its chain, and the target is the lowest
+that every branch reaches. The tree builder adds no dummy loads, and the
+balance after the tree no longer adds leaf buffers at its end::
+
+    [INFO FLW-0975] long clock leaves: 13 buffers moved, 0 added
+    [INFO FLW-0948] 31 chain stages taken out of late branches for a target of 527.6 ps
+    [INFO FLW-0973] pass 1: 58 branches short of 527.6 ps, 62 buffers so far, 19.3 ps a stage
+
+Global route had no overflow (445,384 um), and detailed routing ended with
+no marker after 29 minutes.
+
+``signoff run signoff/atc_table.toml -j 3``, 17 minutes::
+
+    SIGNOFF OPEN atc_table (not signed off): 25 passed; open: slack, clocks, electrical
+
+Port skew now passes at TT and FF, and DRC, LVS, equivalence, IR drop
+(0.30%), bench, coverage, mutants and gate simulation pass as before. The
+design has 28,269 placed cells (T15: 29,294) and draws 79.2 mW.
+
+===========  =================================  =================================
+Figure       T15                                T16
+===========  =================================  =================================
+setup SS     -77.8 ps, 410 endpoints, 6.02 ns   -84.9 ps, ``rst_n`` into
+                                                ``u_command_gate``'s enable, 56
+                                                endpoints, 1.22 ns
+hold FF      -6.6 ps, 1 endpoint                -7.2 ps, 33 endpoints (SI pins)
+port skew    80.2 / 61.9 / 58.5 ps              56.2 / 41.7 / 40.5 ps
+(SS/TT/FF)   (78, 70, 45 over)                  (23, 0, 0 over)
+clock slew   90.2 ps at TT, 35 pins             71.0 ps at TT, 9 pins
+slew pins    1 (``clkload49/A``, 378 ps)        1 (``_27553_/A2``, 323 ps)
+latency      551.0 / 409.6 / 332.0 ps           477.9 / 356.6 / 290.0 ps
+(SS/TT/FF)
+===========  =================================  =================================
+
+Latency is the mean clock arrival at the registers. The top's
+insertion-delay budget for the table (551, 410 and 332 ps) must follow the
+new figures, which lie 13 to 14% below it.
+
+What is left:
+
+- The setup misses are clock-gate enables from ``rst_n`` (411 ps inside
+  the table, through four wire buffers). The flow's repair after global
+  routing swapped seven buffers of the balanced tree to SLVT, among them
+  three chain stages ahead of ``u_command_gate``, whose registers then
+  came out 36 ps before the mean. ``global_route.tcl`` now holds the tree's
+  buffers from repair. That change was checked at global route only and is
+  not in this database. There it put ``u_command_gate``'s registers 11.6 ps
+  before the mean instead of 39.8, and setup at SS went from -72.5 ps
+  (TNS -842 ps) to -59.7 ps (TNS -515 ps), still on clock-gate enables.
+- The port-skew misses at SS are three leaves of ``result_clk`` (up to
+  +56.2 ps) and one of ``g_fixed[3]``'s, which lie late within their own
+  branch behind long parent wires. The balance evens out branches, not
+  leaves.
+- The slew misses (9 pins) are led by a leaf of ``u_command.command_clk``
+  at 71 ps, and registers of ``g_match[0]`` follow at 68 to 69 ps.
+- The register tree still carries its nine delay buffers. They now cost
+  nothing in balance, but a shorter macro tree would shorten the whole
+  latency.

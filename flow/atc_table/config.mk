@@ -21,8 +21,18 @@ export PLACE_DENSITY = 0.60
 # or two tracks in tiles beside the banks, most of them crossed by clock
 # nets, and spent four rounds of 30 iterations dropping the rule one net at
 # a time. The tree is built without it.
+#
+# The balance after the tree moves long leaf buffers among their registers,
+# and the tree builder's dummy loads stayed behind on the old spots (T15:
+# clkload49/A at 378 ps of slew at the end of a 60 um wire). The branches
+# are balanced after the tree anyway, so the builder adds no dummy loads.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list $(CTS_BUF_LIST) -apply_ndr none
+  -buf_list $(CTS_BUF_LIST) -apply_ndr none -dont_use_dummy_load
+
+# The branches are balanced again on a global route ahead of global
+# routing (global_route.tcl), which also measures the long leaves, so the
+# balance after the tree adds no leaf buffers at its end.
+export CLOCK_BALANCE_ON_ROUTE = 1
 
 # GLOBAL ROUTE
 # The floorplan stores the platform's layer adjustment in the database, so

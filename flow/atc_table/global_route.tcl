@@ -6,3 +6,48 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # EDGE KEEP-OUT
 source $::env(ATC_COMMON)/edge_keepout.tcl
+
+# CLOCK BALANCE ON A GLOBAL ROUTE
+# The tree step balances the clock branches on placement estimates. On T15
+# those put the routed clock arrivals 14 ps rms and up to 54 ps off the
+# extracted ones, because the router takes clock wires up to twice their
+# length and partly onto M2 and M3, and they show no slew degradation at
+# all (52 ps at the worst clock pin, against 94.5 ps extracted). A global
+# route came within 7.5 ps rms and 23.5 ps, with the slews within 3 ps rms.
+# The branches are therefore measured and topped up once more here, on a
+# global route of their own, before the flow routes and repairs.
+global_route -congestion_iterations 30 -allow_congestion
+
+# The SRAMs hang on the clock net of a gate since the tree step, and move
+# with that gate's chain.
+set ::sram_clock_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ::sram_clock_sinks [list $inst [$iterm getInst]]
+      break
+    }
+  }
+}
+
+# insert_buffer legalizes each new buffer through the detailed placer, which
+# must have been run once in the session.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set ::clock_balance_routed 1
+source $::env(ATC_COMMON)/clock_balance.tcl
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+source $::env(ATC_COMMON)/supply_connect.tcl
+
+# The flow routes the design again from scratch, and its parasitics from
+# that route stopped with EST-0104 while the estimates were still on this
+# one, so they go back to placement first.
+estimate_parasitics -placement

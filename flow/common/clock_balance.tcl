@@ -10,13 +10,42 @@
 
 set chain_cell BUFx2_ASAP7_75t_L
 set leaf_cell BUFx12_ASAP7_75t_L
-set leaf_slew 50.0                      ;# ps at SS on placement estimates
+set leaf_slew 50.0                      ;# ps at SS
 set cluster_gap 20.0                    ;# um between register groups of one leaf
 set stage_delay 20.0                    ;# ps a stage at SS, first guess
 set max_passes 6
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# PARASITICS
+# A level that sets ::clock_balance_routed has globally routed the design
+# and balances on that route instead of placement estimates, which show no
+# slew degradation on a wire. Every edit is then routed incrementally. The
+# edits themselves are made on placement estimates, because the next timing
+# query after edits on route parasitics stopped with EST-0104.
+set ::clock_routed [expr {[info exists ::clock_balance_routed] && $::clock_balance_routed}]
+
+proc clock_edit_begin {} {
+  if {$::clock_routed} {
+    estimate_parasitics -placement
+    global_route -start_incremental
+  }
+}
+
+proc clock_edit_end {} {
+  if {$::clock_routed} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+if {$::clock_routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 proc clock_driver {net} {
   return [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -103,6 +132,9 @@ proc buffer_long_leaves {limit cell gap move} {
   }
   set moved 0
   set added 0
+  if {[dict size $leaves]} {
+    clock_edit_begin
+  }
   foreach net [dict values $leaves] {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set registers {}
@@ -128,8 +160,8 @@ proc buffer_long_leaves {limit cell gap move} {
       incr added
     }
   }
-  if {$moved + $added} {
-    estimate_parasitics -placement
+  if {[dict size $leaves]} {
+    clock_edit_end
   }
   utl::info FLW 975 "long clock leaves: $moved buffers moved, $added added"
 }
@@ -248,15 +280,82 @@ proc branch_mean {pins} {
 # up to half a stage past it would otherwise raise it on every pass. A stage
 # that drives one pin stands at that pin's driver, and one that drives
 # registers or an SRAM stands among them.
+#
+# A routed balance follows one on placement estimates, and a branch that
+# the route shows late can give back stages from the top of its chain. Its
+# target is therefore the lowest that every branch reaches with the stages
+# that it has, rather than the latest branch.
+proc chain_stages {head} {
+  set stages {}
+  set net [get_nets -of_objects [lindex $head 0]]
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match clock_balance* [get_full_name $cell]]} {
+      break
+    }
+    lappend stages [sta::sta_to_db_inst $cell]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return $stages
+}
+
+proc remove_stage {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 set target ""
 set added 0
+set removed 0
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set means [dict create]
   dict for {key pins} $branch_pins {
     dict set means $key [branch_mean $pins]
   }
-  if {$target eq ""} {
+  if {$target eq "" && !$::clock_routed} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
+  } elseif {$target eq ""} {
+    set chains [dict create]
+    dict for {key mean} $means {
+      dict set chains $key [chain_stages [dict get $branch_head $key]]
+      set reach [expr {$mean - [llength [dict get $chains $key]] * $stage_delay}]
+      if {$target eq "" || $reach > $target} {
+        set target $reach
+      }
+    }
+    clock_edit_begin
+    dict for {key mean} $means {
+      set stages [dict get $chains $key]
+      set count [expr {min([llength $stages], int(($mean - $target) / $stage_delay + 0.5))}]
+      if {$count > 0} {
+        foreach inst [lrange $stages end-[expr {$count - 1}] end] {
+          remove_stage $inst
+          incr removed
+        }
+      }
+    }
+    clock_edit_end
+    utl::info FLW 948 [format "%d chain stages taken out of late branches for a target of %.1f ps" $removed $target]
+    dict for {key pins} $branch_pins {
+      dict set means $key [branch_mean $pins]
+    }
   }
 
   set planned [dict create]
@@ -270,6 +369,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     break
   }
 
+  clock_edit_begin
   dict for {key count} $planned {
     for {set i 0} {$i < $count} {incr i} {
       set head [dict get $branch_head $key]
@@ -287,7 +387,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     }
   }
 
-  estimate_parasitics -placement
+  clock_edit_end
   set steps {}
   dict for {key count} $planned {
     lappend steps [expr {([branch_mean [dict get $branch_pins $key]] - [dict get $means $key]) / $count}]
@@ -300,5 +400,19 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 utl::info FLW 974 "$added clock balance buffers"
 
 # Registers that a chain left on a long wire get a buffer among them, since
-# moving a chain's last stage would undo its delay.
-buffer_long_leaves $leaf_slew $leaf_cell $cluster_gap 0
+# moving a chain's last stage would undo its delay. A buffer added here puts
+# its registers a stage behind their branch (70 and 80 ps after the mean at
+# SS on the table's T15), so a level that balances again on a global route
+# (CLOCK_BALANCE_ON_ROUTE) only counts the leaves, which that balance
+# measures with their real slew before its chains.
+if {$::clock_routed || [info exists ::env(CLOCK_BALANCE_ON_ROUTE)]} {
+  set over 0
+  foreach pin [register_clock_pins] {
+    if {[get_property $pin slew_max] > $leaf_slew} {
+      incr over
+    }
+  }
+  utl::info FLW 946 "$over register clock pins over $leaf_slew ps after the balance"
+} else {
+  buffer_long_leaves $leaf_slew $leaf_cell $cluster_gap 0
+}
