@@ -47,6 +47,27 @@ global_route -end_incremental
 check_placement -verbose
 source $::env(ATC_COMMON)/supply_connect.tcl
 
+# CLOCK CELLS
+# The flow's repair after this route swapped seven buffers of the balanced
+# tree to SLVT on T16 (the first two below the clock pin, and delaybuf_21,
+# delaybuf_22 and three chain stages ahead of u_command_gate). That gate and
+# its registers then came out 36 ps before the mean at SS, and its enable
+# check from rst_n missed setup by 84.9 ps. The tree's buffers are therefore
+# held from here on.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+utl::info FLW 949 "$held clock buffers held from repair"
+
 # The flow routes the design again from scratch, and its parasitics from
 # that route stopped with EST-0104 while the estimates were still on this
 # one, so they go back to placement first.
