@@ -148,7 +148,7 @@ Chains              Level
 ==================  ==============================
 
 A slice chain holds 1,304 flops, a table chain 1,456 or 1,457, and a top chain
-905 or 906. Every flop is an ``SDFH`` scan flop, whose only output is inverted,
+909. Every flop is an ``SDFH`` scan flop, whose only output is inverted,
 so a chain may invert the data between ``scan_in`` and ``scan_out``. ``scan_en``
 opens every clock gate. The RTL ties ``scan_out`` low, and the chains exist only
 in the netlist after scan stitching.

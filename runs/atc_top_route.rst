@@ -426,3 +426,74 @@ that stage beside each head strip, as was done for the partitions, is the
 next change. IR drop now peaks at the slices and the table, where the
 analysis draws each partition's whole current at the centre of each of
 its supply pins.
+
+P19: reset copies per cluster, scaled regions and repair on the global route
+---------------------------------------------------------------------------
+
+P19 is the top on the views of S19 and T15, on the files of e770615 at 12
+threads, from an empty results folder. Four changes came in together:
+
+- The last core reset stage also drove the synchronous resets of 3,405
+  gates across the die, P18's worst path. Its sinks are now split into 16
+  clusters by place, and each cluster gets a copy of the register
+  (``reset_copies.tcl``, ``reset_cleanup.tcl``).
+- A region whose cells lie mostly outside it takes the group's extent
+  scaled to fit, where P18 clamped each cell to the nearest edge and piled
+  the register block against its east edge. The RUDY peak after placement
+  fell from 110 to 73 um/um2 (scratch run P19b).
+- The flow repairs on the global route's wires again (1,266 hold buffers).
+  A repair of P18's routed database was tried first and stopped, because
+  every new cell changed the router's pin access and its first pass stood
+  at 424,642 violations halfway.
+- M8 straps come in blocks of four a rail, so that each bump row lies on a
+  strap of its own rail.
+
+The scratch runs on P18's floorplan read, at global route and SS::
+
+    P19a (copies)        setup -45.4 ps   hold -20.0 ps   71 slew pins
+    P19b (+ regions)     setup -45.8 ps   hold -16.3 ps   22 slew pins
+    P19c (+ repair)      setup -39.7 ps   hold +18.1 ps   13 slew pins
+
+The whole flow took 78 minutes. Detailed routing went from 8,459 markers
+after its first pass to none after ten, in 52 minutes (P18: 27 passes, two
+hours).
+
+``signoff run signoff/atc_top.toml -j 6``, about 55 minutes::
+
+    SIGNOFF FAIL atc_top (not signed off): 24 passed; failed: record; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` fails because the figures moved and no ``--record`` run was
+made. ``levels`` is open because both partitions are.
+
+==============  ==============================  ==============================
+Check           P18                             P19
+==============  ==============================  ==============================
+setup           -107.4 ps, reset pipe (219      -129.3 ps, one endpoint: the
+                endpoints)                      output ``m3_rwd_addr[20]``;
+                                                every register path meets
+hold            -43.0 ps at FF (33)             -27.3 ps at FF (153), -41.8 at
+                                                SS (75); shift -84.6 ps
+                                                (``scan_in[20]``)
+port skew       51.8 ps TT, 62.3 FF             121.3 / 81.0 / 58.3 ps at
+                                                SS/TT/FF (136 of 1,145)
+slew pins       84 at SS                        34 at SS, 15 TT, 32 FF (worst
+                                                618 ps at ``output1225/A``)
+IR drop         VDD 9.07%, VSS 4.50%            VDD 5.21%, VSS 3.37%
+``make ir-top`` VDD 2.71%, VSS 1.19%            VDD 1.24%, VSS 1.07% (PASS)
+gate sim.       fails (bench)                   pass
+DRC, LVS        pass                            pass
+==============  ==============================  ==============================
+
+The remaining setup miss and most of the port-skew misses are one group:
+``g_head[3].u_rwd_output.u_output``'s registers are clocked at 823 ps at SS
+against a mean of 702 ps, so its path to the media port loses the same
+120 ps. That branch was not traced before this record. The hold misses sit
+on scan inputs between stations and on the register block's AXI4-Lite
+stages, where the routed wires moved the gated branches against the global
+route's estimates.
+
+``make ir-top`` (own check, partition current spread along the pins) reads
+VDD 1.24% and VSS 1.07%, and ``make ir-total IR_TOTAL_TOP=ir-top`` with the
+partitions' own figures (S19, T16) 1.54% and 1.34% against 3%. Flat timing
+was not run on P19, because the table's sign-off folder now holds T16,
+whose views P19 was not built on.

@@ -68,8 +68,10 @@ top    P18   sign-off            fdc9712      -107.4     -9,623    -43.0      0 
                                                                                                                      SIGNOFF FAIL: LVS passes, IR 9.07%
 slice  E1    sign-off            da3382b      -38.5     -1,774     +3.1       0         0 / 0            209.5 x 82  write-disable ECO on S19, two spares, 100%
                                                                                                                      unmoved; SIGNOFF OPEN, 26 pass
-table  T16   sign-off            uncommitted  -84.9     -1,218     -7.2       0         0 / 0    71.5%   228 x 107   clock balanced again on a global route;
+table  T16   sign-off            7305da3      -84.9     -1,218     -7.2       0         0 / 0    71.5%   228 x 107   clock balanced again on a global route;
                                                                                                                      SIGNOFF OPEN, 25 pass: slack, clocks, electrical
+top    P19   sign-off            e770615      -129.3    -129.3     -27.3      0         0 / 0            458 x 306   reset copies per cluster, scaled regions,
+                                                                                                                     GRT repair; SIGNOFF FAIL, 24 pass: record
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
