@@ -309,3 +309,51 @@ Open points
   south edge and is among the worst paths after the tree.
 - Detailed routing is too slow to iterate on. Its cause was not examined
   in this pass.
+
+S20: leaf balance, SRAM clock shift and a wider slew margin
+-----------------------------------------------------------
+
+S20 is the slice with three changes on S19's flow, run at 5 threads in a
+separate work folder (the pinned count is 6, so the run does not repeat
+S19's figures exactly):
+
+- ``clock_skew.tcl`` runs after the common branch balance. Every leaf net
+  that ends early against the mean of all registers gets a chain of its
+  own, since the tree builder's subtree behind ``u_req.u_match_gate`` split
+  into halves 40 ps apart and left the decide registers 55 ps early in S19.
+  A gated branch whose latest leaf already ends late first gives back chain
+  stages ahead of its gate. The SRAM clocks are shifted by what their read
+  and write slack allow, and the tree's cells are held from repair.
+- Hold is repaired to 15 ps, because S19 lost 6.6 ps of hold between the
+  repair on global routes and sign-off.
+- The repair after global routing works to half the slew limit, since
+  global-route estimates read the slew of S19's high-fanout reset buffer
+  (``place8112``, 89 loads) at 184.6 ps against 342.4 ps routed.
+
+Only the timing checks were run (``signoff run signoff/atc_slice.toml
+--only slack,clocks,electrical``)::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.029454 ns, u_req_a.u_macro/rd_out[189] to u_req.decide_read$_DFF_P_/D; 168 of 16798 endpoints miss
+    FAIL  clocks       10 of 11 items passed
+          fail pending/*: nothing fails under the pending row atc_slice:clocks: remove the row
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row atc_slice:electrical: remove the row
+
+==============  ===========================  ===========================
+Figure          S19                          S20
+==============  ===========================  ===========================
+setup at SS     -38.5 ps, 192 endpoints      -29.5 ps, 168 endpoints
+                                             (SRAM read into the decide
+                                             register)
+hold            +3.4 ps                      +6.2 ps
+port skew       55.2 ps at SS (46 over)      26.5 ps, passes
+slew pins       25 at SS and FF              none
+latency (SS,    362.3 / 269.0 / 217.9 ps     381.5 / 281.5 / 225.9 ps,
+TT, FF)                                      within the budget
+==============  ===========================  ===========================
+
+The whole sign-off (DRC, LVS, equivalence, IR and the function checks) was
+not run on S20, the top was not built on its views, and the write-disable
+ECO still stands on S19. The open rows of signoff/pending keep S19's
+figures until S20 has a whole run.

@@ -22,7 +22,17 @@ export MACRO_ROWS_HALO_Y = 2
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
+# CLOCK TREE
+# Leaf balance, SRAM clock shift and held clock cells, after the common
+# branch balance.
+export LEVEL_CLOCK_TCL = $(LEVEL_DIR)/clock_skew.tcl
+
 # TIMING REPAIR
+# S19 lost 6.6 ps of hold between the repair on global routes and sign-off
+# (+10.0 to +3.4 ps at FF), and flat timing reads hold inside a block 4 to
+# 6 ps worse again, so the slice repairs hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
 # After the tree the slice's worst paths stop near -65 ps within about 150
 # repair iterations, and the remaining iterations over every failing endpoint
 # took over 15 minutes for little TNS. Repair covers the worst fifth.

@@ -17,6 +17,10 @@ source $::env(ATC_COMMON)/clock_balance.tcl
 if {$::env(DESIGN_NAME) eq "atc_top"} {
   source $::env(ATC_TOP_FLOW)/partition_clock.tcl
 }
+# A level's own clock steps, after the common balance
+if {[env_var_exists_and_non_empty LEVEL_CLOCK_TCL]} {
+  source $::env(LEVEL_CLOCK_TCL)
+}
 
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival gives reference pins only once the tree is built, so the
