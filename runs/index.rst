@@ -72,7 +72,7 @@ table  T16   sign-off            7305da3      -84.9     -1,218     -7.2       0 
                                                                                                                      SIGNOFF OPEN, 25 pass: slack, clocks, electrical
 top    P19   sign-off            e770615      -129.3    -129.3     -27.3      0         0 / 0            458 x 306   reset copies per cluster, scaled regions,
                                                                                                                      GRT repair; SIGNOFF FAIL, 24 pass: record
-slice  S20   sign-off (timing)   pending      -29.5     -1,813     +6.2       0                        209.5 x 82  leaf balance, SRAM clock shift; clocks and
+slice  S20   sign-off (timing)   90e6934      -29.5     -1,813     +6.2       0                        209.5 x 82  leaf balance, SRAM clock shift; clocks and
                                                                                                                      electrical pass; whole sign-off not run
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
