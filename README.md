@@ -29,7 +29,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8 | S19 |
 | Table cells (plan) | 19,000 | 22,645 synthesized | T15 |
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
-| Slice routed setup and hold | 0 ps at sign-off | setup -38.5 ps, hold +3.4 ps, estimate | d32a1e3, run S19 |
+| Slice routed setup and hold | 0 ps at sign-off | setup -38.5 ps, hold +3.4 ps (S19, whole sign-off); setup -29.5 ps, hold +6.2 ps (S20, timing checks only), estimate | d32a1e3, run S19; 90e6934, run S20 |
 | Table routed setup and hold | 0 ps at sign-off | setup -84.9 ps, hold -7.2 ps, estimate | 7305da3, run T16 |
 | Top routed setup and hold | 0 ps at sign-off | setup: every register path meets, one output miss of -129.3 ps (`m3_rwd_addr[20]`, its strip clocked late); hold -27.3 ps at FF (153 endpoints), -41.8 ps at SS, -84.6 ps in shift; on the partitions' views, estimate | e770615, run P19 |
 | Flat timing, whole hierarchy | 0 ps | **setup -107.4 ps (903 endpoints), hold -43.0 ps (306)**; port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | P18, S19, T15; not rerun on P19 |
@@ -43,7 +43,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
 | Scan chains | 4 a partition, 24 at the top | flushed on S18, T14, P14; not rerun on S19, T15, P18 | scan flush |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -38.5 ps, port skew 55.2 ps against 45.45 ps, 25 slew pins | d32a1e3, run S19 |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -38.5 ps, port skew 55.2 ps against 45.45 ps, 25 slew pins (S19). S20 passes port skew (26.5 ps) and slew in a timing-only run and keeps a setup miss of -29.5 ps; its whole sign-off was not run | d32a1e3, run S19; 90e6934, run S20 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -84.9 ps, hold -7.2 ps, port skew 56.2 ps at SS, clock slew 71.0 ps at TT, 1 slew pin | 7305da3, run T16 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass (DRC, LVS, routing, grid, equivalence, crossings, gate simulation, power, mutants among them); failed: record (no --record run); open: slack, clocks (port skew 121.3 ps at SS, 136 registers), electrical (34 slew pins at SS), IR drop (tool item), levels | e770615, run P19 |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 83,155 placed instances unmoved (two spares rewired); slice ECO **SIGNOFF OPEN**, 26 checks pass (frozen, equivalence, patched bench among them); open: slack, clocks, electrical, as in the base; the top with the ECO slice not signed off | da3382b, on S19 |
