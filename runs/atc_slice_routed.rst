@@ -353,7 +353,10 @@ latency (SS,    362.3 / 269.0 / 217.9 ps     381.5 / 281.5 / 225.9 ps,
 TT, FF)                                      within the budget
 ==============  ===========================  ===========================
 
-The whole sign-off (DRC, LVS, equivalence, IR and the function checks) was
-not run on S20, the top was not built on its views, and the write-disable
+S20 started from S19's placed database, whose spare cells predate their
+supply connection in ``spares.tcl``, so a one-off script joined them and the
+cells added by repair to VDD and VSS before detailed routing. Repair after
+the tree added 2,591 hold buffers (S19: 1,410). The whole sign-off (DRC,
+LVS, equivalence, IR and the function checks) was not run on S20, the top was not built on its views, and the write-disable
 ECO still stands on S19. The open rows of signoff/pending keep S19's
 figures until S20 has a whole run.
