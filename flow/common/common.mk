@@ -62,8 +62,9 @@ $(1)-congestion:
 	  REPORT_ODB=$(call orfs_results,$(1))/$(STAGE).odb \
 	  REPORT_FILE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(STAGE)_congestion.txt)
 
-# Clock tree, routing, fill and GDS from the placed database
-$(1)-route:
+# Synthesis to GDS; in a clean build folder the plan comes first, since
+# the level's config.mk includes its floorplan.mk
+$(1)-route: $(BUILD)/$(1)/floorplan/plan.tcl
 	$$(call orfs,$(1),finish)
 
 # LEF, GDS and Liberty of the routed database in build/LEVEL/views for the
