@@ -22,8 +22,11 @@ PYTHON        ?= python3
 
 orfs_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
+# ORFS's own makefile is not safe in parallel (its floorplan step's SDC has no
+# rule of its own), so it runs with -j 1 even under make -j, which runs whole
+# levels side by side; each run's threads are NUM_CORES.
 define orfs
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	  WORK_HOME=$(BUILD)/$(1) \
 	  NUM_CORES=$(ORFS_THREADS) \
