@@ -39,6 +39,16 @@ Budget                                   300          300
 
 The margin (30 ps in, 85 ps out) covers a station placed further than
 150 um or a detour around the keep-out, which the top must then repeat.
+
+``rst_n`` is the exception. The top drives each partition's ``rst_n`` from a
+copy of the last stage of its core reset pipe that it places beside the pin
+(Clock insertion delay across levels, last paragraph), so its outside path
+is the copy's clock to output (80 ps), a few um of wire (10 ps), the port
+register skew (90 ps) and the derate (10 ps): 190 ps, budgeted at 200 ps.
+Inside the table the reset reaches 89 clock-gate enables, whose clocks run
+about 190 ps ahead of the mean arrival since each gate heads its own
+subtree, through some 400 ps of buffers and logic at SS; with 300 ps
+outside those enables missed setup by 64 ps at global route.
 The 45 ps per side is sign-off's rule that every port register sits within
 5% of the period of the mean clock arrival.
 
@@ -48,15 +58,16 @@ Budgets
 =========================  ===========================================  =========  =========  =========
 Level                      Ports                                        Mode       Max (ps)   Min (ps)
 =========================  ===========================================  =========  =========  =========
-``atc_slice``              every port but ``core_clk``                  ``func``   300        0
-``atc_table``              every port but ``core_clk``                  ``func``   300        0
+``atc_slice``              every port but ``core_clk`` and ``rst_n``    ``func``   300        0
+``atc_table``              every port but ``core_clk`` and ``rst_n``    ``func``   300        0
+both                       ``rst_n``                                    ``func``   200        0
 both                       every port but ``core_clk`` and ``scan_en``  ``shift``  3000       0
 =========================  ===========================================  =========  =========  =========
 
 The same figures stand under ``[[timing.port]]`` in each level's sign-off
 configuration, and the top must meet the other side: a top register to a
-partition input within 300 ps, and a partition output to a top register
-within 300 ps, both from the mean clock arrival.
+partition input within 300 ps (``rst_n`` within 200 ps), and a partition
+output to a top register within 300 ps, both from the mean clock arrival.
 
 The minimum of 0 ps asks the partition to hold its own hold time at the pin,
 since the top register's clock to output is always positive. ``scan_en`` is

@@ -272,7 +272,9 @@ setup uncertainty, the die keeps 909 - 450 - 30 = 429 ps from a head pin to its
 input register, 909 - 400 - 30 = 479 ps from a media output register to its
 pin, and 1818 - 800 - 30 = 988 ps on each AXI4-Lite path. Every partition port
 meets a top register within about 150 um, and the Partition port budgets note
-splits each such path 300 ps to the top and 579 ps to the partition.
+splits each such path 300 ps to the top and 579 ps to the partition; ``rst_n``,
+driven by a copy of the top's reset register beside the pin, gets 200 ps
+outside and 679 ps inside.
 
 Throughput
 ----------

@@ -469,3 +469,52 @@ What is left:
 - The register tree still carries its nine delay buffers. They now cost
   nothing in balance, but a shorter macro tree would shorten the whole
   latency.
+
+T17: a reset budget of its own
+------------------------------
+
+The release run's table (the T16 flow with the tree's buffers held from
+repair, commit 3f8ac83) still missed setup at SS by 58.0 ps, all on ``rst_n``
+into clock-gate enables. Its path at SS, sign-off extraction::
+
+    300.0  input external delay (from the mean arrival, 528.9 ps)
+    ~400   input buffer, four repeaters, an inverter, the AO21 of the
+           gate's enable term and two more buffers to 89 gates spread
+           over the table
+    ICGx3 clock at 342 ps after the edge: each gate heads its own
+           subtree, so it is clocked about 190 ps before the mean
+
+The 300 ps outside budget assumes a top register up to 150 um away. The top
+drives ``rst_n`` from a copy of its last reset stage that it places beside
+the pin, so the outside path is clock to output, a few um of wire, the port
+register skew and the derate: 190 ps, budgeted at 200 ps (Partition port
+budgets), in both partitions' SDC and sign-off port entries.
+
+T17 is the T16 flow with that budget, 5 threads, in a build folder of its
+own. At global route the flow's repair ended at +0.2 ps. A sign-off run of
+the timing checks only (``--only slack,clocks,electrical,sdc,constrained``)
+on the routed database:
+
+===========  =================================  =================================
+Figure       release run                        T17
+===========  =================================  =================================
+setup SS     -58.0 ps, ``rst_n`` into           -61.6 ps, ``u_command.command_op[2]``
+             ``g_fixed[3]``'s gate, 67          into ``u_command.fw_rdata[17]``, 59
+             endpoints                          endpoints; no ``rst_n`` path misses
+hold FF      -5.3 ps, 26 endpoints (SI)         -1.0 ps, 3 endpoints
+port skew    51.7 ps at SS, 22 over             93.9 / 81.3 / 72.0 ps
+(SS/TT/FF)                                      (``result_valid`` 94 ps early)
+clock slew   72.5 ps at TT, 9 pins              66.1 ps at TT, 1 pin
+slew pins    1                                  12 at SS (``g_correct[4]`` SE pins)
+latency      501.4 / 371.6 / 299.6 ps           548.4 / 410.4 / 334.0 ps
+===========  =================================  =================================
+
+The reset budget cleared every ``rst_n`` miss, but the placement moved
+and the tree came out differently: the balance on the global route took a
+target of 561.2 ps against 527.6 ps and left 19 branches short after its
+one pass, ``result_valid``'s among them, so port skew and latency grew
+(latency now 15% over the table's budget). The new worst setup path is a
+register-read decode (``command_op`` through a 38-load buffer into an
+OA211 that takes 236 ps at SS), which the flow's repair had met on the
+global route. T17 is not a sign-off candidate; the budget stays, and the
+branch balance and a repair on the routed database are the next steps.

@@ -21,6 +21,16 @@ model = ["models/fakeram7_64x256.sv"]
 # PORT BUDGETS
 # Every slice port meets a top register within 150 um in all four
 # placements, so each side gets 300 ps of the 909 ps cycle.
+# rst_n is driven by a copy of the top's last reset stage placed beside the
+# pin, so its outside path has no wire or repeater to speak of and gets
+# 200 ps (Partition port budgets).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -32,6 +32,16 @@ model = ["models/fakeram7_64x256.sv"]
 
 # PORT BUDGETS
 # The same as the base's, since the ECO keeps the slice's pins and outline.
+# rst_n is driven by a copy of the top's last reset stage placed beside the
+# pin, so its outside path has no wire or repeater to speak of and gets
+# 200 ps (Partition port budgets).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -46,7 +46,12 @@ set_output_delay {*}$outside -max 300 $firmware_out
 set_output_delay {*}$outside -min 0 $firmware_out
 
 # Reset and scan
-set control_in [get_ports {rst_n test_mode scan_en scan_in*}]
+# rst_n comes from a copy of the top's last reset stage beside the pin:
+# clock to output 80, 10 of wire, 90 of port register skew and 10 of derate
+# give 190 ps, so it gets 200 ps outside (Partition port budgets).
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set control_in [get_ports {test_mode scan_en scan_in*}]
 set control_out [get_ports scan_out*]
 set_input_delay {*}$outside -max 300 $control_in
 set_input_delay {*}$outside -min 0 $control_in
