@@ -518,3 +518,10 @@ register-read decode (``command_op`` through a 38-load buffer into an
 OA211 that takes 236 ps at SS), which the flow's repair had met on the
 global route. T17 is not a sign-off candidate; the budget stays, and the
 branch balance and a repair on the routed database are the next steps.
+
+The same timing checks on the release run's routed table with the 200 ps
+reset budget (the layout unchanged, only the SDC and port entry of
+2d94b9e): setup at SS -22.4 ps (42 endpoints, ``match_hit[3]`` into
+``result_stored[30]``), every ``rst_n`` path met; hold, clocks and
+electrical as in the release run. So on that layout the reset budget alone
+takes the table's setup from -58.0 to -22.4 ps.
