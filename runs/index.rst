@@ -74,10 +74,16 @@ top    P19   sign-off            e770615      -129.3    -129.3     -27.3      0 
                                                                                                                      GRT repair; SIGNOFF FAIL, 24 pass: record
 slice  S20   sign-off (timing)   90e6934      -29.5     -1,813     +6.2       0                        209.5 x 82  leaf balance, SRAM clock shift; clocks and
                                                                                                                      electrical pass; whole sign-off not run
+table  R1    sign-off            3f8ac83      -58.0     -968.3     -5.3       0         0 / 0    71.5%   228 x 107   release run; tree held from repair; SIGNOFF
+                                                                                                                     OPEN with --record, 24 pass
+slice  R1    sign-off            3f8ac83      -28.4     -1,873     +6.1       0         0 / 0    71.3%   209.5 x 82  release run; SIGNOFF FAIL, 26 pass: record;
+                                                                                                                     open: slack only
+table  T17   sign-off (timing)   2d94b9e      -61.6     -786.5     -1.0       0                          228 x 107   rst_n budget 200 ps: its misses clear; tree
+                                                                                                                     longer, port skew 93.9 ps
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
-they stood. T9's DRC gives the router's markers, then the kit deck's.
+they stood. R1 is the release run (``release.rst``). T9's DRC gives the router's markers, then the kit deck's.
 Records: ``atc_slice_trial.rst``, ``atc_slice_routed.rst``,
 ``atc_table_trial.rst``, ``atc_table_routed.rst``, ``atc_top_trial.rst``,
 ``atc_top_placed.rst`` (where P3, P6 and P7 are runs 3, 6 and 7).

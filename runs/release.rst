@@ -1,0 +1,102 @@
+Release run
+===========
+
+One ``make signoff`` in a fresh clone of commit 3f8ac83 with an empty build
+folder, started 2026-12-23T15:24:24Z: every level from RTL to GDS, the
+sign-off command on each, the write-disable ECO on the slice that this run
+routed, and the project's own checks. Threads are fixed per level (slice 6,
+table 5, top 12) and make runs three steps side by side (``SIGNOFF_JOBS``).
+Every timing figure rests on the typical-only SRAM views and is an
+estimate.
+
+Two earlier starts stopped within a second on faults in the make files
+that only an empty build folder shows: a partition's route target did
+not make its plan first (193f65e), and ORFS's own makefile broke under
+make's ``-j`` (3f8ac83, ORFS now runs at ``-j 1``, each run on its level's
+threads).
+
+The clone has no locked folder beside it, so its ``lock`` check has nothing
+to compare (N/A); ``signoff lock`` in the working checkout passes (0 of 3
+locked files missing or changed). The sign-off runs in ``make signoff`` do
+not pass ``--record``, so ``record`` fails wherever the figures moved by
+more than 2% of the period from runs/signoff.csv; a second run of the same
+level on the same build with ``--record`` gives the verdict with those
+rows renewed.
+
+Steps
+-----
+
+===================  ====================  ====================  ============================================
+Step                 Started (UTC)         Ended (UTC)           Result
+===================  ====================  ====================  ============================================
+eco-bench            15:24:24              15:36:19              ECO BENCH PASS; ECO BENCH BASE PASS (the
+                                                                 two new tests fail on the base RTL)
+table route, views   15:24:24              16:54:34              flow 90 min (detailed route 42 min, no
+                                                                 marker)
+table sign-off       16:54:34              17:39:29              SIGNOFF FAIL, 24 pass: record; open: slack,
+                                                                 clocks, electrical
+slice route, views   15:24:24              19:22:15              flow 3 h 58 min (detailed route 2 h 30 min,
+                                                                 none of its markers left)
+slice sign-off       19:22:15              20:25:23              SIGNOFF FAIL, 26 pass: record; open: slack
+top route            19:22:15              running at landing
+ECO layout           19:22:15              running at landing
+===================  ====================  ====================  ============================================
+
+The table again with ``--record`` on the same build (17:49 to 18:39):
+SIGNOFF OPEN, 24 pass; open: slack, clocks, electrical.
+
+Table
+-----
+
+===========  ===================================================
+Figure       Release run (T16's flow with the tree's buffers
+             held from repair)
+===========  ===================================================
+setup SS     -58.0 ps, ``rst_n`` into ``g_fixed[3]``'s clock
+             gate, 67 of 18,959 endpoints
+hold FF      -5.3 ps, 26 endpoints (SI pins,
+             ``g_level1_host[0].g_level1_slot[6].key[4]`` into
+             ``g_match[1].stored[1]``)
+port skew    51.7 ps at SS (22 of 5,826 over); passes at TT, FF
+clock slew   72.5 ps at TT (9 pins, ``u_command.command_index[2]``)
+slew pins    1 at SS (``_27553_/A2``, 329.5 ps)
+latency      501.4 / 371.6 / 299.6 ps (SS/TT/FF), 4.9% over the
+             budget of 478 ps at SS
+IR drop      0.27%
+power        79.2 mW
+===========  ===================================================
+
+DRC, LVS, equivalence, crossings, bench, coverage, mutants and gate
+simulation pass.
+
+Slice
+-----
+
+The rebuilt slice repeats S20's timing within 1.1 ps, now from an empty
+build folder with ``spares.tcl`` joining the spares and repair's cells to
+the supplies (S20 needed a one-off script for that).
+
+===========  ===================================================
+Figure       Release run
+===========  ===================================================
+setup SS     -28.4 ps, 180 of 16,798 endpoints
+             (``u_req_a.u_macro/rd_out[189]`` into
+             ``u_req.decide_read``)
+hold         +6.1 ps at FF
+port skew    26.5 ps at SS, passes
+clock slew   42.0 ps, passes
+slew pins    none
+latency      381.4 / 281.4 / 225.9 ps (SS/TT/FF) against the
+             budget of 380 / 285 / 230 ps (0.4% over at SS,
+             within the 6% tolerance)
+IR drop      0.27%
+power        38.5 mW
+cells        40,680 placed, 71.3% utilization
+mutants      90% and 95% in control
+===========  ===================================================
+
+``record`` fails on the cell area (5,551.2 um2 against S19's 5,334.8 um2,
+the hold buffers of the tree's repair). Every other check but ``slack``
+passes, DRC, LVS, equivalence, IR, clocks, electrical, crossings, bench,
+coverage, mutants and gate simulation among them, so the slice's one open
+class is the SRAM read into the decide registers.

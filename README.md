@@ -12,7 +12,7 @@ The top routed (run P19 in runs/atc_top_route.rst): four slices in two rows, the
 
 ## Status
 
-The design is **not signed off**. Every level has a routed database, GDS and a whole sign-off run on its final outline: the slice in run S19 and the table in run T16 end SIGNOFF OPEN (25 checks pass each; open: slack, clocks, electrical), and the top in run P19 (on the S19 and T15 views) ends SIGNOFF FAIL with 24 checks passing, DRC, LVS, equivalence, crossings and gate simulation among them; only `record` fails, for want of a --record run (runs/atc_top_route.rst). In P19 every register-to-register setup path of the top meets; its one setup miss is a media output whose output-strip branch is clocked 120 ps late, which also gives its port-register skew. The top's sign-off IR analysis reads VDD 5.21% and VSS 3.37% because it draws each partition's whole current at the centres of its supply pins; the project's own check `make ir-top`, with that current spread along the pins, reads 1.24% and 1.07% (summed with the partitions' own, 1.54% and 1.34% against 3%), and the sign-off figure stays open as a tool item. The write-disable ECO is laid on S19 with two spare cells and leaves every placed instance where it was; its slice sign-off ends SIGNOFF OPEN on the base's own misses, and the top with the ECO slice has not been signed off. The open items are in signoff/pending.
+The design is **not signed off**. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The release run's top, its ECO and the project's own checks were still running when these files were written, so the top's figures below are still P19's (on the S19 and T15 views): SIGNOFF FAIL with 24 checks passing, DRC, LVS, equivalence, crossings and gate simulation among them; open slack (one media output at -129.3 ps), clocks, electrical, IR (a tool item) and levels. The top's sign-off IR analysis reads VDD 5.21% and VSS 3.37% because it draws each partition's whole current at the centres of its supply pins; the project's own check `make ir-top`, with that current spread along the pins, reads 1.24% and 1.07% (summed with the partitions' own, 1.54% and 1.34% against 3%), and the sign-off figure stays open as a tool item. The write-disable ECO stands on S19 with two spare cells and every placed instance where it was; its slice sign-off ends SIGNOFF OPEN on the base's own misses, and the top with the ECO slice has not been signed off. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -29,13 +29,13 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8 | S19 |
 | Table cells (plan) | 19,000 | 22,645 synthesized | T15 |
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
-| Slice routed setup and hold | 0 ps at sign-off | setup -38.5 ps, hold +3.4 ps (S19, whole sign-off); setup -29.5 ps, hold +6.2 ps (S20, timing checks only), estimate | d32a1e3, run S19; 90e6934, run S20 |
-| Table routed setup and hold | 0 ps at sign-off | setup -84.9 ps, hold -7.2 ps, estimate | 7305da3, run T16 |
+| Slice routed setup and hold | 0 ps at sign-off | setup -28.4 ps (180 endpoints), hold +6.1 ps, estimate | 3f8ac83, release run R1 |
+| Table routed setup and hold | 0 ps at sign-off | setup -58.0 ps, hold -5.3 ps, estimate; -22.4 ps setup on the same layout under the 200 ps reset budget | 3f8ac83, release run R1; 2d94b9e |
 | Top routed setup and hold | 0 ps at sign-off | setup: every register path meets, one output miss of -129.3 ps (`m3_rwd_addr[20]`, its strip clocked late); hold -27.3 ps at FF (153 endpoints), -41.8 ps at SS, -84.6 ps in shift; on the partitions' views, estimate | e770615, run P19 |
 | Flat timing, whole hierarchy | 0 ps | **setup -107.4 ps (903 endpoints), hold -43.0 ps (306)**; port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | P18, S19, T15; not rerun on P19 |
 | Views against flat timing | within 10 ps a boundary pin | **median +8.2 ps setup, +21.3 ps hold at SS; 2,582 of 2,773 pins over 10 ps** | P18, make boundary-compare |
-| Partition insertion delay | within 6% of the budget | slice 362.3 / 269.0 / 217.9 ps against 380 / 285 / 230; table 477.9 / 356.6 / 290.0 ps against 478 / 357 / 290 (set from T16); make check-clock-budget PASS | S19, T16, 7305da3 |
-| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.30%; top at sign-off **5.21% (VDD), 3.37% (VSS)** with each partition's current at its pin centres (a tool item); top by `make ir-top` 1.24% and 1.07%, summed 1.54% and 1.34% (IR TOTAL PASS with IR_TOTAL_TOP=ir-top) | runs S19, T16, P19 |
+| Partition insertion delay | within 6% of the budget | slice 381.4 / 281.4 / 225.9 ps against 380 / 285 / 230; table 501.4 / 371.6 / 299.6 ps against 478 / 357 / 290 (4.9%, 4.1%, 3.3% over); check-clock-budget not yet run on them | 3f8ac83, release run R1 |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27% (release run R1); top at sign-off **5.21% (VDD), 3.37% (VSS)** with each partition's current at its pin centres (a tool item); top by `make ir-top` 1.24% and 1.07%, summed 1.54% and 1.34% (IR TOTAL PASS with IR_TOTAL_TOP=ir-top) | runs S19, T16, P19 |
 | SLVT share | at most 35% | slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | check-slvt, not rerun on S19, T15, P18 |
 | Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
 | Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 | run P18, floorplan check |
@@ -43,8 +43,8 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
 | Scan chains | 4 a partition, 24 at the top | flushed on S18, T14, P14; not rerun on S19, T15, P18 | scan flush |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -38.5 ps, port skew 55.2 ps against 45.45 ps, 25 slew pins (S19). S20 passes port skew (26.5 ps) and slew in a timing-only run and keeps a setup miss of -29.5 ps; its whole sign-off was not run | d32a1e3, run S19; 90e6934, run S20 |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass: setup -84.9 ps, hold -7.2 ps, port skew 56.2 ps at SS, clock slew 71.0 ps at TT, 1 slew pin | 7305da3, run T16 |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass; failed: record (cell area 5,551.2 against 5,334.8 um2 on record); open: slack (setup -28.4 ps). Clocks (port skew 26.5 ps) and electrical pass | 3f8ac83, release run R1 |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN** with `--record`, 24 checks pass: setup -58.0 ps, hold -5.3 ps, port skew 51.7 ps at SS, clock slew 72.5 ps at TT, 1 slew pin (the release run's own sign-off failed only `record` besides) | 3f8ac83, release run R1 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass (DRC, LVS, routing, grid, equivalence, crossings, gate simulation, power, mutants among them); failed: record (no --record run); open: slack, clocks (port skew 121.3 ps at SS, 136 registers), electrical (34 slew pins at SS), IR drop (tool item), levels | e770615, run P19 |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 83,155 placed instances unmoved (two spares rewired); slice ECO **SIGNOFF OPEN**, 26 checks pass (frozen, equivalence, patched bench among them); open: slack, clocks, electrical, as in the base; the top with the ECO slice not signed off | da3382b, on S19 |
 
@@ -60,6 +60,7 @@ Slack and power figures rest on the typical-only fakeram timing views, so they a
 | `make atc_slice-place`, `make atc_table-place` | a partition through detailed placement; `make atc_slice-views` writes its views for the top |
 | `make atc_top-place`, `make atc_top-route` | the top through detailed placement or to GDS, from the partitions' views |
 | `make check-floorplan`, `make scan-flush`, `make four-state`, `make flat-timing`, `make boundary-compare`, `make check-clock-budget`, `make ir-top`, `make ir-total` | the project's own checks, each with a planted fault that it must catch |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on each, the write-disable ECO, the project's own checks and the hand-off views, steps side by side (`SIGNOFF_JOBS`, default 3); about 6 hours or more from an empty build folder on 15 cores; failed steps are listed in build/signoff/failed.txt |
 | `make eco-src`, `make eco-bench`, `make eco-bench-base` | the write-disable ECO's patched copy, its benches, and its new tests on the base RTL, which must fail |
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
