@@ -71,8 +71,10 @@ signoff-own: signoff-top
 signoff-eco-bench:
 	$(call signoff_step,$(MAKE) eco-bench eco-bench-base)
 
+# The ECO slice's sign-off compares its layout with the patched RTL's own
+# synthesis (eco-synth), which nothing else builds.
 signoff-eco-layout: signoff-slice-route
-	$(call signoff_step,$(MAKE) eco-layout && $(MAKE) eco-moves)
+	$(call signoff_step,$(MAKE) eco-synth && $(MAKE) eco-layout && $(MAKE) eco-moves)
 
 signoff-eco-slice: signoff-eco-layout
 	$(call signoff_step,signoff run signoff/atc_slice_eco.toml -j 2 --out $(SIGNOFF_OUT)/atc_slice_eco)
