@@ -38,8 +38,14 @@ table sign-off       16:54:34              17:39:29              SIGNOFF FAIL, 2
 slice route, views   15:24:24              19:22:15              flow 3 h 58 min (detailed route 2 h 30 min,
                                                                  none of its markers left)
 slice sign-off       19:22:15              20:25:23              SIGNOFF FAIL, 26 pass: record; open: slack
-top route            19:22:15              running at landing
-ECO layout           19:22:15              running at landing
+top route            19:22:15              21:14:23              flow 1 h 52 min, detailed routing clean
+top sign-off         21:14:23              running at landing    see Top below
+ECO layout           19:22:15              22:28:43              ECO MOVES PASS, 100.00% of 84,386 placed
+                                                                 instances unmoved (the planted case was
+                                                                 rejected at 96.73%); its route took 2 h
+ECO slice sign-off   22:28:43              running at landing    equivalence stopped: no ECO netlist
+                                                                 (make signoff did not build eco-synth;
+                                                                 c1a8075 adds it)
 ===================  ====================  ====================  ============================================
 
 The table again with ``--record`` on the same build (17:49 to 18:39):
@@ -100,3 +106,19 @@ the hold buffers of the tree's repair). Every other check but ``slack``
 passes, DRC, LVS, equivalence, IR, clocks, electrical, crossings, bench,
 coverage, mutants and gate simulation among them, so the slice's one open
 class is the SRAM read into the decide registers.
+
+Top
+---
+
+At landing the top's sign-off had reported every group but drc, mutants,
+levels and record. Passing: design, structure, crossings, grid, parasitics,
+power, corners, placement, exceptions, constrained, sdc, routing, bench (15
+of 15), macros, equivalence, LVS, coverage, rtl and gate simulation (24 of
+24). Open: slack (23 of 30 items), clocks (15 of 16), electrical (7 of 13)
+and ir (0 of 2). Hold at SS, TT and FF in func reads -22.6, -28.0 and -33.2 ps,
+and in shift -69.0 ps at SS (``scan_in[20]`` into the register block's
+reset synchronizer, as in P19). The ir check, tried again with this version
+of the sign-off command, reads VDD 5.19% and VSS 3.40%, as on P19, so the
+'tool:' row stays. The top's verdict, the ECO top, flat timing, the summed
+IR drop and the hand-off views of this run were not reached before the end
+of the working session.
