@@ -64,7 +64,7 @@ top    P16   clock tree          uncommitted                                    
                                                                                                                      at 393.8 to 405.5 ps against 397.7
 top    P17   global route        uncommitted  -67.3     -309.3     -39.4      0                          458 x 306   new outline, trunks and reset copies, S18 and
                                                                                                                      T15 views; 4,887 hold buffers
-top    P18   sign-off            fdc9712      -107.4     -9,623    -43.0      0         0 / 0            458 x 306   partition trunks, reset copies, new grid;
+top    P18   sign-off            fdc9712      -107.4    -9,623     -43.0      0         0 / 0            458 x 306   partition trunks, reset copies, new grid;
                                                                                                                      SIGNOFF FAIL: LVS passes, IR 9.07%
 slice  E1    sign-off            da3382b      -38.5     -1,774     +3.1       0         0 / 0            209.5 x 82  write-disable ECO on S19, two spares, 100%
                                                                                                                      unmoved; SIGNOFF OPEN, 26 pass
@@ -72,7 +72,7 @@ table  T16   sign-off            7305da3      -84.9     -1,218     -7.2       0 
                                                                                                                      SIGNOFF OPEN, 25 pass: slack, clocks, electrical
 top    P19   sign-off            e770615      -129.3    -129.3     -27.3      0         0 / 0            458 x 306   reset copies per cluster, scaled regions,
                                                                                                                      GRT repair; SIGNOFF FAIL, 24 pass: record
-slice  S20   sign-off (timing)   90e6934      -29.5     -1,813     +6.2       0                        209.5 x 82  leaf balance, SRAM clock shift; clocks and
+slice  S20   sign-off (timing)   90e6934      -29.5     -1,813     +6.2       0                          209.5 x 82  leaf balance, SRAM clock shift; clocks and
                                                                                                                      electrical pass; whole sign-off not run
 table  R1    sign-off            3f8ac83      -58.0     -968.3     -5.3       0         0 / 0    71.5%   228 x 107   release run; tree held from repair; SIGNOFF
                                                                                                                      OPEN with --record, 24 pass
@@ -80,6 +80,10 @@ slice  R1    sign-off            3f8ac83      -28.4     -1,873     +6.1       0 
                                                                                                                      open: slack only
 table  T17   sign-off (timing)   2d94b9e      -61.6     -786.5     -1.0       0                          228 x 107   rst_n budget 200 ps: its misses clear; tree
                                                                                                                      longer, port skew 93.9 ps
+top    R1    sign-off            3f8ac83      -68.4                -33.2      0         0 / 0            458 x 306   release run; SIGNOFF FAIL, 23 pass: levels,
+                                                                                                                     record; open: slack, clocks, electrical, ir
+slice  R1E   sign-off            3f8ac83      -28.7                                     0 / 0            209.5 x 82  ECO on the release slice, 100% unmoved;
+                                                                                                                     SIGNOFF FAIL: no ECO netlist, stale rows
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

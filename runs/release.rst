@@ -39,13 +39,23 @@ slice route, views   15:24:24              19:22:15              flow 3 h 58 min
                                                                  none of its markers left)
 slice sign-off       19:22:15              20:25:23              SIGNOFF FAIL, 26 pass: record; open: slack
 top route            19:22:15              21:14:23              flow 1 h 52 min, detailed routing clean
-top sign-off         21:14:23              running at landing    see Top below
+top sign-off         21:14:23              23:38:59              SIGNOFF FAIL, 23 pass: levels, record;
+                                                                 open: slack, clocks, electrical, ir
 ECO layout           19:22:15              22:28:43              ECO MOVES PASS, 100.00% of 84,386 placed
                                                                  instances unmoved (the planted case was
                                                                  rejected at 96.73%); its route took 2 h
-ECO slice sign-off   22:28:43              running at landing    equivalence stopped: no ECO netlist
-                                                                 (make signoff did not build eco-synth;
-                                                                 c1a8075 adds it)
+ECO slice sign-off   22:28:43              23:23 (about)         SIGNOFF FAIL, 22 pass: gatesim, size and
+                                                                 equivalence (no ECO netlist: make signoff
+                                                                 did not build eco-synth; c1a8075 adds it),
+                                                                 clocks and electrical (their pending rows
+                                                                 had nothing under them), record; open:
+                                                                 slack (-28.7 ps)
+own checks           23:38:59              00:11 (about)         failed: check-floorplan on the slice, flat
+                                                                 timing, boundary compare, hand-off; the
+                                                                 others pass (see Project checks)
+ECO top sign-off     23:23 (about)         not recorded          still running when the working session
+                                                                 ended; no verdict
+ECO project checks   not reached                                 wait for the ECO top
 ===================  ====================  ====================  ============================================
 
 The table again with ``--record`` on the same build (17:49 to 18:39):
@@ -110,15 +120,85 @@ class is the SRAM read into the decide registers.
 Top
 ---
 
-At landing the top's sign-off had reported every group but drc, mutants,
-levels and record. Passing: design, structure, crossings, grid, parasitics,
-power, corners, placement, exceptions, constrained, sdc, routing, bench (15
-of 15), macros, equivalence, LVS, coverage, rtl and gate simulation (24 of
-24). Open: slack (23 of 30 items), clocks (15 of 16), electrical (7 of 13)
-and ir (0 of 2). Hold at SS, TT and FF in func reads -22.6, -28.0 and -33.2 ps,
-and in shift -69.0 ps at SS (``scan_in[20]`` into the register block's
-reset synchronizer, as in P19). The ir check, tried again with this version
-of the sign-off command, reads VDD 5.19% and VSS 3.40%, as on P19, so the
-'tool:' row stays. The top's verdict, the ECO top, flat timing, the summed
-IR drop and the hand-off views of this run were not reached before the end
-of the working session.
+The top's sign-off ended at 23:38:59 with SIGNOFF FAIL, 23 checks passing.
+Failed: ``levels`` (the slice's own run says FAIL, on its ``record``) and
+``record`` (no ``--record`` run). Open: slack, clocks, electrical and ir.
+DRC, LVS, equivalence, routing, crossings, bench (15 of 15) and gate
+simulation (24 of 24) pass.
+
+===========  ===================================================
+Figure       Release run
+===========  ===================================================
+setup SS     -68.4 ps, 10 of 8,699 endpoints
+             (``u_clock_reset.core_pipe_rst_n_cluster8`` into
+             ``g_head[2].u_req_output.u_output.out_data[64]``)
+hold func    -22.6 / -28.0 / -33.2 ps at SS / TT / FF (122
+             endpoints at FF; ``u_regs.u_axi.g_stage[1].stage_word[28]``
+             into the SI pin of ``u_regs.u_core.fw_data[65]``)
+hold shift   -69.0 ps at SS (``scan_in[20]`` into the SI pin of
+             ``u_clock_reset.u_reg_sync.meta_n``)
+port skew    48.0 ps at SS against 45.45 ps (68 of 1,145 port
+             registers over, ``g_head[2].u_rwd_output.u_output``
+             late); passes at TT and FF
+slew pins    46 at SS over 320 ps (worst 692.7 ps at the SE pin of
+             ``g_head[2].u_rwd_output.u_output.u_gate.u_icg``)
+IR drop      VDD 5.19%, VSS 3.40% (the sign-off check draws each
+             partition's current at its pin centres; 'tool:' row)
+power        244.8 mW
+cells        24,231 placed
+===========  ===================================================
+
+``record`` also reads the top's moved figures against P19: cell area
+3,245.5 um2, die 140,206 um2, 10 exceptions over 56 excepted endpoints, and
+the setup slack.
+
+ECO
+---
+
+The ECO's layout moved no base instance: ECO MOVES PASS, 100.00% of 84,386
+placed instances unmoved, and the planted case was rejected at 96.73%. The
+ECO slice's sign-off failed gatesim, size and equivalence because the
+release commit's ``make signoff`` did not build the patched RTL's synthesis
+(fixed in c1a8075), and clocks and electrical because their pending rows
+had nothing failing under them (the rows went in the commit that records
+this). Its one open class is slack: setup -28.7 ps at SS, the base slice's
+SRAM read into the decide registers. The ECO top's sign-off was still
+running when the working session ended and gave no verdict; flat timing and
+the summed IR drop on the ECO hierarchy were not reached.
+
+Project checks
+--------------
+
+Run after the top's sign-off (23:38:59 to about 00:11):
+
+===================  ======================================================
+Check                Result
+===================  ======================================================
+scan flush           PASS for the slice (4 chains), the table (4) and the
+                     top (24)
+SLVT, channels       PASS
+floorplan, top       PASS
+floorplan, slice     FAIL; the build folder was lost before its lines were
+                     read, so the cause is not on record
+clock budget         CLOCK BUDGET PASS
+flat timing          FLAT TIMING FAIL; its figures were not read before the
+                     build folder was lost
+boundary views       BOUNDARY VIEWS PASS
+boundary compare     BOUNDARY COMPARE FAIL; figures not read
+IR, top (own)        IR TOP PASS
+IR, summed           IR TOTAL PASS (with the top's own IR figure)
+hand-off             failed in scripts/handoff.mk's file loop: one of the
+                     collected files was missing; which one was not read
+===================  ======================================================
+
+The failed steps in build/signoff/failed.txt were signoff-table,
+signoff-slice, signoff-eco-slice, signoff-top and signoff-own; the ECO top
+and the ECO's project checks had not ended.
+
+What was not read
+-----------------
+
+The build folder of this run did not survive the end of the working
+session, so the lines behind the slice's floorplan check, flat timing, the
+boundary compare and the hand-off failure, and the ECO top's verdict, were
+never read. The verdicts above are the ones the steps printed.

@@ -12,7 +12,7 @@ The top routed (release run R1 in runs/release.rst, commit 3f8ac83): four slices
 
 ## Status
 
-The design is **not signed off**. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The release run's top, its ECO and the project's own checks were still running when these files were written, so the top's figures below are still P19's (on the S19 and T15 views): SIGNOFF FAIL with 24 checks passing, DRC, LVS, equivalence, crossings and gate simulation among them; open slack (one media output at -129.3 ps), clocks, electrical, IR (a tool item) and levels. The top's sign-off IR analysis reads VDD 5.21% and VSS 3.37% because it draws each partition's whole current at the centres of its supply pins; the project's own check `make ir-top`, with that current spread along the pins, reads 1.24% and 1.07% (summed with the partitions' own, 1.54% and 1.34% against 3%), and the sign-off figure stays open as a tool item. The write-disable ECO stands on S19 with two spare cells and every placed instance where it was; its slice sign-off ends SIGNOFF OPEN on the base's own misses, and the top with the ECO slice has not been signed off. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
+The design is **not signed off**. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The top (run R1) ends SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence, routing, crossings and gate simulation among them; failed `levels` (the slice's own FAIL) and `record`; open slack (setup -68.4 ps at SS on 10 endpoints, hold -33.2 ps at FF in func and -69.0 ps in shift), clocks (port skew 48.0 ps at SS), electrical (46 slew pins) and IR, a tool item: the sign-off IR analysis draws each partition's whole current at the centres of its supply pins and reads VDD 5.19% and VSS 3.40%, while the project's own check `make ir-top`, with that current spread along the pins, passes (IR TOP PASS, and IR TOTAL PASS summed with the partitions'). The write-disable ECO moved none of the slice's 84,386 placed instances; its slice sign-off failed on a missing ECO netlist (make signoff now builds it) and has the base's setup miss open (-28.7 ps); the ECO top gave no verdict before the run's working session ended. Of the project's own checks in that run, scan flush, SLVT, channels, the top's floorplan, the clock budget, the boundary views and both IR checks pass; the slice's floorplan check, flat timing, the boundary compare and the hand-off failed, and their lines were lost with the build folder before they were read. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -31,22 +31,22 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
 | Slice routed setup and hold | 0 ps at sign-off | setup -28.4 ps (180 endpoints), hold +6.1 ps, estimate | 3f8ac83, release run R1 |
 | Table routed setup and hold | 0 ps at sign-off | setup -58.0 ps, hold -5.3 ps, estimate; -22.4 ps setup on the same layout under the 200 ps reset budget | 3f8ac83, release run R1; 2d94b9e |
-| Top routed setup and hold | 0 ps at sign-off | setup: every register path meets, one output miss of -129.3 ps (`m3_rwd_addr[20]`, its strip clocked late); hold -27.3 ps at FF (153 endpoints), -41.8 ps at SS, -84.6 ps in shift; on the partitions' views, estimate | e770615, run P19 |
-| Flat timing, whole hierarchy | 0 ps | **setup -107.4 ps (903 endpoints), hold -43.0 ps (306)**; port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | P18, S19, T15; not rerun on P19 |
-| Views against flat timing | within 10 ps a boundary pin | **median +8.2 ps setup, +21.3 ps hold at SS; 2,582 of 2,773 pins over 10 ps** | P18, make boundary-compare |
-| Partition insertion delay | within 6% of the budget | slice 381.4 / 281.4 / 225.9 ps against 380 / 285 / 230; table 501.4 / 371.6 / 299.6 ps against 478 / 357 / 290 (4.9%, 4.1%, 3.3% over); check-clock-budget not yet run on them | 3f8ac83, release run R1 |
-| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27% (release run R1); top at sign-off **5.21% (VDD), 3.37% (VSS)** with each partition's current at its pin centres (a tool item); top by `make ir-top` 1.24% and 1.07%, summed 1.54% and 1.34% (IR TOTAL PASS with IR_TOTAL_TOP=ir-top) | runs S19, T16, P19 |
-| SLVT share | at most 35% | slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | check-slvt, not rerun on S19, T15, P18 |
+| Top routed setup and hold | 0 ps at sign-off | setup -68.4 ps at SS (10 endpoints, a reset copy into a media output register); hold -22.6 / -28.0 / -33.2 ps at SS / TT / FF in func (122 endpoints at FF), -69.0 ps in shift at SS; on the partitions' views, estimate | 3f8ac83, release run R1 |
+| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** in the release run (figures not read); last read: setup -107.4 ps (903 endpoints), hold -43.0 ps (306); port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | 3f8ac83 release run R1 (verdict); P18, S19, T15 (figures) |
+| Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
+| Partition insertion delay | within 6% of the budget | slice 381.4 / 281.4 / 225.9 ps against 380 / 285 / 230; table 501.4 / 371.6 / 299.6 ps against 478 / 357 / 290 (4.9%, 4.1%, 3.3% over); CLOCK BUDGET PASS | 3f8ac83, release run R1 |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
+| SLVT share | at most 35% | PASS for the slice, the table and the top (figures not read); last read: slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | 3f8ac83 release run R1 (verdict) |
 | Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
 | Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 | run P18, floorplan check |
 | Aspect ratio | about 1.5:1 | 1.496:1 (457.92 x 306.18 um) | 2204973, run P18 |
 | Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
-| Scan chains | 4 a partition, 24 at the top | flushed on S18, T14, P14; not rerun on S19, T15, P18 | scan flush |
+| Scan chains | 4 a partition, 24 at the top | flushed on every level (SCAN FLUSH PASS: 4, 4 and 24 chains) | 3f8ac83, release run R1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass; failed: record (cell area 5,551.2 against 5,334.8 um2 on record); open: slack (setup -28.4 ps). Clocks (port skew 26.5 ps) and electrical pass | 3f8ac83, release run R1 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN** with `--record`, 24 checks pass: setup -58.0 ps, hold -5.3 ps, port skew 51.7 ps at SS, clock slew 72.5 ps at TT, 1 slew pin (the release run's own sign-off failed only `record` besides) | 3f8ac83, release run R1 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass (DRC, LVS, routing, grid, equivalence, crossings, gate simulation, power, mutants among them); failed: record (no --record run); open: slack, clocks (port skew 121.3 ps at SS, 136 registers), electrical (34 slew pins at SS), IR drop (tool item), levels | e770615, run P19 |
-| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 83,155 placed instances unmoved (two spares rewired); slice ECO **SIGNOFF OPEN**, 26 checks pass (frozen, equivalence, patched bench among them); open: slack, clocks, electrical, as in the base; the top with the ECO slice not signed off | da3382b, on S19 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels (the slice's FAIL), record; open: slack, clocks (port skew 48.0 ps at SS, 68 registers), electrical (46 slew pins at SS), IR drop (tool item) | 3f8ac83, release run R1 |
+| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,386 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 22 checks pass: no ECO netlist for equivalence, size and gate simulation (fixed in c1a8075), two stale pending rows, record; open: slack -28.7 ps; ECO top: no verdict | 3f8ac83, release run R1 |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
