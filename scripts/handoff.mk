@@ -2,9 +2,16 @@
 # make handoff collects, for each level, what chip integration reads: GDS,
 # abstract LEF, Liberty at SS, TT and FF, the final netlist, SPEF and the
 # SDC of each mode. It needs every level routed and its views written.
-HANDOFF = $(BUILD)/handoff
+# make handoff-eco does the same for the write-disable ECO: the ECO slice
+# from its own results and views, and the top with the ECO slice, whose
+# netlist, SPEF, LEF and Liberty are the base top's (the slice kept its
+# abstract, so only the top's GDS was merged again).
+# Each level's list is checked whole, so a failure names every missing or
+# empty file, and the step fails if any level misses one.
+HANDOFF     = $(BUILD)/handoff
+HANDOFF_ECO = $(BUILD)/handoff_eco
 
-.PHONY: handoff atc_top-views
+.PHONY: handoff handoff-eco atc_top-views
 
 # The top's own views, one corner a session, like the partitions'
 atc_top-views: $(call orfs_results,atc_top)/6_final.gds
@@ -12,17 +19,29 @@ atc_top-views: $(call orfs_results,atc_top)/6_final.gds
 	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/atc_top/handoff_views)
 	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/atc_top/handoff_views)
 
+# $(call handoff_files,LEVEL,RESULTS,VIEWS,GDS): the files of one level
+handoff_files = $(4) $(2)/6_final.v $(2)/6_final.spef \
+  $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib \
+  $(ROOT)/constraints/$(1)/func.sdc $(ROOT)/constraints/$(1)/shift.sdc
+
+# $(call handoff_level,OUT,LEVEL,FILES): copy one level's files into OUT/LEVEL
+define handoff_level
+	out=$(1)/$(2); rm -rf $$out; mkdir -p $$out; missing=0; \
+	for file in $(3); do \
+	  if [ -s $$file ]; then cp $$file $$out/; else echo "handoff: $(2): $$file is missing or empty"; missing=1; fi; \
+	done; \
+	if [ $$missing = 0 ]; then echo "handoff: $(2) in $$out"; else failed=1; fi;
+endef
+
 handoff:
-	@set -e; for level in atc_slice atc_table atc_top; do \
-	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  views=$$(if [ $$level = atc_top ]; then echo $(BUILD)/atc_top/handoff_views; else echo $(BUILD)/$$level/views; fi); \
-	  out=$(HANDOFF)/$$level; \
-	  rm -rf $$out; mkdir -p $$out; \
-	  for file in $$results/6_final.gds $$results/6_final.v $$results/6_final.spef \
-	    $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib \
-	    constraints/$$level/func.sdc constraints/$$level/shift.sdc; do \
-	    test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
-	    cp $$file $$out/; \
-	  done; \
-	  echo "handoff: $$level in $$out"; \
-	done
+	@failed=0; \
+	$(call handoff_level,$(HANDOFF),atc_slice,$(call handoff_files,atc_slice,$(call orfs_results,atc_slice),$(BUILD)/atc_slice/views,$(call orfs_results,atc_slice)/6_final.gds)) \
+	$(call handoff_level,$(HANDOFF),atc_table,$(call handoff_files,atc_table,$(call orfs_results,atc_table),$(BUILD)/atc_table/views,$(call orfs_results,atc_table)/6_final.gds)) \
+	$(call handoff_level,$(HANDOFF),atc_top,$(call handoff_files,atc_top,$(call orfs_results,atc_top),$(BUILD)/atc_top/handoff_views,$(call orfs_results,atc_top)/6_final.gds)) \
+	[ $$failed = 0 ] && echo "HANDOFF PASS" || { echo "HANDOFF FAIL"; exit 1; }
+
+handoff-eco:
+	@failed=0; \
+	$(call handoff_level,$(HANDOFF_ECO),atc_slice,$(call handoff_files,atc_slice,$(ECO_RESULTS),$(ECO_VIEWS),$(ECO_RESULTS)/6_final.gds)) \
+	$(call handoff_level,$(HANDOFF_ECO),atc_top,$(call handoff_files,atc_top,$(call orfs_results,atc_top),$(BUILD)/atc_top/handoff_views,$(ECO_TOP_GDS))) \
+	[ $$failed = 0 ] && echo "HANDOFF ECO PASS" || { echo "HANDOFF ECO FAIL"; exit 1; }
