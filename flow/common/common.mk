@@ -34,6 +34,30 @@ define orfs
 	  $(2)
 endef
 
+# A stage of the project's own that rewrites an ORFS database in place:
+# $(call own_stage,LEVEL,FILE,KEPT,SCRIPTS,COMMAND). ORFS makes FILE,
+# stage_stamp.py keeps ORFS's copy as KEPT and decides by the content of
+# KEPT and SCRIPTS whether the stage runs, and COMMAND (ORFS runs of the
+# scripts) reads KEPT and writes FILE again, from which ORFS goes on.
+define own_stage
+	$(call orfs,$(1),$(call orfs_results,$(1))/$(2))
+	if $(PYTHON) $(ROOT)/flow/common/stage_stamp.py needs $(call orfs_results,$(1)) $(2) $(3) $(4); then \
+	  $(5) && \
+	  $(PYTHON) $(ROOT)/flow/common/stage_stamp.py done $(call orfs_results,$(1)) $(2) $(3) $(4); \
+	fi
+endef
+
+# Routing, the repair on the routed database, fill and GDS. A level may
+# run its own stage on the global route first (LEVEL_GRT_STAGE, a make
+# macro name). route_repair.tcl repairs the detailed router's database by
+# swaps that keep every cell and wire, and ORFS fills and finishes from it.
+ROUTE_REPAIR := $(ROOT)/flow/common/route_repair.tcl
+define routed
+	$(if $(LEVEL_GRT_STAGE_$(1)),$(call $(LEVEL_GRT_STAGE_$(1)),$(1)))
+	$(call own_stage,$(1),5_2_route.odb,5_2_drt.odb,$(ROUTE_REPAIR),$(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_repair))
+	$(call orfs,$(1),finish)
+endef
+
 define partition
 .PHONY: $(1)-synth $(1)-place $(1)-route $(1)-report $(1)-congestion $(1)-views $(1)-views-cts $(1)-early
 
@@ -68,7 +92,7 @@ $(1)-congestion:
 # Synthesis to GDS; in a clean build folder the plan comes first, since
 # the level's config.mk includes its floorplan.mk
 $(1)-route: $(BUILD)/$(1)/floorplan/plan.tcl
-	$$(call orfs,$(1),finish)
+	$$(call routed,$(1))
 
 # LEF, GDS and Liberty of the routed database in build/LEVEL/views for the
 # top. Each corner is written in a session of its own, since with several

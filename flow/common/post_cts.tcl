@@ -27,17 +27,7 @@ if {[env_var_exists_and_non_empty LEVEL_CLOCK_TCL]} {
 # SDC is read again before the flow's own repair (SKIP_CTS_REPAIR_TIMING).
 set ::clock_tree_built 1
 source $::env(ATC_SDC)
-# With the slow and the fast corner in one session, reg_clk takes the other
-# corner's latency up to its gate, so the flow sees hold misses of 150 to
-# 300 ps between core_clk and reg_clk that a one-corner analysis does not
-# show, and hold repair on them ran past the buffer limit (RSZ-0060 after
-# 4,807 buffers at the top). The flow therefore leaves hold between the two
-# clocks to sign-off, which times it one corner at a time. This is the
-# flow's own scope of repair: sign-off reads the level's SDC without it.
-if {$::env(DESIGN_NAME) eq "atc_top"} {
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-}
+source $::env(ATC_COMMON)/flow_scope.tcl
 estimate_parasitics -placement
 
 # REPAIR
