@@ -16,8 +16,13 @@
 #          from -1.0 to -23.6 ps at sign-off.
 #   hold   a swap to a slower threshold voltage on a cell of a failing hold
 #          path, launching register included, where the cell's setup slack
-#          allows it; each swap is kept only if the path gains and the
-#          worst setup slack stays at the margin.
+#          allows it; each swap is kept only if the path gains, the worst
+#          setup slack stays at the margin, and the worst hold slack and
+#          the total negative hold slack get no worse.
+#
+# A swap keeps the cell's function and size, so the flow's dont-use list,
+# which keeps kinds and sizes of cells out of repair, does not bound it:
+# the scan registers (SDF*) may change threshold voltage too.
 #
 # Reads   RESULTS_DIR/5_2_drt.odb, RESULTS_DIR/5_1_grt.sdc, the level's SDC
 # Writes  RESULTS_DIR/5_2_route.odb, REPORTS_DIR/5_2_repair.rpt
@@ -181,9 +186,16 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       }
       dict set hold_tried [$inst getName] 1
       set worst_setup [sta::worst_slack -max]
+      set worst_hold [sta::worst_slack -min]
+      set hold_tns [sta::total_negative_slack -min]
       $inst swapMaster $slower
       set gain [expr {[get_property [pin_or_port $endpoint] slack_min] - $slack}]
-      if {$gain <= 0 || [sta::worst_slack -max] < min($setup_margin, $worst_setup)} {
+      # A cell's other paths count too: on T18's table a register swapped
+      # for one endpoint took its scan path to the next register from
+      # +3.6 to -25.6 ps at FF, where the R flop's clock to output came out
+      # faster than the L flop's. The swap stands only if no slack gets worse.
+      if {$gain <= 0 || [sta::worst_slack -max] < min($setup_margin, $worst_setup)
+          || [sta::worst_slack -min] < $worst_hold || [sta::total_negative_slack -min] < $hold_tns} {
         $inst swapMaster $master
       } else {
         incr hold_swaps
