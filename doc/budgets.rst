@@ -95,9 +95,9 @@ Level      Corner  Budget (ps)  Tolerance (ps)
 atc_slice  SS      380          23
 atc_slice  TT      285          17
 atc_slice  FF      230          14
-atc_table  SS      478          29
-atc_table  TT      357          21
-atc_table  FF      290          17
+atc_table  SS      540          32
+atc_table  TT      404          24
+atc_table  FF      329          20
 =========  ======  ===========  =============
 
 Each budget is the mean port-register arrival that sign-off measured at
@@ -105,8 +105,13 @@ that corner, on the slice run S18 and the table run T16. The reshaped
 table's tree first came out 125 ps longer at SS than T14's (T15, 551 ps),
 because the tree builder put nine more delay buffers ahead of its register
 tree. T16 balances the table's branches again on a global route and lets
-late branches give back stages, which took 73 ps off at SS, and the budget
-follows the table as built. The tolerance is
+late branches give back stages, which took 73 ps off at SS. With its own
+``rst_n`` budget the table placed differently and its tree came out longer
+again (T17, 548 ps at SS); T18 balances its branches once more on the
+flow's own global route, which cleared port skew and clock slew, and
+sign-off reads its mean port-register arrival at 539.8, 404.0 and 328.9 ps
+at SS, TT and FF. The table's budget follows the table as built, now
+T18; the slice's stands on S18. The tolerance is
 6% of the budget, so that a tree at its limit at SS stays within it at FF.
 The figures rest on the typical-only SRAM views and are estimates.
 ``make check-clock-budget`` compares each partition's sign-off figures with

@@ -525,3 +525,78 @@ reset budget (the layout unchanged, only the SDC and port entry of
 ``result_stored[30]``), every ``rst_n`` path met; hold, clocks and
 electrical as in the release run. So on that layout the reset budget alone
 takes the table's setup from -58.0 to -22.4 ps.
+
+T18: balance on the flow's own route, and repair on the routed database
+-----------------------------------------------------------------------
+
+T18 is T17's flow (commit 2d94b9e, 5 threads) with two changes. It was
+built from an empty build folder, and through the clock tree it repeats
+T17 (the same balance lines; routed without the changes, the same setup of
+-61.6 ps). The changes:
+
+- ``post_global_route.tcl`` balances the clock branches once more after
+  the flow's own global route, with every edit routed incrementally, and
+  repairs hold again. ``global_route.tcl`` balances on a global route of
+  its own, and the flow then routes everything again from scratch: on that
+  route T17's registers spread from 491.7 ps (``result_valid`` and six
+  other valid registers on one leaf) to 609.9 ps at SS, mean 576.1 ps. With
+  the second balance (53 stages taken out of late branches, 24 added) they
+  spread from 547.5 to 609.4 ps, mean 566.6 ps, both read on the global
+  route with a probe of every register clock pin.
+- ``route_repair.tcl`` repairs the detailed router's database by swaps of
+  threshold voltage (flow/common, used by every level).
+
+The repair stage was built up on that repeat of T17's routed database
+(trials, not sign-off candidates):
+
+===========================  ===========================  ===================================
+Trial                        Flow's figures after it      Sign-off (timing checks only)
+===========================  ===========================  ===================================
+repair_timing's swap only    setup -61.6 to -12.1 ps      setup met; hold -23.6 ps at SS,
+                                                          ``scan_en`` into SE pins: the swaps
+                                                          made the scan enable tree faster
+cells within 30 ps of hold   setup -9.4 ps, hold +1.8 ps  hold -26.0 ps at SS: a register
+held, slower swaps for hold                               swapped to R for one endpoint took
+                                                          its scan path to the next register
+                                                          from +3.6 to -25.6 ps at FF
+===========================  ===========================  ===================================
+
+Two further faults showed on T18 itself. The extraction rewrote the wires
+that it read (20,391 nets came out a few nm shorter), and repair_timing's
+swap destroyed the wires of the nets it touched (168 nets on T17's layout),
+so T18's first sign-off read 92 open nets and 4,000 corner-spacing errors.
+The stage now extracts in a session of its own and only writes the SPEF;
+the repair session reads it onto a fresh copy and swaps masters on the
+database directly. The R, L and SL masters differ only in their
+threshold-voltage layers, so no wire changes (a comparison of every net's
+wire length before and after: 0 of 29,619 differ), and a swap stands only
+if its endpoint gains and no worst or total slack gets worse.
+
+T18's repair: setup -45.7 to -0.2 ps (39 swaps), hold +1.9 to +4.3 ps (10
+swaps). Its whole sign-off run (``--record``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN atc_table (not signed off): 27 passed; open: slack
+   fail setup/func/SS: -0.001808 ns, scan_en to g_down[3].u_down_gate.u_icg/SE;
+        1 of 18959 endpoints miss
+
+===========  =========================  =========================
+Figure       release run (R1)           T18
+===========  =========================  =========================
+setup SS     -58.0 ps, 67 endpoints     -1.8 ps, 1 endpoint
+hold         -5.3 ps at FF, 26          +3.5 ps
+port skew    51.7 ps at SS              39.3 ps, passes
+clock slew   72.5 ps at TT              46.9 ps, passes
+slew pins    1                          none
+latency      501.4 / 371.6 / 299.6 ps   539.8 / 404.0 / 328.9 ps
+IR drop      0.27%                      passes
+===========  =========================  =========================
+
+DRC, LVS, equivalence, routing, parasitics, gate simulation, bench and
+mutants pass. The one miss is ``scan_en`` into a clock gate's SE pin: the
+gate heads its own subtree and is clocked about 170 ps before the mean, and
+``scan_en`` reaches it through six buffers of the scan enable tree, all
+already SLVT, that also drive the registers' SE pins, whose hold keeps them
+from a faster swap. The flow read -0.2 ps on the same path. The budget in
+doc/budgets.rst now follows T18's tree (540 / 404 / 329 ps).

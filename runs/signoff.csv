@@ -30,18 +30,18 @@ atc_slice_eco,synth_cells,33681
 atc_slice_eco,timed_endpoints,28667
 atc_slice_eco,wire_length_um,337464
 atc_table,bench_table_walks_per_kcycle,1000
-atc_table,cell_area_um2,4582.19
+atc_table,cell_area_um2,4567.11
 atc_table,core_area_um2,24464.8
 atc_table,die_area_um2,25193.3
 atc_table,excepted_endpoints,0
 atc_table,exceptions,1
-atc_table,hold_slack_ns,-0.005322
+atc_table,hold_slack_ns,0.003518
 atc_table,period_ns,0.909
-atc_table,power_mw,79.1738
-atc_table,setup_slack_ns,-0.058036
+atc_table,power_mw,78.967
+atc_table,setup_slack_ns,-0.001808
 atc_table,synth_cells,22645
 atc_table,timed_endpoints,33317
-atc_table,wire_length_um,388367
+atc_table,wire_length_um,388060
 atc_top,bench_hit_latency_cycles,8
 atc_top,bench_lookups_per_kcycle,2000
 atc_top,cell_area_um2,3126.52

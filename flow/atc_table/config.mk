@@ -38,3 +38,5 @@ export CLOCK_BALANCE_ON_ROUTE = 1
 # The floorplan stores the platform's layer adjustment in the database, so
 # the table's own is set again ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+# and again on the flow's own global route
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl

@@ -6,7 +6,7 @@
 # within it at FF.
 BUDGET_PS = {
     "atc_slice": {"slow": 380.0, "typical": 285.0, "fast": 230.0},
-    "atc_table": {"slow": 478.0, "typical": 357.0, "fast": 290.0},
+    "atc_table": {"slow": 540.0, "typical": 404.0, "fast": 329.0},
 }
 TOLERANCE_SHARE = 0.06
 

@@ -54,7 +54,8 @@ endef
 ROUTE_REPAIR := $(ROOT)/flow/common/route_repair.tcl
 define routed
 	$(if $(LEVEL_GRT_STAGE_$(1)),$(call $(LEVEL_GRT_STAGE_$(1)),$(1)))
-	$(call own_stage,$(1),5_2_route.odb,5_2_drt.odb,$(ROUTE_REPAIR),$(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_repair))
+	$(call own_stage,$(1),5_2_route.odb,5_2_drt.odb,$(ROUTE_REPAIR),$(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_extract ROUTE_REPAIR_STEP=extract) && \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_repair ROUTE_REPAIR_STEP=repair))
 	$(call orfs,$(1),finish)
 endef
 

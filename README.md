@@ -30,11 +30,11 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Table cells (plan) | 19,000 | 22,645 synthesized | T15 |
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
 | Slice routed setup and hold | 0 ps at sign-off | setup -28.4 ps (180 endpoints), hold +6.1 ps, estimate | 3f8ac83, release run R1 |
-| Table routed setup and hold | 0 ps at sign-off | setup -58.0 ps, hold -5.3 ps, estimate; -22.4 ps setup on the same layout under the 200 ps reset budget | 3f8ac83, release run R1; 2d94b9e |
+| Table routed setup and hold | 0 ps at sign-off | setup -1.8 ps (one endpoint, `scan_en` into a clock gate's SE pin), hold +3.5 ps, estimate | T18 (runs/atc_table_routed.rst) |
 | Top routed setup and hold | 0 ps at sign-off | setup -68.4 ps at SS (10 endpoints, a reset copy into a media output register); hold -22.6 / -28.0 / -33.2 ps at SS / TT / FF in func (122 endpoints at FF), -69.0 ps in shift at SS; on the partitions' views, estimate | 3f8ac83, release run R1 |
 | Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** in the release run (figures not read); last read: setup -107.4 ps (903 endpoints), hold -43.0 ps (306); port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | 3f8ac83 release run R1 (verdict); P18, S19, T15 (figures) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
-| Partition insertion delay | within 6% of the budget | slice 381.4 / 281.4 / 225.9 ps against 380 / 285 / 230; table 501.4 / 371.6 / 299.6 ps against 478 / 357 / 290 (4.9%, 4.1%, 3.3% over); CLOCK BUDGET PASS | 3f8ac83, release run R1 |
+| Partition insertion delay | within 6% of the budget | slice 381.4 / 281.4 / 225.9 ps against 380 / 285 / 230 (release run R1); table 539.8 / 404.0 / 328.9 ps (T18), the budget since T18 | 3f8ac83 release run R1; T18 |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
 | SLVT share | at most 35% | PASS for the slice, the table and the top (figures not read); last read: slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | 3f8ac83 release run R1 (verdict) |
 | Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
@@ -44,7 +44,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Scan chains | 4 a partition, 24 at the top | flushed on every level (SCAN FLUSH PASS: 4, 4 and 24 chains) | 3f8ac83, release run R1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass; failed: record (cell area 5,551.2 against 5,334.8 um2 on record); open: slack (setup -28.4 ps). Clocks (port skew 26.5 ps) and electrical pass | 3f8ac83, release run R1 |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN** with `--record`, 24 checks pass: setup -58.0 ps, hold -5.3 ps, port skew 51.7 ps at SS, clock slew 72.5 ps at TT, 1 slew pin (the release run's own sign-off failed only `record` besides) | 3f8ac83, release run R1 |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (clocks, electrical, DRC, LVS, equivalence, routing, IR among them); open: slack (setup -1.8 ps at SS on one endpoint) | T18 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels (the slice's FAIL), record; open: slack, clocks (port skew 48.0 ps at SS, 68 registers), electrical (46 slew pins at SS), IR drop (tool item) | 3f8ac83, release run R1 |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,386 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 22 checks pass: no ECO netlist for equivalence, size and gate simulation (fixed in c1a8075), two stale pending rows, record; open: slack -28.7 ps; ECO top: no verdict | 3f8ac83, release run R1 |
 
@@ -60,7 +60,7 @@ Slack and power figures rest on the typical-only fakeram timing views, so they a
 | `make atc_slice-place`, `make atc_table-place` | a partition through detailed placement; `make atc_slice-views` writes its views for the top |
 | `make atc_top-place`, `make atc_top-route` | the top through detailed placement or to GDS, from the partitions' views |
 | `make check-floorplan`, `make scan-flush`, `make four-state`, `make flat-timing`, `make boundary-compare`, `make check-clock-budget`, `make ir-top`, `make ir-total` | the project's own checks, each with a planted fault that it must catch |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on each, the write-disable ECO, the project's own checks and the hand-off views, steps side by side (`SIGNOFF_JOBS`, default 3); about 6 hours or more from an empty build folder on 15 cores; failed steps are listed in build/signoff/failed.txt |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on each (with `--record`, one run at a time, so runs/signoff.csv takes the run's figures), the write-disable ECO, the project's own checks and the hand-off views of the base and the ECO (`make handoff`, `make handoff-eco`), steps side by side (`SIGNOFF_JOBS`, default 3); about 8 hours or more from an empty build folder on 15 cores; failed steps are listed in build/signoff/failed.txt |
 | `make eco-src`, `make eco-bench`, `make eco-bench-base` | the write-disable ECO's patched copy, its benches, and its new tests on the base RTL, which must fail |
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
