@@ -84,7 +84,7 @@ top    R1    sign-off            3f8ac83      -68.4                -33.2      0 
                                                                                                                      record; open: slack, clocks, electrical, ir
 slice  R1E   sign-off            3f8ac83      -28.7                                     0 / 0            209.5 x 82  ECO on the release slice, 100% unmoved;
                                                                                                                      SIGNOFF FAIL: no ECO netlist, stale rows
-table  T18   sign-off            uncommitted  -1.8      -1.8       +3.5       0         0 / 0            228 x 107   balance on the flow's route, repair on the
+table  T18   sign-off            3505417      -1.8      -1.8       +3.5       0         0 / 0            228 x 107   balance on the flow's route, repair on the
                                                                                                                      routed database; SIGNOFF OPEN, 27 pass: slack
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 

@@ -30,7 +30,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Table cells (plan) | 19,000 | 22,645 synthesized | T15 |
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
 | Slice routed setup and hold | 0 ps at sign-off | setup -28.4 ps (180 endpoints), hold +6.1 ps, estimate | 3f8ac83, release run R1 |
-| Table routed setup and hold | 0 ps at sign-off | setup -1.8 ps (one endpoint, `scan_en` into a clock gate's SE pin), hold +3.5 ps, estimate | T18 (runs/atc_table_routed.rst) |
+| Table routed setup and hold | 0 ps at sign-off | setup -1.8 ps (one endpoint, `scan_en` into a clock gate's SE pin), hold +3.5 ps, estimate | 3505417, T18 (runs/atc_table_routed.rst) |
 | Top routed setup and hold | 0 ps at sign-off | setup -68.4 ps at SS (10 endpoints, a reset copy into a media output register); hold -22.6 / -28.0 / -33.2 ps at SS / TT / FF in func (122 endpoints at FF), -69.0 ps in shift at SS; on the partitions' views, estimate | 3f8ac83, release run R1 |
 | Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** in the release run (figures not read); last read: setup -107.4 ps (903 endpoints), hold -43.0 ps (306); port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | 3f8ac83 release run R1 (verdict); P18, S19, T15 (figures) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
@@ -44,7 +44,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Scan chains | 4 a partition, 24 at the top | flushed on every level (SCAN FLUSH PASS: 4, 4 and 24 chains) | 3f8ac83, release run R1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass; failed: record (cell area 5,551.2 against 5,334.8 um2 on record); open: slack (setup -28.4 ps). Clocks (port skew 26.5 ps) and electrical pass | 3f8ac83, release run R1 |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (clocks, electrical, DRC, LVS, equivalence, routing, IR among them); open: slack (setup -1.8 ps at SS on one endpoint) | T18 |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (clocks, electrical, DRC, LVS, equivalence, routing, IR among them); open: slack (setup -1.8 ps at SS on one endpoint) | 3505417, T18 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels (the slice's FAIL), record; open: slack, clocks (port skew 48.0 ps at SS, 68 registers), electrical (46 slew pins at SS), IR drop (tool item) | 3f8ac83, release run R1 |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,386 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 22 checks pass: no ECO netlist for equivalence, size and gate simulation (fixed in c1a8075), two stale pending rows, record; open: slack -28.7 ps; ECO top: no verdict | 3f8ac83, release run R1 |
 
