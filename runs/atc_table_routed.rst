@@ -600,3 +600,6 @@ gate heads its own subtree and is clocked about 170 ps before the mean, and
 already SLVT, that also drive the registers' SE pins, whose hold keeps them
 from a faster swap. The flow read -0.2 ps on the same path. The budget in
 doc/budgets.rst now follows T18's tree (540 / 404 / 329 ps).
+
+The routed picture ``atc_table_routed.png`` is T18's (flow/common's
+layout_dump.tcl and layout_image.py on its 6_final database).
