@@ -218,6 +218,86 @@ foreach kind {max min} margin [list $setup_margin $hold_margin] {
   }
 }
 
+# CLOCK GATES
+# A clock gate heads its own subtree, so it is clocked 150 to 200 ps before
+# the mean, and its enable checks are the tightest paths left once the data
+# cells are fast: on S21 and T18 the one miss each was scan_en into a
+# gate's SE pin (-0.6 and -1.8 ps at sign-off) through a scan enable tree
+# already all SLVT, whose hold into the registers' SE pins bars a faster
+# swap. The chain of balance stages ahead of such a gate drives that gate
+# alone, so a slower master there clocks the gate and its registers a few
+# ps later, as a balance stage would. The level holds the tree's cells from
+# repair; these stages are released for this one swap, which stands under
+# the same rule as every other, and at most two stages of a chain swap.
+proc gate_chain {gate} {
+  set stages {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $stages] < 8} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {![string match clock_balance* [$inst getName]] || $loads != 1} {
+      break
+    }
+    lappend stages $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $stages
+}
+
+set gate_swaps 0
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+               -slack_max $setup_margin] {
+  set endpoint [get_property $end endpoint]
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {$cell eq "" || ![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  lappend gate_ends [list [get_full_name $endpoint] [sta::sta_to_db_inst $cell]]
+}
+if {[info exists gate_ends]} {
+  foreach item $gate_ends {
+    lassign $item endpoint gate
+    set swapped_here 0
+    foreach stage [gate_chain $gate] {
+      set slack [get_property [pin_or_port $endpoint] slack_max]
+      if {$slack >= $setup_margin || $swapped_here >= 2} {
+        break
+      }
+      set master [$stage getMaster]
+      set slower [vt_master $master 1]
+      if {$slower eq ""} {
+        continue
+      }
+      set held [$stage isDoNotTouch]
+      $stage setDoNotTouch 0
+      lassign [figures] setup tns hold hold_tns
+      $stage swapMaster $slower
+      lassign [figures] new_setup new_tns new_hold new_hold_tns
+      set gain [expr {[get_property [pin_or_port $endpoint] slack_max] - $slack}]
+      if {$gain > 0
+          && $new_setup >= min($setup_margin, $setup) && $new_tns >= $tns
+          && $new_hold >= min($hold_margin, $hold) && $new_hold_tns >= $hold_tns} {
+        incr gate_swaps
+        incr swapped_here
+      } else {
+        $stage swapMaster $master
+      }
+      $stage setDoNotTouch $held
+    }
+  }
+}
+utl::info FLW 984 "route repair: $gate_swaps balance stages ahead of clock gates swapped slower"
+dict incr totals max $gate_swaps
+
 # Every change must be a swap between masters of one footprint, and every
 # routed net must keep its wire.
 set swapped 0
