@@ -603,3 +603,41 @@ doc/budgets.rst now follows T18's tree (540 / 404 / 329 ps).
 
 The routed picture ``atc_table_routed.png`` is T18's (flow/common's
 layout_dump.tcl and layout_image.py on its 6_final database).
+
+T19: clock gates clocked a few ps later
+---------------------------------------
+
+T18's one miss was ``scan_en`` into the SE pin of ``g_down[3]``'s clock
+gate. The gate heads its own subtree and is clocked about 170 ps before the
+mean, and the scan enable tree in between is all SLVT already, so no data
+cell had a faster master left. ``route_repair.tcl`` (commit 98291c1) now
+also tries the balance stages ahead of such a gate, which drive that gate
+alone: a slower master there clocks the gate and its registers a few ps
+later, as a balance stage does, under the same rule as every other swap. On
+T18's router database the stage swapped two such stages, and the flow's
+setup went from -0.2 to +10.1 ps (hold +4.3 ps). T19 is T18 with that
+stage run again; its whole sign-off run (``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS atc_table: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+===========  ===================================================
+Figure       T19
+===========  ===================================================
+setup        +10.0 ps (SS, the worst corner)
+hold         +4.0 ps (FF)
+port skew    38.8 ps at SS against 45.45 ps
+clock slew   46.9 ps at TT against 60 ps
+latency      540.3 / 404.3 / 329.0 ps at SS / TT / FF, within
+             the budget of 540 / 404 / 329 ps
+IR drop      0.27%
+power        79.0 mW
+cells        28,053 placed, 71.4% utilization
+===========  ===================================================
+
+Every figure rests on the typical-only SRAM views and is an estimate.
+T19 was built from commits 3505417 (T18's flow) and 98291c1 (the repair
+stage) in a build folder that had T18's earlier stages; it is not yet a
+run from an empty build folder, which the release run has to give.

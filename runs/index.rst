@@ -86,6 +86,8 @@ slice  R1E   sign-off            3f8ac83      -28.7                             
                                                                                                                      SIGNOFF FAIL: no ECO netlist, stale rows
 table  T18   sign-off            3505417      -1.8      -1.8       +3.5       0         0 / 0            228 x 107   balance on the flow's route, repair on the
                                                                                                                      routed database; SIGNOFF OPEN, 27 pass: slack
+table  T19   sign-off            98291c1      +10.0     0          +4.0       0         0 / 0    71.4%   228 x 107   gates clocked later by slower chain stages;
+                                                                                                                     SIGNOFF PASS, 28 pass
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -2,18 +2,18 @@ name,figure,value
 atc_slice,bench_hit_latency_cycles,4
 atc_slice,bench_lookups_per_kcycle,2000
 atc_slice,bench_refill_lookups_per_kcycle,2000
-atc_slice,cell_area_um2,5334.76
+atc_slice,cell_area_um2,5573.38
 atc_slice,core_area_um2,16572.2
 atc_slice,die_area_um2,17197.4
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,1
-atc_slice,hold_slack_ns,0.003382
+atc_slice,hold_slack_ns,0.004543
 atc_slice,period_ns,0.909
-atc_slice,power_mw,38.1729
-atc_slice,setup_slack_ns,-0.038519
+atc_slice,power_mw,38.6914
+atc_slice,setup_slack_ns,-0.000555
 atc_slice,synth_cells,33571
 atc_slice,timed_endpoints,28667
-atc_slice,wire_length_um,337383
+atc_slice,wire_length_um,342965
 atc_slice_eco,bench_hit_latency_cycles,4
 atc_slice_eco,bench_lookups_per_kcycle,2000
 atc_slice_eco,bench_refill_lookups_per_kcycle,2000
@@ -35,10 +35,10 @@ atc_table,core_area_um2,24464.8
 atc_table,die_area_um2,25193.3
 atc_table,excepted_endpoints,0
 atc_table,exceptions,1
-atc_table,hold_slack_ns,0.003518
+atc_table,hold_slack_ns,0.003986
 atc_table,period_ns,0.909
-atc_table,power_mw,78.967
-atc_table,setup_slack_ns,-0.001808
+atc_table,power_mw,78.9669
+atc_table,setup_slack_ns,0.010027
 atc_table,synth_cells,22645
 atc_table,timed_endpoints,33317
 atc_table,wire_length_um,388060
