@@ -26,6 +26,8 @@ export ADDITIONAL_GDS  = $(wildcard $(addsuffix .gds,$(ATC_PARTITIONS)))
 export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,(fakeram|atc_slice|atc_table).*)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(ATC_PARTITIONS))
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(ATC_PARTITIONS))
+# The top's typical view and its hold stage at TT read the partitions' typical views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(ATC_PARTITIONS))
 
 # SYNTHESIS
 # The partitions are black boxes by their Liberty views, so only the top's own
@@ -59,6 +61,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# The scan enable tree and the shift paths from scan_in are repaired once
+# more ahead of the global route, with func.sdc's mode exceptions lifted.
+export PRE_GLOBAL_ROUTE_TCL = $(ATC_TOP_FLOW)/global_route.tcl
 # Repair on the global route's wires: without it P18 left -43.0 ps of hold at
 # FF and 84 slew pins at sign-off. A repair of the routed database is no
 # substitute, because each new cell changes the detailed router's pin access

@@ -39,9 +39,21 @@ atc_top-floorplan: $(TOP_PLAN) $(TOP_VIEWS)
 atc_top-place: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call orfs,atc_top,place)
 
+# HOLD AT EACH CORNER ON THE GLOBAL ROUTE (hold_corner.tcl)
+# One session a corner, FF, TT and SS in turn, between ORFS's global route
+# (kept as 5_1_grt_orfs.odb) and its detailed route.
+TOP_HOLD := $(ROOT)/flow/atc_top/hold_corner.tcl
+top_hold = run RUN_SCRIPT=$(TOP_HOLD) RUN_LOG_NAME_STEM=5_1_hold_$(1) CORNERS=$(1) HOLD_IN=$(2) HOLD_OUT=$(3)
+define top_hold_stage
+	$(call own_stage,$(1),5_1_grt.odb,5_1_grt_orfs.odb,$(TOP_HOLD),$(call orfs,$(1),$(call top_hold,fast,5_1_grt_orfs.odb,5_1_hold_fast.odb)) && \
+	  $(call orfs,$(1),$(call top_hold,typical,5_1_hold_fast.odb,5_1_hold_typical.odb)) && \
+	  $(call orfs,$(1),$(call top_hold,slow,5_1_hold_typical.odb,5_1_grt.odb)))
+endef
+LEVEL_GRT_STAGE_atc_top = top_hold_stage
+
 # Clock tree, routing, fill and GDS from the placed database
 atc_top-route: $(TOP_PLAN) $(TOP_VIEWS)
-	$(call orfs,atc_top,finish)
+	$(call routed,atc_top)
 
 atc_top-check:
 	$(MAKE) check-floorplan CHECK_LEVEL=atc_top CHECK_DB=$(TOP_RESULTS)/3_place.odb

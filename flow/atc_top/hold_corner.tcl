@@ -1,0 +1,56 @@
+# HOLD AT ONE CORNER, ON THE GLOBAL ROUTE
+# With the slow and the fast corner in one session, reg_clk takes the other
+# corner's latency up to its gate, so the flow's hold repair sees misses of
+# 150 to 300 ps between core_clk and reg_clk that do not exist, and the flow
+# leaves hold between the two clocks out (post_cts.tcl). Sign-off, one corner
+# at a time, then read -22.6, -28.0 and -33.2 ps of hold at SS, TT and FF in
+# the release run (122 endpoints at FF, the AXI stage registers into the
+# register core's SI pins). This stage repairs hold with one corner loaded
+# (CORNERS), every clock pair included, on the global route's wires, and
+# routes its buffers incrementally. make runs it at FF, TT and SS in turn,
+# each session on the previous one's database.
+#
+# Reads   RESULTS_DIR/HOLD_IN, RESULTS_DIR/5_1_grt.sdc
+# Writes  RESULTS_DIR/HOLD_OUT
+
+utl::set_metrics_stage "hold_$::env(CORNERS)__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(HOLD_IN) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 996 "hold stage: one corner expected, CORNERS is '$::env(CORNERS)'"
+}
+
+# the flow's own scope of repair goes: every clock pair is timed here
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+if {![grt::have_routes]} {
+  utl::error FLW 997 "hold stage: $::env(HOLD_IN) has no global route"
+}
+estimate_parasitics -global_routing
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set hold_before [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
+utl::info FLW 998 [format "hold stage at %s: before, hold %.1f ps, setup %.1f ps" \
+  $::env(CORNERS) $hold_before $setup_before]
+report_checks -path_delay min -group_path_count 5 -format end
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$::env(CORNERS).rpt
+check_placement -verbose
+source $::env(ATC_COMMON)/supply_connect.tcl
+
+estimate_parasitics -global_routing
+utl::info FLW 999 [format "hold stage at %s: after, hold %.1f ps, setup %.1f ps" \
+  $::env(CORNERS) [sta::worst_slack -min] [sta::worst_slack -max]]
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_OUT)
