@@ -360,3 +360,74 @@ the tree added 2,591 hold buffers (S19: 1,410). The whole sign-off (DRC,
 LVS, equivalence, IR and the function checks) was not run on S20, the top was not built on its views, and the write-disable
 ECO still stands on S19. The open rows of signoff/pending keep S19's
 figures until S20 has a whole run.
+
+S21 and S22: repair on the routed database
+------------------------------------------
+
+S21 is the release run's slice flow (commit 2d94b9e's flow files; the
+slice's own are unchanged since the release commit), built from an empty
+build folder at 6 threads, with the repair stage ``route_repair.tcl``
+between the detailed router and fill (flow/common; its record is T18 in
+atc_table_routed.rst). Detailed routing took 88 minutes, and the router's
+database read setup -23.2 ps at SS (TNS -2,166.5 ps) on extracted wires.
+The stage swapped 240 cells to faster masters and read +0.1 ps. Its whole
+sign-off run (``--record``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN atc_slice (not signed off): 27 passed; open: slack
+   fail setup/func/SS: -0.000555 ns, scan_en to u_req.u_input_gate.u_icg/SE;
+        1 of 16798 endpoints miss
+
+The release run's miss (the SRAM read into the decide registers, -28.4 ps)
+is gone; as on the table, the one miss left is ``scan_en`` into a clock
+gate's SE pin through a scan enable tree that is all SLVT already. S22 is
+S21 with the stage run again as of commit 98291c1, which may swap the
+balance stages ahead of such a gate to slower masters: it swapped two, and
+the flow read +3.5 ps (hold +4.5 ps).
+
+===========  =========================  =========================
+Figure       release run (R1)           S21
+===========  =========================  =========================
+setup SS     -28.4 ps, 180 endpoints    -0.6 ps, 1 endpoint
+hold         +6.1 ps at FF              +4.5 ps at FF
+port skew    26.5 ps at SS              33.1 ps at SS
+clock slew   42.0 ps                    42.8 ps
+latency      381.4 / 281.4 / 225.9 ps   402.2 / 297.4 / 238.7 ps
+             (SS / TT / FF)             (5.8% over the budget at SS)
+IR drop      0.27%                      0.27%
+power        38.5 mW                    38.7 mW
+cells        40,680 placed, 71.3%       40,959 placed, 71.5%
+===========  =========================  =========================
+
+Every figure rests on the typical-only SRAM views and is an estimate.
+
+S22's whole sign-off run (``--record``), on S21's router database with the
+repair stage of commit 98291c1:
+
+.. code-block:: text
+
+   SIGNOFF PASS atc_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+===========  ===================================================
+Figure       S22
+===========  ===================================================
+setup        +3.5 ps (SS, the worst corner)
+hold         +4.5 ps (FF)
+port skew    34.5 ps at SS against 45.45 ps
+clock slew   42.8 ps at TT against 60 ps
+latency      402.4 / 297.5 / 238.8 ps at SS / TT / FF against
+             the budget of 380 / 285 / 230 ps (5.9%, 4.4%, 3.8%
+             over, within the 6% tolerance)
+IR drop      0.27%
+power        38.7 mW
+cells        40,959 placed, 71.5% utilization
+mutants      90% and 95% in control
+===========  ===================================================
+
+DRC, LVS, equivalence, gate simulation (24 of 24), bench (15 of 15),
+routing and crossings pass. S22 was built from the commits of its flow
+(2d94b9e's slice files, the repair stage of 98291c1) in a build folder that
+already held S21's earlier stages; a run from an empty build folder is the
+release run's to give. The write-disable ECO has not been laid on S22.

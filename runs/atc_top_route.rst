@@ -428,7 +428,7 @@ analysis draws each partition's whole current at the centre of each of
 its supply pins.
 
 P19: reset copies per cluster, scaled regions and repair on the global route
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 P19 is the top on the views of S19 and T15, on the files of e770615 at 12
 threads, from an empty results folder. Four changes came in together:
@@ -479,7 +479,7 @@ port skew       51.8 ps TT, 62.3 FF             121.3 / 81.0 / 58.3 ps at
 slew pins       84 at SS                        34 at SS, 15 TT, 32 FF (worst
                                                 618 ps at ``output1225/A``)
 IR drop         VDD 9.07%, VSS 4.50%            VDD 5.21%, VSS 3.37%
-``make ir-top`` VDD 2.71%, VSS 1.19%            VDD 1.24%, VSS 1.07% (PASS)
+ir-top (own)    VDD 2.71%, VSS 1.19%            VDD 1.24%, VSS 1.07% (PASS)
 gate sim.       fails (bench)                   pass
 DRC, LVS        pass                            pass
 ==============  ==============================  ==============================
@@ -497,3 +497,60 @@ VDD 1.24% and VSS 1.07%, and ``make ir-total IR_TOTAL_TOP=ir-top`` with the
 partitions' own figures (S19, T16) 1.54% and 1.34% against 3%. Flat timing
 was not run on P19, because the table's sign-off folder now holds T16,
 whose views P19 was not built on.
+
+P20: hold at one corner a session, shift-mode hold and the repair stage
+-----------------------------------------------------------------------
+
+P20 is the top at commit 3889973's top flow, 12 threads, from an empty top
+build folder, on the views of S21 and T18 (the table's budget at T18's
+tree, 540 / 404 / 329 ps). Three changes against the release run's top:
+
+- Ahead of the global route (``global_route.tcl``) the scan enable tree is
+  repaired with ``scan_en`` free, and hold with ``scan_en`` high, the shift
+  mode's setting, which times the scan inputs: 82 endpoints, 365 buffers.
+  A first try with ``scan_en`` free for the hold repair too added 7,272
+  buffers into SE pins, whose hold neither mode times, and was stopped.
+- After the global route (``hold_corner.tcl``) hold is repaired with one
+  corner loaded a session, FF, TT and SS in turn, with the flow's false
+  hold paths between ``core_clk`` and ``reg_clk`` lifted: at FF -5.9 to
+  +9.7 ps on the global route (138 buffers); TT and SS read +17.6 and
+  +17.2 ps and needed none.
+- The repair stage on the routed database: setup -63.1 to -44.5 ps, hold
+  -26.6 to -22.0 ps in the flow's own two-corner timing (159 swaps, 8 of
+  them balance stages ahead of clock gates). Its worst setup is a
+  ``reg_clk`` gate enable, which sign-off, one corner at a time, reads
+  with positive slack.
+
+Detailed routing took 33 minutes and ended clean. Only the timing checks
+were run, on the routed database with the partitions' views as they stood
+at the time of the run (S22 and T19, which differ from S21 and T18 only in
+threshold-voltage swaps; ``--only slack,clocks,electrical``)::
+
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 30 pins over; worst _09672_/Y 0.3948 ns (at most 0.32)
+    OPEN  slack        28 of 30 items passed
+          fail hold/func/FF: -0.021982 ns, g_head[3].u_walk.u_up.out_data[33]/QN to
+               g_head[0].u_req_output.u_station1.out_data[1]/SI; 109 of 8697 endpoints miss
+          fail hold/shift/FF: the same path
+    FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row atc_top:clocks
+
+==============  ==============================  ==============================
+Figure          release run (R1)                P20 (timing checks only)
+==============  ==============================  ==============================
+setup           -68.4 ps at SS (10 endpoints)   +10.8 ps at SS, every corner
+                                                meets
+hold            -22.6 / -28.0 / -33.2 ps at     +4.1 / +1.3 / -22.0 ps at SS /
+                SS / TT / FF; shift -69.0 ps    TT / FF (109 endpoints at FF,
+                (``scan_in[20]``)               scan hops between stations);
+                                                shift meets at SS and TT
+port skew       48.0 ps at SS                   33.4 ps, passes
+clock slew      passes                          43.7 ps, passes
+slew pins       46 at SS (worst 692.7 ps)       30 at SS (worst 394.8 ps)
+==============  ==============================  ==============================
+
+The hold misses left are scan hops between the head stations at FF, which
+the hold stage had met by 9.7 ps on the global route and which lost up to
+31 ps to the routed wires. DRC, LVS, IR, equivalence, gate simulation and
+the rest of the top's sign-off were not run on P20, nor flat timing, the
+summed IR drop or the hand-off; the write-disable ECO was not laid on S22.

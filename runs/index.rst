@@ -88,6 +88,12 @@ table  T18   sign-off            3505417      -1.8      -1.8       +3.5       0 
                                                                                                                      routed database; SIGNOFF OPEN, 27 pass: slack
 table  T19   sign-off            98291c1      +10.0     0          +4.0       0         0 / 0    71.4%   228 x 107   gates clocked later by slower chain stages;
                                                                                                                      SIGNOFF PASS, 28 pass
+slice  S21   sign-off            3505417      -0.6      -0.6       +4.5       0         0 / 0    71.5%   209.5 x 82  repair on the routed database; SIGNOFF OPEN,
+                                                                                                                     27 pass: slack (scan_en into a gate's SE)
+slice  S22   sign-off            98291c1      +3.5      0          +4.5       0         0 / 0    71.5%   209.5 x 82  S21 with gates clocked later; SIGNOFF PASS,
+                                                                                                                     28 pass
+top    P20   sign-off (timing)   3889973      +10.8                -22.0      0         0                458 x 306   hold a corner a session, shift hold, repair
+                                                                                                                     stage; only hold at FF and 30 slew pins open
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

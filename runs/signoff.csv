@@ -9,8 +9,8 @@ atc_slice,excepted_endpoints,0
 atc_slice,exceptions,1
 atc_slice,hold_slack_ns,0.004543
 atc_slice,period_ns,0.909
-atc_slice,power_mw,38.6914
-atc_slice,setup_slack_ns,-0.000555
+atc_slice,power_mw,38.6915
+atc_slice,setup_slack_ns,0.003463
 atc_slice,synth_cells,33571
 atc_slice,timed_endpoints,28667
 atc_slice,wire_length_um,342965

@@ -12,7 +12,7 @@ The top routed (release run R1 in runs/release.rst, commit 3f8ac83): four slices
 
 ## Status
 
-The design is **not signed off** as a whole. Since the release run, the table (run T19, commit 98291c1) ends **SIGNOFF PASS** with 28 checks passing, after its branches are balanced again on the flow's own route and its routed database is repaired by threshold-voltage swaps (runs/atc_table_routed.rst); the slice's run S21 on the same repair ends SIGNOFF OPEN on one setup path (-0.6 ps). The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The top (run R1) ends SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence, routing, crossings and gate simulation among them; failed `levels` (the slice's own FAIL) and `record`; open slack (setup -68.4 ps at SS on 10 endpoints, hold -33.2 ps at FF in func and -69.0 ps in shift), clocks (port skew 48.0 ps at SS), electrical (46 slew pins) and IR, a tool item: the sign-off IR analysis draws each partition's whole current at the centres of its supply pins and reads VDD 5.19% and VSS 3.40%, while the project's own check `make ir-top`, with that current spread along the pins, passes (IR TOP PASS, and IR TOTAL PASS summed with the partitions'). The write-disable ECO moved none of the slice's 84,386 placed instances; its slice sign-off failed on a missing ECO netlist (make signoff now builds it) and has the base's setup miss open (-28.7 ps); the ECO top gave no verdict before the run's working session ended. Of the project's own checks in that run, scan flush, SLVT, channels, the top's floorplan, the clock budget, the boundary views and both IR checks pass; the slice's floorplan check, flat timing, the boundary compare and the hand-off failed, and their lines were lost with the build folder before they were read. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
+The design is **not signed off** as a whole. Since the release run, both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow, after the table's branches are balanced again on the flow's own route and each routed database is repaired by threshold-voltage swaps that keep every cell and wire in place (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). They were built in build folders that held their earlier stages, not yet in one `make signoff` from an empty folder. The top on their views (run P20, timing checks only) meets setup at every corner and passes clocks, with hold at FF (-22.0 ps, 109 scan hops between head stations) and 30 slew pins open; its other checks, flat timing and the ECO were not run on it. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The top (run R1) ends SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence, routing, crossings and gate simulation among them; failed `levels` (the slice's own FAIL) and `record`; open slack (setup -68.4 ps at SS on 10 endpoints, hold -33.2 ps at FF in func and -69.0 ps in shift), clocks (port skew 48.0 ps at SS), electrical (46 slew pins) and IR, a tool item: the sign-off IR analysis draws each partition's whole current at the centres of its supply pins and reads VDD 5.19% and VSS 3.40%, while the project's own check `make ir-top`, with that current spread along the pins, passes (IR TOP PASS, and IR TOTAL PASS summed with the partitions'). The write-disable ECO moved none of the slice's 84,386 placed instances; its slice sign-off failed on a missing ECO netlist (make signoff now builds it) and has the base's setup miss open (-28.7 ps); the ECO top gave no verdict before the run's working session ended. Of the project's own checks in that run, scan flush, SLVT, channels, the top's floorplan, the clock budget, the boundary views and both IR checks pass; the slice's floorplan check, flat timing, the boundary compare and the hand-off failed, and their lines were lost with the build folder before they were read. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -29,12 +29,12 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8 | S19 |
 | Table cells (plan) | 19,000 | 22,645 synthesized | T15 |
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
-| Slice routed setup and hold | 0 ps at sign-off | setup -28.4 ps (180 endpoints), hold +6.1 ps, estimate | 3f8ac83, release run R1 |
+| Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps, hold +4.5 ps, estimate | 98291c1, S22 (runs/atc_slice_routed.rst) |
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps, hold +4.0 ps, estimate | 98291c1, T19 (runs/atc_table_routed.rst) |
-| Top routed setup and hold | 0 ps at sign-off | setup -68.4 ps at SS (10 endpoints, a reset copy into a media output register); hold -22.6 / -28.0 / -33.2 ps at SS / TT / FF in func (122 endpoints at FF), -69.0 ps in shift at SS; on the partitions' views, estimate | 3f8ac83, release run R1 |
+| Top routed setup and hold | 0 ps at sign-off | setup +10.8 ps at SS; hold +4.1 / +1.3 / -22.0 ps at SS / TT / FF (109 endpoints at FF, scan hops between head stations); timing checks only, on the partitions' views, estimate | 3889973, P20 (runs/atc_top_route.rst) |
 | Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** in the release run (figures not read); last read: setup -107.4 ps (903 endpoints), hold -43.0 ps (306); port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | 3f8ac83 release run R1 (verdict); P18, S19, T15 (figures) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
-| Partition insertion delay | within 6% of the budget | slice 402.2 / 297.4 / 238.7 ps against 380 / 285 / 230 (5.8%, 4.3%, 3.8% over, S21); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S21, T19 |
+| Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 380 / 285 / 230 (5.9%, 4.4%, 3.8% over, S22); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
 | SLVT share | at most 35% | PASS for the slice, the table and the top (figures not read); last read: slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | 3f8ac83 release run R1 (verdict) |
 | Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
@@ -43,9 +43,9 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
 | Scan chains | 4 a partition, 24 at the top | flushed on every level (SCAN FLUSH PASS: 4, 4 and 24 chains) | 3f8ac83, release run R1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass; failed: record (cell area 5,551.2 against 5,334.8 um2 on record); open: slack (setup -28.4 ps). Clocks (port skew 26.5 ps) and electrical pass | 3f8ac83, release run R1 |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation 24 of 24, bench 15 of 15, mutants 90% and 95% among them) | 98291c1, S22 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 98291c1, T19 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels (the slice's FAIL), record; open: slack, clocks (port skew 48.0 ps at SS, 68 registers), electrical (46 slew pins at SS), IR drop (tool item) | 3f8ac83, release run R1 |
+| Top sign-off | SIGNOFF PASS | P20, timing checks only: slack open (hold -22.0 ps at FF), electrical open (30 slew pins at SS, worst 394.8 ps), clocks pass (port skew 33.4 ps, clock slew 43.7 ps). The last whole run is the release run's: **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels, record; open: slack, clocks, electrical, IR drop (tool item) | 3889973 P20; 3f8ac83 release run R1 |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,386 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 22 checks pass: no ECO netlist for equivalence, size and gate simulation (fixed in c1a8075), two stale pending rows, record; open: slack -28.7 ps; ECO top: no verdict | 3f8ac83, release run R1 |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
