@@ -42,8 +42,14 @@ report_checks -path_delay min -group_path_count 5 -format end
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# On P20 this stage met hold at FF by 9.7 ps on the global route, and the
+# routed wires took scan hops between the head stations to -22.0 ps at
+# sign-off (109 endpoints), a loss of up to 31.7 ps; SS and TT held at +4.1
+# and +1.3 ps. FF is therefore repaired to 35 ps, the others to the flow's
+# margin.
+set margin [expr {$::env(CORNERS) eq "fast" ? 35 : $::env(HOLD_SLACK_MARGIN)}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$::env(CORNERS).rpt
 check_placement -verbose
