@@ -549,8 +549,12 @@ clock slew      passes                          43.7 ps, passes
 slew pins       46 at SS (worst 692.7 ps)       30 at SS (worst 394.8 ps)
 ==============  ==============================  ==============================
 
+The ir check, tried again on P20 with this version of the sign-off command
+(``--only ir``), reads VDD 5.18% (36.2 mV at ``u_table``) and VSS 3.42%
+(23.9 mV at ``u_slice2``), as on the release run, so its 'tool:' row stays.
+
 The hold misses left are scan hops between the head stations at FF, which
 the hold stage had met by 9.7 ps on the global route and which lost up to
 31 ps to the routed wires. DRC, LVS, IR, equivalence, gate simulation and
-the rest of the top's sign-off were not run on P20, nor flat timing, the
-summed IR drop or the hand-off; the write-disable ECO was not laid on S22.
+the rest of the top's sign-off were not run on P20, nor the summed IR drop
+or the hand-off; the write-disable ECO was not laid on S22.
