@@ -92,9 +92,9 @@ registers.
 =========  ======  ===========  =============
 Level      Corner  Budget (ps)  Tolerance (ps)
 =========  ======  ===========  =============
-atc_slice  SS      380          23
-atc_slice  TT      285          17
-atc_slice  FF      230          14
+atc_slice  SS      402          24
+atc_slice  TT      297          18
+atc_slice  FF      239          14
 atc_table  SS      540          32
 atc_table  TT      404          24
 atc_table  FF      329          20
@@ -111,7 +111,10 @@ again (T17, 548 ps at SS); T18 balances its branches once more on the
 flow's own global route, which cleared port skew and clock slew, and
 sign-off reads its mean port-register arrival at 539.8, 404.0 and 328.9 ps
 at SS, TT and FF. The table's budget follows the table as built, now
-T18; the slice's stands on S18. The tolerance is
+T18 (T19 repeats its tree). The slice's stood on S18 (380 / 285 / 230 ps)
+until S22, whose tree sign-off reads at 402.4, 297.5 and 238.8 ps; flat
+timing on P20 showed the slices clocked about 50 ps late at SS against the
+top registers that face them, so the slice's budget now follows S22 too. The tolerance is
 6% of the budget, so that a tree at its limit at SS stays within it at FF.
 The figures rest on the typical-only SRAM views and are estimates.
 ``make check-clock-budget`` compares each partition's sign-off figures with

@@ -174,3 +174,34 @@ and VSS 1.07% (IR TOP PASS).
     unparsed_power: rejected, FAIL unparsed power of _08574_ '-'
     not_database: rejected, FAIL loads: openroad stopped with exit 1, 'Error: ir_top.tcl, 1 database file is not an OpenDB Database' (...)
     table_tenfold: rejected, FAIL VDD: 21.99% over 2.00%
+
+Flat timing and the clock budget on S22, T19 and P20
+----------------------------------------------------
+
+``make flat-timing`` on the top P20 (its timing-only sign-off folder), the
+slice S22 in all four places and the table T19, each with its own netlist
+and SPEF, at SS and FF::
+
+    FAIL SS func: setup WNS -34.0 ps, TNS -907.1 ps, 97 failing endpoints
+    FAIL SS func: hold WNS -8.4 ps, TNS -43.0 ps, 9 failing endpoints
+    FAIL SS func: u_slice0: port registers spread 103.7 ps, over 90.9 ps
+    FAIL SS func: u_slice1: port registers spread 119.6 ps, over 90.9 ps
+    FAIL SS func: u_slice2: port registers spread 106.6 ps, over 90.9 ps
+    FAIL SS func: u_slice3: port registers spread 146.7 ps, over 90.9 ps
+    FAIL SS func: u_table: port registers spread 93.0 ps, over 90.9 ps
+    FAIL FF func: hold WNS -22.0 ps, TNS -4227.4 ps, 815 failing endpoints
+    FLAT TIMING FAIL
+
+At FF every partition edge is within the limit (40.8 to 70.9 ps). At SS the
+slices' port registers sit at a mean of 744.4 to 771.0 ps against 695.4 to
+711.6 ps for the top registers that face them: the slices are clocked late
+by about 50 ps. S22's tree came out 22 ps over the slice's budget of 380 ps
+at SS (402.4 ps, inside the 6% tolerance), and the top clocks the slice
+pins by that budget, so the budget is the first thing to move; P20 was
+placed and clocked before S22's figures were known. Against the last read
+figures (P18 on S19 and T15: setup -107.4 ps, hold -43.0 ps at FF, spread
+140.9 ps at the table) setup, hold and the table's edge improved.
+
+``make check-clock-budget`` on S22 and T19: CLOCK BUDGET PASS (slice 402.4 /
+297.5 / 238.8 ps against 380 / 285 / 230 with 6%; table 540.3 / 404.3 /
+329.0 ps against 540 / 404 / 329).

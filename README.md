@@ -32,7 +32,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps, hold +4.5 ps, estimate | 98291c1, S22 (runs/atc_slice_routed.rst) |
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps, hold +4.0 ps, estimate | 98291c1, T19 (runs/atc_table_routed.rst) |
 | Top routed setup and hold | 0 ps at sign-off | setup +10.8 ps at SS; hold +4.1 / +1.3 / -22.0 ps at SS / TT / FF (109 endpoints at FF, scan hops between head stations); timing checks only, on the partitions' views, estimate | 3889973, P20 (runs/atc_top_route.rst) |
-| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** in the release run (figures not read); last read: setup -107.4 ps (903 endpoints), hold -43.0 ps (306); port registers across partition edges within 90.9 ps but for slice 1 (97.8 ps) and the table (140.9 ps at SS, 108.5 ps at FF), estimate | 3f8ac83 release run R1 (verdict); P18, S19, T15 (figures) |
+| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL**: setup -34.0 ps at SS (97 endpoints), hold -8.4 ps at SS and -22.0 ps at FF (815); port registers across partition edges within 90.9 ps at FF, but 103.7 to 146.7 ps at the slices and 93.0 ps at the table at SS (the slices clocked about 50 ps late), estimate | P20, S22, T19 (runs/own_checks.rst) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
 | Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 380 / 285 / 230 (5.9%, 4.4%, 3.8% over, S22); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
