@@ -50,6 +50,12 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
+## Release 1.0
+
+Release 1.0 is commit 3f8ac83, the commit of the release run in runs/release.rst: one `make signoff` from a fresh clone with an empty build folder. **No level of that run is signed off**: the slice ends SIGNOFF FAIL (record; open slack -28.4 ps), the table SIGNOFF OPEN with `--record` (slack, clocks, electrical), the top SIGNOFF FAIL (levels, record; open slack, clocks, electrical and the IR tool item), the ECO slice SIGNOFF FAIL (its netlist was not built) and the ECO top gave no verdict; flat timing, the boundary compare and the hand-off failed. Its databases are the release's, as routed, and the build folder of that run was not kept.
+
+The commits after it sign off both partitions outside a release run (S22 and T19, commit 98291c1, SIGNOFF PASS each) and improve the top (P20: setup met, hold -22.0 ps at FF, 30 slew pins). A release run on the current commit, with `make signoff` now recording each run's figures and building the ECO's netlist, has not been made.
+
 ## Using the repository
 
 | Command | What it does |
