@@ -52,8 +52,9 @@ signoff-top: signoff-top-route signoff-slice signoff-table
 # PROJECT CHECKS
 # The slice's floorplan check judges the plan: its utilization target and
 # its spare share count the placed cells, before the tree and the repairs
-# add theirs, so it reads the placed database (on the final one the release
-# run's check failed).
+# add theirs, so it reads the placed database. On S22's final database it
+# read 61.1% against the plan's 54% +/- 3 and 360 spares for 40,497 cells
+# (0.89%, under its 0.9%), against 54.1% and 1.03% of 35,010 placed.
 signoff-own: signoff-top
 	$(call signoff_step,failed=0; \
 	$(MAKE) four-state four-state-fault || failed=1; \
