@@ -36,12 +36,12 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
 | Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 380 / 285 / 230 (5.9%, 4.4%, 3.8% over, S22); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
-| SLVT share | at most 35% | PASS for the slice, the table and the top (figures not read); last read: slice 12.2%, table 19.3%, top 3.1% (S18, T14, P14) | 3f8ac83 release run R1 (verdict) |
+| SLVT share | at most 35% | slice 12.6% (S22), table 19.2% (T19); the release run's top passed (figure not read; 3.1% on P14) | S22, T19 (check-slvt); 3f8ac83 release run R1 |
 | Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
 | Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 | run P18, floorplan check |
 | Aspect ratio | about 1.5:1 | 1.496:1 (457.92 x 306.18 um) | 2204973, run P18 |
 | Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
-| Scan chains | 4 a partition, 24 at the top | flushed on every level (SCAN FLUSH PASS: 4, 4 and 24 chains) | 3f8ac83, release run R1 |
+| Scan chains | 4 a partition, 24 at the top | flushed on S22 and T19 (SCAN FLUSH PASS, 4 and 4 chains) and on the release run's top (24) | S22, T19; 3f8ac83 release run R1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation 24 of 24, bench 15 of 15, mutants 90% and 95% among them) | 98291c1, S22 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 98291c1, T19 |
