@@ -431,3 +431,6 @@ routing and crossings pass. S22 was built from the commits of its flow
 (2d94b9e's slice files, the repair stage of 98291c1) in a build folder that
 already held S21's earlier stages; a run from an empty build folder is the
 release run's to give. The write-disable ECO has not been laid on S22.
+
+The routed picture ``atc_slice_routed.png`` is S22's (flow/common's
+layout_dump.tcl and layout_image.py on its 6_final database).

@@ -8,7 +8,7 @@ Firmware writes the tables and releases media over AXI4-Lite, and a release clea
 
 ![atc_top routed](runs/atc_top_routed.png)
 
-The top routed (release run R1 in runs/release.rst, commit 3f8ac83): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png and runs/atc_table_routed.png.
+The top routed (release run R1 in runs/release.rst, commit 3f8ac83): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S22) and runs/atc_table_routed.png (run T18, whose layout T19 keeps).
 
 ## Status
 
