@@ -558,3 +558,16 @@ the hold stage had met by 9.7 ps on the global route and which lost up to
 31 ps to the routed wires. DRC, LVS, IR, equivalence, gate simulation and
 the rest of the top's sign-off were not run on P20, nor the summed IR drop
 or the hand-off; the write-disable ECO was not laid on S22.
+
+P21: a 35 ps hold margin at FF (stopped)
+----------------------------------------
+
+P21 is the top at commit 3574ec5's flow with the slice budget moved to
+S22's tree (402 / 297 / 239 ps, commit bacf61c), on the S22 and T19 views,
+from an empty top build folder. Its hold stage repaired FF to 35 ps, to
+cover the up to 31.7 ps that P20's scan hops lost between the global route
+and the routed wires. At FF 5,412 endpoints stood under that margin, and
+after the repair and legalization the incremental global route stopped
+with GRT-0232 (routing congestion too high), so P21 has no routed
+database. The hold stage repairs every corner to the flow's margin again
+(as on P20).

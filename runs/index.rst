@@ -94,6 +94,8 @@ slice  S22   sign-off            98291c1      +3.5      0          +4.5       0 
                                                                                                                      28 pass
 top    P20   sign-off (timing)   3889973      +10.8                -22.0      0         0                458 x 306   hold a corner a session, shift hold, repair
                                                                                                                      stage; only hold at FF and 30 slew pins open
+top    P21   global route        bacf61c                                      GRT-0232                   458 x 306   FF hold stage at 35 ps: 5,412 endpoints,
+                                                                                                                     its buffers overflowed; stopped
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -44,10 +44,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 # On P20 this stage met hold at FF by 9.7 ps on the global route, and the
 # routed wires took scan hops between the head stations to -22.0 ps at
-# sign-off (109 endpoints), a loss of up to 31.7 ps; SS and TT held at +4.1
-# and +1.3 ps. FF is therefore repaired to 35 ps, the others to the flow's
-# margin.
-set margin [expr {$::env(CORNERS) eq "fast" ? 35 : $::env(HOLD_SLACK_MARGIN)}]
+# sign-off (109 endpoints), a loss of up to 31.7 ps. Repairing FF to 35 ps
+# instead (P21) put 5,412 endpoints under the margin and its buffers
+# overflowed the incremental global route (GRT-0232), so every corner is
+# repaired to the flow's margin.
+set margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 detailed_placement
