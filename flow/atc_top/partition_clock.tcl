@@ -16,6 +16,24 @@ set west_lane 6.0                       ;# um east of the clock port
 set trunk_tolerance 10.0                ;# ps at SS, half a delay stage
 set max_delay_stages 24
 
+# ROUTED OFFSETS
+# The trunks are tuned here on placement estimates, while the flat timing
+# judges the routed and extracted clock. On P20, at SS, the top's registers
+# arrived 32.3 ps earlier on the extracted wires than this stage's estimate
+# (the tree's nets carry a double-spacing rule, and the extraction gave
+# them 0.74 of the estimated capacitance and 0.72 of the resistance at the
+# median), while the trunks, which carry no such rule, came out within
+# -18 to +17 ps of theirs. Each partition pin therefore stood this many ps
+# later behind the top's registers than it was tuned to (extracted less
+# estimated offset from the top's register mean, P20, SS), and each trunk
+# now aims that much earlier. The trunks' geometry does not change between
+# runs, since it follows the fixed floorplan.
+set ::routed_offset {u_slice0 14.0 u_slice1 47.1 u_slice2 34.8 u_slice3 48.9 u_table 46.1}
+proc trunk_target {top_mean budgets level name} {
+  set offset [expr {[dict exists $::routed_offset $name] ? [dict get $::routed_offset $name] : 0.0}]
+  return [expr {$top_mean - [dict get $budgets $level] - $offset}]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set budgets [exec python3 $::env(ATC_TOP_FLOW)/clock_budget.py slow]
@@ -134,7 +152,7 @@ set late 0.0
 foreach trunk $trunks {
   lassign $trunk name level head
   set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
-  set late [expr {max($late, $arrival - ($top_mean - [dict get $budgets $level]))}]
+  set late [expr {max($late, $arrival - [trunk_target $top_mean $budgets $level $name])}]
 }
 set root_loads {}
 foreach iterm [$port_net getITerms] {
@@ -173,7 +191,7 @@ utl::info FLW 995 [format "register tree: %d delay stages, top registers at %.1f
 # slowed where its wire is shortest.
 foreach trunk $trunks {
   lassign $trunk name level head
-  set target [expr {$top_mean - [dict get $budgets $level]}]
+  set target [trunk_target $top_mean $budgets $level $name]
   set pin [get_pins $name/core_clk]
   set stages 0
   while 1 {
@@ -199,8 +217,8 @@ foreach trunk $trunks {
     detailed_placement
     estimate_parasitics -placement
   }
-  utl::info FLW 991 [format "%s: clock pin at %.1f ps, target %.1f ps (top registers %.1f less %.0f), %d delay stages" \
-    $name $arrival $target $top_mean [dict get $budgets $level] $stages]
+  utl::info FLW 991 [format "%s: clock pin at %.1f ps, target %.1f ps (top registers %.1f less %.0f and %.1f routed offset), %d delay stages" \
+    $name $arrival $target $top_mean [dict get $budgets $level] [dict get $::routed_offset $name] $stages]
   if {$early < -$trunk_tolerance} {
     utl::warn FLW 992 [format "%s: clock pin %.1f ps later than its target" $name [expr {-$early}]]
   }
