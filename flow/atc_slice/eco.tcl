@@ -72,13 +72,47 @@ proc pin_location {iterm} {
 # exactly one gate pin, besides the next flop's scan input, and that pin
 # takes !rights_ok = !decide_write || decide_wdis instead. out_status,
 # mc_status, mc_addr and wd_write all follow from that gate.
+# Hold repair may put buffers on the scan path to the next flop (S22:
+# hold11797), and a buffer whose loads are only scan inputs, through more
+# such buffers, is part of that scan path, not a gate of the status logic.
+proc scan_path_only {net depth} {
+  if {$depth > 8} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] ne "SI"} {
+        return 0
+      }
+    } elseif {[string match BUF* [$master getName]]} {
+      if {![scan_path_only [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]} {
+        return 0
+      }
+    } else {
+      return 0
+    }
+  }
+  return 1
+}
 set write_n [flop_qn $block u_rwd.decide_write*]
 set wdis_n [flop_qn $block u_rwd.decide_wdis*]
 set targets {}
 foreach iterm [$write_n getITerms] {
-  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
-    lappend targets $iterm
+  if {![$iterm isInputSignal]} {
+    continue
   }
+  set master [[$iterm getInst] getMaster]
+  if {[$master isSequential]} {
+    continue
+  }
+  if {[string match BUF* [$master getName]] && [scan_path_only [[[$iterm getInst] findITerm Y] getNet] 1]} {
+    continue
+  }
+  lappend targets $iterm
 }
 if {[llength $targets] != 1} {
   utl::error FLW 972 "ECO: decide_write reaches [llength $targets] gates, expected one"
