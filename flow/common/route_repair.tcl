@@ -23,6 +23,9 @@
 #          next faster master (R, L, SL);
 #   hold   on each failing path, cells, launching register included, swap
 #          to the next slower master where their setup slack allows.
+#   clock  on each endpoint still under the hold margin, clock cells above
+#          the launching register slower, above the capturing one faster;
+#   slew   the driver of each pin over its slew limit, faster.
 #   A swap stands only if its endpoint gains and no other figure gets
 #   worse: the worst setup and hold slacks stay at least at the lower of
 #   their margin and their value before, and neither total negative slack
@@ -298,6 +301,189 @@ if {[info exists gate_ends]} {
 utl::info FLW 984 "route repair: $gate_swaps balance stages ahead of clock gates swapped slower"
 dict incr totals max $gate_swaps
 
+# CLOCK STAGES FOR HOLD
+# On P20 the top's hold stage met hold at FF by 9.7 ps on the global route
+# and the extracted wires took 109 endpoints to -22.0 ps: the estimate gave
+# the tree's nets, which carry a double-spacing rule, 1.35 times their
+# extracted capacitance at the median, so that registers came out 9 to 81 ps
+# earlier than estimated, and a launching branch by up to 20 ps more than
+# its capturing one (the register block's AXI stage into its core). Data
+# cells slower by a swap could not make that up. Here, for each endpoint
+# still under the hold margin, the clock cells above the launching register
+# may swap slower, and those above the capturing register faster, each
+# under the same rule as every other swap. The tree's cells are held from
+# repair, and are released for the one swap.
+proc clock_chain {iterm} {
+  set stages {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $stages] < 12} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      break
+    }
+    lappend stages $inst
+    set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return $stages
+}
+
+proc register_clock_iterm {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_swap {stage step endpoint property margin setup_margin hold_margin} {
+  set master [$stage getMaster]
+  set other [vt_master $master $step]
+  if {$other eq ""} {
+    return 0
+  }
+  set slack [get_property [pin_or_port $endpoint] $property]
+  set held [$stage isDoNotTouch]
+  $stage setDoNotTouch 0
+  lassign [figures] setup tns hold hold_tns
+  $stage swapMaster $other
+  lassign [figures] new_setup new_tns new_hold new_hold_tns
+  set gain [expr {[get_property [pin_or_port $endpoint] $property] - $slack}]
+  set kept [expr {$gain > 0
+      && $new_setup >= min($setup_margin, $setup) && $new_tns >= $tns
+      && $new_hold >= min($hold_margin, $hold) && $new_hold_tns >= $hold_tns}]
+  if {!$kept} {
+    $stage swapMaster $master
+  }
+  $stage setDoNotTouch $held
+  return $kept
+}
+
+set clock_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set hold_ends {}
+  foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+                 -slack_max $hold_margin] {
+    set start [get_property $end startpoint]
+    lappend hold_ends [list [get_full_name [get_property $end endpoint]] \
+      [expr {[get_property $start direction] eq "input" ? "" : [get_full_name $start]}]]
+  }
+  set swaps 0
+  foreach item $hold_ends {
+    lassign $item endpoint start
+    set sides {}
+    if {$start ne ""} {
+      set launch [register_clock_iterm $start]
+      if {$launch ne ""} {
+        lappend sides [list $launch 1]
+      }
+    }
+    set capture [register_clock_iterm $endpoint]
+    if {$capture ne ""} {
+      lappend sides [list $capture -1]
+    }
+    foreach side $sides {
+      lassign $side iterm step
+      foreach stage [clock_chain $iterm] {
+        if {[get_property [pin_or_port $endpoint] slack_min] >= $hold_margin} {
+          break
+        }
+        set key "clock $step [$stage getName]"
+        if {[dict exists $tried $key]} {
+          continue
+        }
+        dict set tried $key 1
+        incr swaps [clock_swap $stage $step $endpoint slack_min $hold_margin $setup_margin $hold_margin]
+      }
+    }
+  }
+  utl::info FLW 983 "route repair: clock pass $pass, [llength $hold_ends] hold endpoints under $hold_margin ps, $swaps clock stages swapped"
+  incr clock_swaps $swaps
+  if {!$swaps} {
+    break
+  }
+}
+dict incr totals min $clock_swaps
+
+# SLEW
+# P20's sign-off read 30 pins over the 320 ps slew limit at SS, the worst
+# 394.8 ps at an RVT inverter that drives a slice's input pin on its own,
+# after the flow's repair had met the limit with a 20% margin on the
+# global route. The driver of each pin over its limit may swap to the next
+# faster master, which drives harder from the same footprint, if the pin's
+# slew falls, no more pins go over and no timing figure gets worse.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+set slew_before [llength [slew_violators]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set swaps 0
+  set violators [slew_violators]
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set key "slew [$driver getName]"
+    if {[dict exists $tried $key] || [$driver isDoNotTouch]} {
+      continue
+    }
+    dict set tried $key 1
+    set master [$driver getMaster]
+    set faster [vt_master $master -1]
+    if {$faster eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set count [sta::max_slew_violation_count]
+    lassign [figures] setup tns hold hold_tns
+    $driver swapMaster $faster
+    lassign [figures] new_setup new_tns new_hold new_hold_tns
+    if {[get_property $pin slew_max] < $slew && [sta::max_slew_violation_count] <= $count
+        && $new_setup >= min($setup_margin, $setup) && $new_tns >= $tns
+        && $new_hold >= min($hold_margin, $hold) && $new_hold_tns >= $hold_tns} {
+      incr swaps
+    } else {
+      $driver swapMaster $master
+    }
+  }
+  utl::info FLW 982 "route repair: slew pass $pass, [llength $violators] pins over their limit, $swaps drivers swapped faster"
+  incr slew_swaps $swaps
+  if {!$swaps} {
+    break
+  }
+}
+utl::info FLW 981 "route repair: pins over their slew limit, $slew_before before and [llength [slew_violators]] after"
+
 # Every change must be a swap between masters of one footprint, and every
 # routed net must keep its wire.
 set swapped 0
@@ -322,14 +508,15 @@ if {[routed_nets $block] ne $routed_before} {
 }
 
 lassign [figures] setup_after tns_after hold_after hold_tns_after
-utl::info FLW 994 [format "route repair: after %d swaps (%d for setup, %d for hold), setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
-  $swapped [dict get $totals max] [dict get $totals min] $setup_after $tns_after $hold_after $hold_tns_after]
+utl::info FLW 994 [format "route repair: after %d swaps (%d for setup, %d for hold, %d of them clock stages, %d for slew), setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
+  $swapped [dict get $totals max] [dict get $totals min] $clock_swaps $slew_swaps $setup_after $tns_after $hold_after $hold_tns_after]
 
 set stream [open $report_file w]
 puts $stream [format "before  setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f ps" \
   $setup_before $tns_before $hold_before $hold_tns_before]
-puts $stream [format "after   setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f ps; %d swaps, %d for setup, %d for hold" \
-  $setup_after $tns_after $hold_after $hold_tns_after $swapped [dict get $totals max] [dict get $totals min]]
+puts $stream [format "after   setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f ps; %d swaps, %d for setup, %d for hold (%d clock stages), %d for slew" \
+  $setup_after $tns_after $hold_after $hold_tns_after $swapped [dict get $totals max] [dict get $totals min] $clock_swaps $slew_swaps]
+puts $stream [format "slew    %d pins over their limit before the slew pass, %d after" $slew_before [llength [slew_violators]]]
 close $stream
 report_checks -path_delay max -group_path_count 5 -format end >> $report_file
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report_file
