@@ -29,6 +29,11 @@ if {![grt::have_routes]} {
   utl::error FLW 997 "hold stage: $::env(HOLD_IN) has no global route"
 }
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read: read it again, so that the pick is
+# made on this database's tree, as sign-off makes it on the routed one.
+set ::clock_tree_built 1
+source $::env(ATC_SDC)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -51,6 +56,30 @@ set_placement_padding -global \
 set margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+
+# SHIFT MODE
+# Sign-off's shift mode times the scan inputs, and the other inputs against
+# core_clk's reference register (shift.sdc), which func.sdc does not. On
+# P22 the scan inputs into the reset synchronizers' first flops, clocked
+# 109 ps after the reference register, missed hold by 95.2 ps at SS, and
+# the AXI-Lite inputs by 5.8 ps at FF; global_route.tcl had repaired them
+# on placement estimates, with the reference picked at the clock tree. They
+# are repaired here again, shift mode's way: scan_en high, the scan inputs
+# timed from the reference with 20 ps to spare for the routed wires (a few
+# dozen endpoints), the other inputs as shift.sdc times them. The database
+# keeps the buffers; the session's constraints go with it.
+set core_side [at_mean_arrival core_clk]
+set scan_inputs [get_ports scan_in*]
+set_case_analysis 1 [get_ports scan_en]
+unset_path_exceptions -from $scan_inputs
+set_input_delay {*}$core_side -min -20 $scan_inputs
+set_input_delay {*}$core_side -min 0 [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb*
+  axil_bready axil_arvalid axil_araddr* axil_rready}]
+utl::info FLW 995 [format "hold stage at %s: shift mode before, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+utl::info FLW 994 [format "hold stage at %s: shift mode after, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -from $scan_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$::env(CORNERS).rpt
 check_placement -verbose
