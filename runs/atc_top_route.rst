@@ -571,3 +571,124 @@ after the repair and legalization the incremental global route stopped
 with GRT-0232 (routing congestion too high), so P21 has no routed
 database. The hold stage repairs every corner to the flow's margin again
 (as on P20).
+
+P20's estimates against its extracted wires
+-------------------------------------------
+
+P20's databases were timed again, one corner a session, on the flow's
+estimates and on sign-off's SPEF of the routed top (scratch probes of
+OpenSTA in the flow's environment; the scripts were not kept):
+
+- At FF, the global-route estimate (``5_1_grt.odb``, after the hold stage)
+  put the top's 3,636 register clock pins on average 51.3 ps later than the
+  extracted wires did (standard deviation 11.4 ps, 9 to 81 ps), and the
+  five partition clock pins only 9 to 13 ps later. The register block's
+  AXI stage came out 72.9 ps earlier than estimated, its core 53.1 ps, so
+  paths from the one into the other lost about 20 ps of hold.
+- The estimated SPEF (``estimate_parasitics -global_routing -spef_file``)
+  against sign-off's FF SPEF, over the 1,434 nets of the clock tree: the
+  extraction gives 0.74 of the estimated capacitance and 0.72 of the
+  resistance at the median. The tree's nets carry the tree builder's
+  double-spacing rule, which the estimate does not see; the partition
+  trunks, which carry none, match (``u_table_clock_trunk_net_4``: 11.8 fF
+  either way).
+- Scaling the layer resistance and capacitance (0.5 to 1.0, 0.85 to 1.0)
+  moved the mean but left a spread of 11 to 16 ps: no single scale makes
+  the estimate follow the routed tree.
+- Endpoint by endpoint at FF, the scan inputs' hold slack moved by
+  -0.5 ps on average (sd 2.3 ps) between the global route and the
+  extraction, the D inputs' by +1.6 ps (sd 15.5 ps). A larger margin on
+  the global route does not cover that: at 30 ps it would put 5,081
+  endpoints under repair and still leave 21 of P20's misses.
+- At SS, the clock tree stage's own estimate (``4_cts.odb``, placement
+  parasitics with the clock on M5) put the top's registers at a mean of
+  783.5 ps and the extraction at 751.2 ps, while the partition pins moved
+  by -18.3 to +16.6 ps. Each partition pin so stood later behind the top's
+  registers than it was tuned: by 14.0, 47.1, 34.8 and 48.9 ps at
+  ``u_slice0`` to ``u_slice3`` (the long trunks of slices 1 and 3, 362 and
+  330 um, the most) and 46.1 ps at ``u_table``. That, with S22's tree 22 ps
+  over the old slice budget, is why flat timing found the slices clocked
+  about 50 ps late at SS.
+
+Two changes follow, each at its cause:
+
+- The trunks aim earlier by those offsets (``partition_clock.tcl``,
+  commit 223f5cc).
+- The repair on the routed database, which times the extracted wires,
+  also swaps clock cells: above the launching register of a hold miss
+  slower, above the capturing one faster, and the driver of a pin over its
+  slew limit faster, each under the same rule as every other swap
+  (``route_repair.tcl``, commit acf7ef3). Run on P20's routed database,
+  it took the flow's own hold from -22.0 to +3.6 ps (39 clock stages) and
+  the slew pins from 30 to 1 (21 drivers). Timed again one corner a
+  session on sign-off's SPEF (the swaps keep every wire), that database
+  read setup +4.8 / +121.1 / +182.8 ps and hold +5.6 / +9.3 / +3.8 ps at
+  SS / TT / FF, with one slew pin at SS. This is the flow's own timing,
+  not a sign-off run.
+
+P22: routed offsets for the trunks, clock stages in the repair
+--------------------------------------------------------------
+
+P22 is the top at commit 223f5cc's partition trunks and acf7ef3's repair
+stage (12 threads), on the S22 and T19 views, restarted from P21's placed
+database (same flow up to placement). The clock tree stage reports the
+trunks against targets that include the routed offsets::
+
+    register tree: 4 delay stages, top registers at 841.6 ps (760.0 before), trunks 79.9 ps late before
+    u_slice0: clock pin at 433.2 ps, target 425.6 ps (top registers 841.6 less 402 and 14.0 routed offset)
+    u_slice1: clock pin at 401.3 ps, target 392.5 ps (... 47.1 routed offset)
+    u_slice2: clock pin at 401.1 ps, target 404.8 ps (... 34.8 routed offset)
+    u_slice3: clock pin at 386.9 ps, target 390.7 ps (... 48.9 routed offset)
+    u_table:  clock pin at 263.4 ps, target 255.5 ps (top registers 841.6 less 540 and 46.1 routed offset)
+
+The hold stage met FF at +10.0 ps on the global route (105 buffers); TT and
+SS needed none. Detailed routing took 35 minutes. The repair stage, in the
+flow's two-corner timing: setup -51.6 to -29.9 ps (the reg_clk gate
+enables that sign-off reads with positive slack), hold -18.4 to +5.4 ps,
+180 swaps, 27 of them clock stages, and 13 slew pins to 1.
+
+Timing checks only (``signoff run signoff/atc_top.toml --only
+slack,clocks,electrical -j 8``, 5 minutes)::
+
+    OPEN  slack        27 of 30 items passed
+          fail hold/shift/SS: -0.095177 ns, scan_in[20] to u_clock_reset.u_reg_sync.meta_n SI; 4 of 8720 endpoints miss
+          fail hold/shift/TT: -0.070994 ns, the same path; 4 endpoints
+          fail hold/shift/FF: -0.055363 ns, the same path; 27 endpoints (scan inputs, AXI-Lite inputs by up to 5.8 ps)
+    OPEN  electrical   7 of 13 items passed
+          fail slew/*/*: 1 pin over; g_head[0].u_req_output.u_output.u_gate.u_icg/SE 0.4118 ns at SS
+    FAIL  clocks       13 of 16 items passed
+          fail port_skew/func/SS/core_clk: 0.049579 ns (at most 0.04545), g_head[2].u_rwd_output.u_output
+               registers 50 ps after the mean; 60 of 1145 port registers over (TT 1, FF 5)
+    SIGNOFF FAIL atc_top (not signed off): failed: clocks; open: slack, electrical
+
+==============  ==============================  ==============================
+Figure          P20 (timing checks only)        P22 (timing checks only)
+==============  ==============================  ==============================
+setup, func     +10.8 ps at SS                  +6.1 / +130.9 / +195.3 ps at
+                                                SS / TT / FF
+hold, func      +4.1 / +1.3 / -22.0 ps          +19.0 / +12.2 / +5.1 ps, all
+                (109 endpoints at FF)           corners met
+hold, shift     met at SS and TT                -95.2 / -71.0 / -55.4 ps (4, 4
+                                                and 27 endpoints, from ports)
+port skew       33.4 ps, passes                 49.6 ps at SS, fails
+slew pins       30 at SS                        1 (a clock gate's SE pin)
+==============  ==============================  ==============================
+
+Functional hold now meets at every corner: the clock stage swaps took the
+miss that P20 left. Three items are left:
+
+- Shift-mode hold from the scan inputs into the reset synchronizers' first
+  flops, clocked 109 ps after the reference register that sign-off picks
+  on the routed tree (the flow had picked another at the clock tree). The
+  hold stage now reads the SDC again on the global route's tree and
+  repairs shift mode's input hold at each corner (commit 5c54d0e); not yet
+  run to a routed database.
+- Port skew at SS: the output station of head 2's RwD path sits behind a
+  gate chain of nine balance stages, 50 ps after the port registers' mean;
+  the repair stage did not touch that chain. Not yet addressed.
+- One slew pin, a clock gate's SE pin on the scan enable tree, which the
+  repair stage does not see in its functional timing (scan_en is held at
+  0 there). Not yet addressed.
+
+DRC, LVS, IR, equivalence and the rest of the top's sign-off were not run
+on P22. The picture ``atc_top_routed.png`` is P22's routed layout.

@@ -96,6 +96,8 @@ top    P20   sign-off (timing)   3889973      +10.8                -22.0      0 
                                                                                                                      stage; only hold at FF and 30 slew pins open
 top    P21   global route        bacf61c                                      GRT-0232                   458 x 306   FF hold stage at 35 ps: 5,412 endpoints,
                                                                                                                      its buffers overflowed; stopped
+top    P22   sign-off (timing)   acf7ef3      +6.1                 -95.2      0         0                458 x 306   trunks aim at routed offsets, clock stage
+                                                                                                                     swaps; func hold met; shift hold, port skew
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
