@@ -434,3 +434,19 @@ release run's to give. The write-disable ECO has not been laid on S22.
 
 The routed picture ``atc_slice_routed.png`` is S22's (flow/common's
 layout_dump.tcl and layout_image.py on its 6_final database).
+
+Write-disable ECO on S22
+------------------------
+
+``make eco-layout eco-moves`` (``flow/atc_slice/eco.tcl``, 3 threads) on
+S22's routed database. Its first attempt stopped with FLW-0972: in S22
+``u_rwd.decide_write``'s QN net reaches the status gate ``_52340_/A2`` and
+a hold buffer, ``hold11797``, that feeds only the next flop's scan input.
+The script now counts a buffer whose loads are only scan inputs, through
+more such buffers, as part of the scan path (commit 1ec8def). The second
+attempt rewired ``_52340_/A2`` to ``!decide_write || decide_wdis`` through
+the spares ``spare_core_10_0`` (INVx2) and ``spare_core_10_3`` (NAND2x1);
+the router went from 536 markers to none in seven passes. ``make
+eco-moves`` counts 100.00% of 84,547 placed instances unmoved (0 moved,
+removed, resized or added; ECO MOVES PASS), after its planted case with
+2,765 moved cells is rejected at 96.73%.

@@ -211,3 +211,28 @@ check-slvt`` passes (slice 12.6%, table 19.2% of standard cells against
 35%), and the slice's floorplan check passes on its placed database and
 fails on its final one (61.1% utilization against 54% +/- 3, 360 spares for
 40,497 cells, 0.89%), which is why ``make signoff`` reads the placed one.
+
+Flat timing on S22, T19 and P22
+-------------------------------
+
+``make flat-timing`` on the top P22 (its timing-only sign-off folder), the
+slice S22 and the table T19, ``FLAT_JOBS=2``::
+
+    SS     func   setup     -11.71     -30.97        5      69254
+    SS     func   hold       18.97       0.00        0      69254
+    SS     shift  hold      -97.50    -327.95        4      69257
+    FF     func   hold       -7.77     -13.70        2      69254
+    FF     shift  hold      -68.28    -721.60       36      69257
+    SS func    u_slice0..3  spread 87.3 / 76.8 / 52.2 / 105.0 ps, u_table 120.7 ps (limit 90.9)
+    FF func    u_slice0..3  spread 47.6 / 73.7 / 60.7 / 77.8 ps, u_table 80.0 ps
+    FLAT TIMING FAIL
+
+Against P20 (setup -34.0 ps, hold -22.0 ps at FF, slices 103.7 to 146.7 ps
+at SS) three slices now lie within the limit at SS, with the trunks aimed
+at their routed offsets. The setup misses are the reset copy for
+``u_slice3`` into its miss unit's clock-gate enables; the table's port
+registers now stand 27 ps early against the top's at the mean, so its
+offset (46.1 ps) over-corrects by about that much; u_slice3's outside
+registers spread to 813.5 ps. The shift-mode misses are the scan inputs'
+hold, as in the top's own sign-off, and the FF functional ones two head
+valid inputs.
