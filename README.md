@@ -32,7 +32,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps, hold +4.5 ps, estimate | 98291c1, S22 (runs/atc_slice_routed.rst) |
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps, hold +4.0 ps, estimate | 98291c1, T19 (runs/atc_table_routed.rst) |
 | Top routed setup and hold | 0 ps at sign-off | setup +6.1 ps at SS; func hold +19.0 / +12.2 / +5.1 ps at SS / TT / FF; **shift hold -95.2 ps at SS** (scan inputs into the reset synchronizers, 4 endpoints; 27 at FF); timing checks only, on the partitions' views, estimate | acf7ef3, P22 (runs/atc_top_route.rst) |
-| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL**: setup -34.0 ps at SS (97 endpoints), hold -8.4 ps at SS and -22.0 ps at FF (815); port registers across partition edges within 90.9 ps at FF, but 103.7 to 146.7 ps at the slices and 93.0 ps at the table at SS (the slices clocked about 50 ps late), estimate | P20, S22, T19 (runs/own_checks.rst) |
+| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL**: setup -11.7 ps at SS (5 endpoints, a reset copy into u_slice3's clock-gate enables), functional hold +19.0 ps at SS and -7.8 ps at FF (2), shift-mode hold -97.5 ps at SS (scan inputs); port registers across partition edges within 90.9 ps at FF, at SS 52.2 to 87.3 ps at three slices, 105.0 ps at u_slice3 and 120.7 ps at the table, estimate | P22, S22, T19 (runs/own_checks.rst) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
 | Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 380 / 285 / 230 (5.9%, 4.4%, 3.8% over, S22); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
