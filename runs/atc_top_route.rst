@@ -692,3 +692,14 @@ miss that P20 left. Three items are left:
 
 DRC, LVS, IR, equivalence and the rest of the top's sign-off were not run
 on P22. The picture ``atc_top_routed.png`` is P22's routed layout.
+
+P23: shift-mode input hold in the hold stage (stopped)
+------------------------------------------------------
+
+P23 restarted P22's build from its global route with commit 5c54d0e's hold
+stage. At FF the functional repair met +10.1 ps (105 buffers), and the
+shift-mode step stopped at its first line for the AXI-Lite inputs: their
+input delays name a reference pin, which OpenSTA can neither replace nor
+unset. That line is gone (the AXI-Lite inputs' shift-mode hold, -5.8 ps at
+FF on P22, stays open); the scan inputs' override was accepted. P23 has no
+routed database.

@@ -98,6 +98,8 @@ top    P21   global route        bacf61c                                      GR
                                                                                                                      its buffers overflowed; stopped
 top    P22   sign-off (timing)   acf7ef3      +6.1                 -95.2      0         0                458 x 306   trunks aim at routed offsets, clock stage
                                                                                                                      swaps; func hold met; shift hold, port skew
+top    P23   global route        5c54d0e                                                                 458 x 306   shift-mode input hold in the hold stage;
+                                                                                                                     stopped on an input delay it cannot replace
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -66,15 +66,22 @@ repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 # on placement estimates, with the reference picked at the clock tree. They
 # are repaired here again, shift mode's way: scan_en high, the scan inputs
 # timed from the reference with 20 ps to spare for the routed wires (a few
-# dozen endpoints), the other inputs as shift.sdc times them. The database
-# keeps the buffers; the session's constraints go with it.
+# dozen endpoints). The AXI-Lite inputs keep func.sdc's reg_clk budget
+# here: their input delays name a reference pin, which OpenSTA can neither
+# replace nor unset (P23's first attempt stopped on it), so their shift-mode
+# hold is not repaired here. The database keeps the buffers; the session's
+# constraints go with it.
+# The flow's own hold exceptions between core_clk and reg_clk return for
+# this step: with scan_en high but test_mode low, func.sdc's divided reg_clk
+# gives scan hops between the two domains hold checks that shift mode does
+# not make (a first try read -341.6 ps at FF and its buffers took FF setup
+# to -64.0 ps).
+source $::env(ATC_COMMON)/flow_scope.tcl
 set core_side [at_mean_arrival core_clk]
 set scan_inputs [get_ports scan_in*]
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -from $scan_inputs
 set_input_delay {*}$core_side -min -20 $scan_inputs
-set_input_delay {*}$core_side -min 0 [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb*
-  axil_bready axil_arvalid axil_araddr* axil_rready}]
 utl::info FLW 995 [format "hold stage at %s: shift mode before, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 utl::info FLW 994 [format "hold stage at %s: shift mode after, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
