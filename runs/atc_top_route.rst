@@ -703,3 +703,13 @@ input delays name a reference pin, which OpenSTA can neither replace nor
 unset. That line is gone (the AXI-Lite inputs' shift-mode hold, -5.8 ps at
 FF on P22, stays open); the scan inputs' override was accepted. P23 has no
 routed database.
+
+The stage was then tried alone at FF on P22's global route (a scratch
+copy). With func.sdc's divided reg_clk and scan_en high, scan hops between
+core_clk and reg_clk read -341.6 ps of hold, which shift mode does not
+check, and their buffers took FF setup to -64.0 ps; the flow's hold
+exceptions between the two clocks now return for the shift step. So run,
+the step read +10.7 ps and added nothing: on the global route, with the
+reference register picked again, the scan inputs do not show the miss
+that sign-off reads on P22's routed tree (-55.4 ps at FF). Its cause is
+not found yet; the step stands as a guard, and the item stays open.
