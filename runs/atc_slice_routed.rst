@@ -450,3 +450,17 @@ the router went from 536 markers to none in seven passes. ``make
 eco-moves`` counts 100.00% of 84,547 placed instances unmoved (0 moved,
 removed, resized or added; ECO MOVES PASS), after its planted case with
 2,765 moved cells is rejected at 96.73%.
+
+``signoff run signoff/atc_slice_eco.toml -j 3 --record``, 27 minutes beside
+other runs::
+
+    SIGNOFF FAIL atc_slice_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+          fail pending/*: nothing fails under the pending row atc_slice_eco:slack: remove the row
+
+Every check passed, frozen (pins, pin order, outline, placement, clock
+tree and base layers against S22), equivalence with the patched RTL, the
+patched bench (15 of 15), gate simulation (24 of 24), mutants, DRC, LVS
+and IR among them. Setup (+3.0 ps) and hold (+4.5 ps) meet; slack failed
+only because the pending row from the release run's ECO still stood. That
+row is removed (commit 38484dd); a run of ``--only slack`` after its
+removal is recorded below if it finished in this session.

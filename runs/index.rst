@@ -98,6 +98,8 @@ top    P21   global route        bacf61c                                      GR
                                                                                                                      its buffers overflowed; stopped
 top    P22   sign-off (timing)   acf7ef3      +6.1                 -95.2      0         0                458 x 306   trunks aim at routed offsets, clock stage
                                                                                                                      swaps; func hold met; shift hold, port skew
+slice  E2    sign-off            1ec8def      +3.0                 +4.5                0 / 0            209.5 x 82  write-disable ECO on S22, 100% unmoved;
+                                                                                                                     SIGNOFF FAIL, 28 pass: a stale pending row
 top    P23   global route        5c54d0e                                                                 458 x 306   shift-mode input hold in the hold stage;
                                                                                                                      stopped on an input delay it cannot replace
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================

@@ -12,7 +12,7 @@ The top routed (run P22, commit acf7ef3, in runs/atc_top_route.rst): four slices
 
 ## Status
 
-The design is **not signed off** as a whole. Since the release run, both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow, after the table's branches are balanced again on the flow's own route and each routed database is repaired by threshold-voltage swaps that keep every cell and wire in place (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). They were built in build folders that held their earlier stages, not yet in one `make signoff` from an empty folder. The top on their views (run P22, timing checks only, SIGNOFF FAIL) meets setup (+6.1 ps at SS) and functional hold at every corner (+19.0 / +12.2 / +5.1 ps at SS / TT / FF), after its partition trunks aim at the offsets that P20's extraction showed and the repair on the routed database swaps clock stages for hold and drivers for slew; open are shift-mode hold from the scan inputs into the reset synchronizers (-95.2 ps at SS), port skew (49.6 ps at SS against 45.45 ps, one head's output station) and one slew pin on the scan enable tree. A fix for the shift-mode hold (commit 5c54d0e) was not run to a routed database. The top's other checks were not run on P22. The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS); its slice sign-off result is in runs/atc_slice_routed.rst. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The top (run R1) ends SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence, routing, crossings and gate simulation among them; failed `levels` (the slice's own FAIL) and `record`; open slack (setup -68.4 ps at SS on 10 endpoints, hold -33.2 ps at FF in func and -69.0 ps in shift), clocks (port skew 48.0 ps at SS), electrical (46 slew pins) and IR, a tool item: the sign-off IR analysis draws each partition's whole current at the centres of its supply pins and reads VDD 5.19% and VSS 3.40%, while the project's own check `make ir-top`, with that current spread along the pins, passes (IR TOP PASS, and IR TOTAL PASS summed with the partitions'). The write-disable ECO moved none of the slice's 84,386 placed instances; its slice sign-off failed on a missing ECO netlist (make signoff now builds it) and has the base's setup miss open (-28.7 ps); the ECO top gave no verdict before the run's working session ended. Of the project's own checks in that run, scan flush, SLVT, channels, the top's floorplan, the clock budget, the boundary views and both IR checks pass; the slice's floorplan check, flat timing, the boundary compare and the hand-off failed, and their lines were lost with the build folder before they were read. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
+The design is **not signed off** as a whole. Since the release run, both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow, after the table's branches are balanced again on the flow's own route and each routed database is repaired by threshold-voltage swaps that keep every cell and wire in place (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). They were built in build folders that held their earlier stages, not yet in one `make signoff` from an empty folder. The top on their views (run P22, timing checks only, SIGNOFF FAIL) meets setup (+6.1 ps at SS) and functional hold at every corner (+19.0 / +12.2 / +5.1 ps at SS / TT / FF), after its partition trunks aim at the offsets that P20's extraction showed and the repair on the routed database swaps clock stages for hold and drivers for slew; open are shift-mode hold from the scan inputs into the reset synchronizers (-95.2 ps at SS), port skew (49.6 ps at SS against 45.45 ps, one head's output station) and one slew pin on the scan enable tree. A fix for the shift-mode hold (commit 5c54d0e) was not run to a routed database. The top's other checks were not run on P22. The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS); its slice sign-off (E2) passes 28 checks and failed only on a stale pending row, since removed; the ECO top was not run. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The top (run R1) ends SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence, routing, crossings and gate simulation among them; failed `levels` (the slice's own FAIL) and `record`; open slack (setup -68.4 ps at SS on 10 endpoints, hold -33.2 ps at FF in func and -69.0 ps in shift), clocks (port skew 48.0 ps at SS), electrical (46 slew pins) and IR, a tool item: the sign-off IR analysis draws each partition's whole current at the centres of its supply pins and reads VDD 5.19% and VSS 3.40%, while the project's own check `make ir-top`, with that current spread along the pins, passes (IR TOP PASS, and IR TOTAL PASS summed with the partitions'). The write-disable ECO moved none of the slice's 84,386 placed instances; its slice sign-off failed on a missing ECO netlist (make signoff now builds it) and has the base's setup miss open (-28.7 ps); the ECO top gave no verdict before the run's working session ended. Of the project's own checks in that run, scan flush, SLVT, channels, the top's floorplan, the clock budget, the boundary views and both IR checks pass; the slice's floorplan check, flat timing, the boundary compare and the hand-off failed, and their lines were lost with the build folder before they were read. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -46,7 +46,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation 24 of 24, bench 15 of 15, mutants 90% and 95% among them) | 98291c1, S22 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 98291c1, T19 |
 | Top sign-off | SIGNOFF PASS | P22, timing checks only: **SIGNOFF FAIL**; slack open (shift-mode hold -95.2 ps), clocks failed (port skew 49.6 ps at SS against 45.45 ps), electrical open (1 slew pin, 411.8 ps at a clock gate's SE pin). The last whole run is the release run's: **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels, record; open: slack, clocks, electrical, IR drop (tool item) | acf7ef3 P22; 3f8ac83 release run R1 |
-| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,386 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 22 checks pass: no ECO netlist for equivalence, size and gate simulation (fixed in c1a8075), two stale pending rows, record; open: slack -28.7 ps; ECO top: no verdict | 3f8ac83, release run R1 |
+| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | on S22: 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 28 checks pass (frozen, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them), setup +3.0 ps and hold +4.5 ps meet, failed only on a stale pending row since removed; ECO top not run | 1ec8def, E2 (runs/atc_slice_routed.rst) |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
