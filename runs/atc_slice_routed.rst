@@ -462,5 +462,7 @@ tree and base layers against S22), equivalence with the patched RTL, the
 patched bench (15 of 15), gate simulation (24 of 24), mutants, DRC, LVS
 and IR among them. Setup (+3.0 ps) and hold (+4.5 ps) meet; slack failed
 only because the pending row from the release run's ECO still stood. That
-row is removed (commit 38484dd); a run of ``--only slack`` after its
-removal is recorded below if it finished in this session.
+row is removed (commit 38484dd). ``signoff run signoff/atc_slice_eco.toml
+--only slack -j 4`` after its removal: ``PASS slack``, setup +3.0 ps and
+hold +4.5 ps (SIGNOFF PARTIAL, since only that check ran). A whole ECO
+sign-off run after the removal was not made.
