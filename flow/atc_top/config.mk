@@ -73,3 +73,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(ATC_TOP_FLOW)/final_report.tcl
+
+# PORT-REGISTER SKEW ON THE ROUTED DATABASE (route_repair.tcl)
+# Sign-off holds the port registers within 45.45 ps of core_clk's mean at
+# each corner, and flat timing the registers on both sides of a partition
+# edge within 90.9 ps of each other; P22's extracted tree had 234 top
+# registers over 45.45 ps from the mean at SS (head 0's request output
+# station 71.7 ps late). The repair on the routed database pulls each one
+# further than 38 ps toward the mean by clock-cell swaps.
+export ROUTE_REPAIR_SKEW_PS = 38

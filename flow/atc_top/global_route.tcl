@@ -19,13 +19,18 @@ set scan_in [get_ports scan_in*]
 # design rules with scan_en free, so that its net is repaired
 unset_case_analysis $scan_en
 repair_design
-# hold in shift mode (scan_en high, the scan inputs timed), which sign-off
-# checks in its shift mode. Free, scan_en would add its own hold paths into
-# every SE pin, which neither mode times (its first try: 7,272 buffers).
-set_case_analysis 1 $scan_en
-unset_path_exceptions -from $scan_in
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+# hold in shift mode, which sign-off checks: the scan inputs timed, scan_en
+# back at 0. Held high, scan_en holds every clock gate's SE pin at 1, and
+# OpenSTA then passes no clock edge through the gates, so the registers
+# behind them, the reference register among them, have no clock arrival and
+# no path from a scan input is timed (found on P22's global route). The SI
+# pins' hold checks do not depend on SE, so func mode times the same paths.
+# Their setup is left out: func.sdc's 450 ps budget does not apply in shift.
 set_case_analysis 0 $scan_en
+unset_path_exceptions -from $scan_in
+set_false_path -setup -from $scan_in
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
+unset_path_exceptions -setup -from $scan_in
 set_false_path -from $scan_in
 
 set_placement_padding -global \

@@ -57,36 +57,55 @@ set margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 
+# SCAN ENABLE TREE
+# The scan enable net is constant in func.sdc, so the global route's
+# repair_design leaves its slew alone: on P22's global route one head's
+# output clock gate read 499 ps at its SE pin at SS, 148 um from the buffer
+# that drives it and 39 SE pins nearer, and sign-off read 411.8 ps there
+# on the routed wires. Each corner's session repairs the design rules with
+# scan_en free, on the global route's wires, before its hold repair.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+
 # SHIFT MODE
 # Sign-off's shift mode times the scan inputs, and the other inputs against
 # core_clk's reference register (shift.sdc), which func.sdc does not. On
 # P22 the scan inputs into the reset synchronizers' first flops, clocked
-# 109 ps after the reference register, missed hold by 95.2 ps at SS, and
-# the AXI-Lite inputs by 5.8 ps at FF; global_route.tcl had repaired them
-# on placement estimates, with the reference picked at the clock tree. They
-# are repaired here again, shift mode's way: scan_en high, the scan inputs
-# timed from the reference with 20 ps to spare for the routed wires (a few
-# dozen endpoints). The AXI-Lite inputs keep func.sdc's reg_clk budget
-# here: their input delays name a reference pin, which OpenSTA can neither
-# replace nor unset (P23's first attempt stopped on it), so their shift-mode
-# hold is not repaired here. The database keeps the buffers; the session's
-# constraints go with it.
-# The flow's own hold exceptions between core_clk and reg_clk return for
-# this step: with scan_en high but test_mode low, func.sdc's divided reg_clk
-# gives scan hops between the two domains hold checks that shift mode does
-# not make (a first try read -341.6 ps at FF and its buffers took FF setup
-# to -64.0 ps).
-source $::env(ATC_COMMON)/flow_scope.tcl
+# 56 ps after the reference register at FF, missed hold by 95.2 ps at SS
+# and 55.4 ps at FF, and the AXI-Lite inputs by 5.8 ps at FF.
+# This step first held scan_en high, as shift mode does (P23). OpenSTA
+# then passes no clock edge through the clock gates (their SE pin is held
+# at 1), so the registers behind them, the reference register among them,
+# have no clock arrival, the scan inputs' input delays none either, and the
+# step found no path from any scan input (tried on
+# P22's global route). scan_en stays low here: the SI pins' hold checks are
+# not conditioned on SE, so func mode times the same paths with the same
+# clock arrivals (P22's global route read -52.5 ps at FF on scan_in[20]
+# into the register synchronizer, sign-off -55.4 ps on the routed wires).
+# The scan inputs are timed from the reference with 20 ps to spare, their
+# setup left out (func.sdc's 450 ps budget does not apply in shift). The
+# AXI-Lite inputs keep func.sdc's reg_clk budget, whose reference-pin
+# delays OpenSTA can neither replace nor unset, and gain a second, minimum
+# delay from core_clk's reference as shift.sdc gives them, with 5 ps to
+# spare (their routed wires came out about 20 ps kinder than the estimate).
 set core_side [at_mean_arrival core_clk]
 set scan_inputs [get_ports scan_in*]
-set_case_analysis 1 [get_ports scan_en]
+set register_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready
+  axil_arvalid axil_araddr* axil_rready}]
 unset_path_exceptions -from $scan_inputs
+set_false_path -setup -from $scan_inputs
 set_input_delay {*}$core_side -min -20 $scan_inputs
-utl::info FLW 995 [format "hold stage at %s: shift mode before, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
+set_input_delay {*}$core_side -min -5 -add_delay $register_inputs
+set shift_paths [find_timing_paths -path_delay min -from [concat $scan_inputs $register_inputs] \
+  -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+if {![llength [find_timing_paths -path_delay min -from $scan_inputs -endpoint_path_count 1]]} {
+  utl::error FLW 993 "hold stage: no path from the scan inputs is timed"
+}
+utl::info FLW 995 [format "hold stage at %s: shift mode before, %d input endpoints under %.0f ps, hold %.1f ps" \
+  $::env(CORNERS) [llength $shift_paths] $margin [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 utl::info FLW 994 [format "hold stage at %s: shift mode after, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
-set_case_analysis 0 [get_ports scan_en]
-set_false_path -from $scan_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$::env(CORNERS).rpt
 check_placement -verbose

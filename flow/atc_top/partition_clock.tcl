@@ -28,7 +28,15 @@ set max_delay_stages 24
 # estimated offset from the top's register mean, P20, SS), and each trunk
 # now aims that much earlier. The trunks' geometry does not change between
 # runs, since it follows the fixed floorplan.
-set ::routed_offset {u_slice0 14.0 u_slice1 47.1 u_slice2 34.8 u_slice3 48.9 u_table 46.1}
+# Flat timing on P22, whose trunks aimed at P20's offsets (14.0, 47.1, 34.8,
+# 48.9 and 46.1 ps), then read each partition's port registers against the
+# top registers that face them, at the mean, at SS / FF: u_slice0 +28.2 /
+# -1.8, u_slice1 +13.4 / +4.5, u_slice2 -2.7 / -28.1, u_slice3 -23.7 / -25.6
+# and u_table -26.6 / -12.3 ps. Each offset moves by the shift that gives
+# the smallest port-register spread at both corners on P22's arrivals (a
+# trunk's shift at FF is about 0.62 of its shift at SS): +28, +13, -5, -20
+# and -20 ps.
+set ::routed_offset {u_slice0 42.2 u_slice1 60.1 u_slice2 29.8 u_slice3 28.9 u_table 26.1}
 proc trunk_target {top_mean budgets level name} {
   set offset [expr {[dict exists $::routed_offset $name] ? [dict get $::routed_offset $name] : 0.0}]
   return [expr {$top_mean - [dict get $budgets $level] - $offset}]

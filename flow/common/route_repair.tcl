@@ -420,6 +420,138 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 dict incr totals min $clock_swaps
 
+# PORT-REGISTER SKEW
+# Sign-off holds every register on a port path within 5% of the period of
+# its clock's mean arrival at each corner. P22 missed it at SS by 4.1 ps
+# (49.6 against 45.45 ps): head 2's RwD output station, behind a chain of
+# nine balance stages, stood 50 ps after the mean, and flat timing read the
+# reset copy for u_slice3 and a head's walk registers 66 to 79 ps after the
+# top's mean, at the edge of a partition. Where ROUTE_REPAIR_SKEW_PS is
+# set, each register of the named clocks (ROUTE_REPAIR_SKEW_CLOCKS) further
+# than that from its clock's mean at any loaded corner has the clock cells
+# above it swapped, faster for a late one and slower for an early one. The
+# arrivals are the ones that the SDC's port budgets count from (the midpoint
+# of early and late at each register, macros left out). A swap stands if
+# that register comes nearer, the summed excess over the threshold falls,
+# the largest distance of any register stays within 0.5 ps of the largest
+# before the pass, and no timing figure gets worse, as for every other
+# swap. (Held to the running largest, a first try on P22 refused 130 of
+# 148 swaps: each moves the mean a little, and with it the distance of a
+# register at the far end that no swap reaches.)
+proc skew_excess {clocks threshold} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set distance [dict create]
+  foreach clock $clocks {
+    if {![dict exists $all $clock]} {
+      utl::error FLW 980 "route repair: no register arrival for clock $clock"
+    }
+    set pins [dict get $all $clock]
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + $time}]
+      }
+    }
+    set count [dict size $pins]
+    dict for {pin corners} $pins {
+      set worst 0.0
+      dict for {corner time} $corners {
+        # in seconds, as OpenSTA keeps them
+        set d [expr {($time - [dict get $sums $corner] / $count) * 1e12}]
+        if {abs($d) > abs($worst)} {
+          set worst $d
+        }
+      }
+      dict set distance [get_full_name $pin] $worst
+    }
+  }
+  set largest 0.0
+  set excess 0.0
+  dict for {pin d} $distance {
+    set largest [expr {max($largest, abs($d))}]
+    set excess [expr {$excess + max(0.0, abs($d) - $threshold)}]
+  }
+  if {$largest > 1000.0} {
+    utl::error FLW 977 [format "route repair: a register %.1f ps from its mean, the arrivals are misread" $largest]
+  }
+  return [list $distance $largest $excess]
+}
+
+set skew_swaps 0
+set skew_refused [dict create]
+set skew_threshold [env_or ROUTE_REPAIR_SKEW_PS ""]
+if {$skew_threshold ne ""} {
+  set skew_clocks [env_or ROUTE_REPAIR_SKEW_CLOCKS core_clk]
+  lassign [skew_excess $skew_clocks $skew_threshold] distance largest excess
+  set skew_before $largest
+  set far {}
+  dict for {pin d} $distance {
+    if {abs($d) > $skew_threshold} {
+      lappend far [list $pin $d]
+    }
+  }
+  utl::info FLW 979 [format "route repair: skew pass, %d registers over %.1f ps from their mean, largest %.1f ps" \
+    [llength $far] $skew_threshold $largest]
+  foreach item [lsort -real -decreasing -index 1 [lmap x $far {list [lindex $x 0] [expr {abs([lindex $x 1])}]}]] {
+    set pin [lindex $item 0]
+    set iterm [register_clock_iterm $pin]
+    if {$iterm eq ""} {
+      continue
+    }
+    foreach stage [clock_chain $iterm] {
+      set d [dict get $distance $pin]
+      if {abs($d) <= $skew_threshold} {
+        break
+      }
+      set step [expr {$d > 0 ? -1 : 1}]
+      set key "skew $step [$stage getName]"
+      if {[dict exists $tried $key]} {
+        continue
+      }
+      dict set tried $key 1
+      set master [$stage getMaster]
+      set other [vt_master $master $step]
+      if {$other eq ""} {
+        continue
+      }
+      set held [$stage isDoNotTouch]
+      $stage setDoNotTouch 0
+      lassign [figures] setup tns hold hold_tns
+      $stage swapMaster $other
+      lassign [figures] new_setup new_tns new_hold new_hold_tns
+      lassign [skew_excess $skew_clocks $skew_threshold] new_distance new_largest new_excess
+      set reasons {}
+      if {abs([dict get $new_distance $pin]) >= abs($d)} { lappend reasons nearer }
+      if {$new_largest > $skew_before + 0.5} { lappend reasons largest }
+      if {$new_excess >= $excess} { lappend reasons excess }
+      if {$new_setup < min($setup_margin, $setup)} { lappend reasons setup }
+      if {$new_tns < $tns} { lappend reasons setup_tns }
+      if {$new_hold < min($hold_margin, $hold)} { lappend reasons hold }
+      if {$new_hold_tns < $hold_tns} { lappend reasons hold_tns }
+      foreach reason $reasons { dict incr skew_refused $reason }
+      if {![llength $reasons]} {
+        incr skew_swaps
+        set distance $new_distance
+        set largest $new_largest
+        set excess $new_excess
+      } else {
+        $stage swapMaster $master
+      }
+      $stage setDoNotTouch $held
+    }
+  }
+  set over 0
+  dict for {pin d} $distance {
+    if {abs($d) > $skew_threshold} {
+      incr over
+    }
+  }
+  utl::info FLW 978 [format "route repair: skew pass, %d clock stages swapped, largest distance %.1f ps before and %.1f ps after, %d registers still over %.1f ps" \
+    $skew_swaps $skew_before $largest $over $skew_threshold]
+  utl::info FLW 976 "route repair: skew pass, swaps refused for (reason count): $skew_refused"
+}
+
 # SLEW
 # P20's sign-off read 30 pins over the 320 ps slew limit at SS, the worst
 # 394.8 ps at an RVT inverter that drives a slice's input pin on its own,
@@ -516,6 +648,7 @@ puts $stream [format "before  setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f
   $setup_before $tns_before $hold_before $hold_tns_before]
 puts $stream [format "after   setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f ps; %d swaps, %d for setup, %d for hold (%d clock stages), %d for slew" \
   $setup_after $tns_after $hold_after $hold_tns_after $swapped [dict get $totals max] [dict get $totals min] $clock_swaps $slew_swaps]
+puts $stream [format "skew    %d clock stages swapped toward the mean arrival" $skew_swaps]
 puts $stream [format "slew    %d pins over their limit before the slew pass, %d after" $slew_before [llength [slew_violators]]]
 close $stream
 report_checks -path_delay max -group_path_count 5 -format end >> $report_file
