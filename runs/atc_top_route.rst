@@ -713,3 +713,46 @@ the step read +10.7 ps and added nothing: on the global route, with the
 reference register picked again, the scan inputs do not show the miss
 that sign-off reads on P22's routed tree (-55.4 ps at FF). Its cause is
 not found yet; the step stands as a guard, and the item stays open.
+
+The shift-mode miss's cause, on P22's global route
+--------------------------------------------------
+
+Probes on P22's hold-stage output (``5_1_grt.odb``, global-route estimates,
+FF, one corner loaded) found it. With ``scan_en`` held at 1, as sign-off's
+shift mode and the hold stage's step held it, OpenSTA times no path from
+any scan input, not even unconstrained: the clock gates' SE pins are then
+held at 1, OpenSTA passes no clock edge through such a gate, so the
+registers behind the gates have no clock arrival, and the reference
+register that the input delays name (``g_head[2].u_rwd_output.u_station0``,
+behind a gate) has none either, so the inputs get no arrival. With
+``scan_en`` at 0 and the false path from ``scan_in`` lifted, the SI pins'
+hold checks still stand (SDFHx1's SI checks are not conditioned on SE), and
+the same path reads -52.5 ps at FF: ``scan_in[20]`` into
+``u_clock_reset.u_reg_sync.meta_n`` SI, the synchronizer clocked 54 ps after
+the reference register, against -55.4 ps at sign-off on the routed wires.
+``global_route.tcl`` had made the same mistake ahead of the global route.
+The AXI-Lite inputs' shift-mode case (a minimum input delay from
+core_clk's reference, added beside func.sdc's reg_clk one) reads -26.6 ps
+there, against -5.8 ps at sign-off.
+
+Commit 5c8aefe therefore repairs the scan inputs' hold with ``scan_en`` at 0,
+their setup left out, in both places; in the hold stage, with 20 ps to
+spare on the scan inputs and 5 ps on the AXI-Lite inputs' core_clk delay.
+Tried alone at FF on P22's global route, the step found 35 input endpoints
+under the 10 ps margin (worst -73.4 ps with the 20 ps) and met them with
+143 buffers (hold +10.1 ps). The same session now repairs the design rules
+with ``scan_en`` free first: the head 0 output gate's SE pin read 499.5 ps
+at SS on the estimates, 148 um from its driver, where func.sdc's constant
+had hidden it from the global route's repair (9 nets buffered at FF).
+
+The repair on the routed database gains a port-register skew pass
+(``ROUTE_REPAIR_SKEW_PS``, 38 ps at the top). On P22's extracted tree 234
+top registers stood more than 45.45 ps from core_clk's mean at SS, the
+worst head 0's request output station at +71.7 ps; sign-off's port-skew
+item counts only registers on top-port paths (1,145), but flat timing's
+partition edges count the others. Tried on P22's detailed route
+(``5_2_drt.odb``) the pass swapped 66 clock stages and took the largest
+distance from 73.2 to 51.7 ps, with 37 registers left over 45 ps (head 3's
+walk-up registers, whose gate chain the hold and gate passes had made RVT,
+and one reset copy). The trunk offsets follow P22's flat arrivals
+(``partition_clock.tcl``). P24 runs all of it from the clock tree.
