@@ -97,7 +97,13 @@ unset_path_exceptions -from $scan_inputs
 set_false_path -setup -from $scan_inputs
 set_input_delay {*}$core_side -min -20 $scan_inputs
 set_input_delay {*}$core_side -min -5 -add_delay $register_inputs
-set shift_paths [find_timing_paths -path_delay min -from [concat $scan_inputs $register_inputs] \
+# The head inputs get 10 ps to spare the same way (the delay of the same
+# clock and reference register takes the new minimum): flat timing on P22
+# picked its reference among all registers, partitions' included, and read
+# -7.8 ps at FF from h1_rwd_valid, where the top's own sign-off read +5.1.
+set head_inputs [get_ports {h*_valid h*_addr* h*_tag* h*_opcode*}]
+set_input_delay {*}$core_side -min -10 -add_delay $head_inputs
+set shift_paths [find_timing_paths -path_delay min -from [concat $scan_inputs $register_inputs $head_inputs] \
   -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
 if {![llength [find_timing_paths -path_delay min -from $scan_inputs -endpoint_path_count 1]]} {
   utl::error FLW 993 "hold stage: no path from the scan inputs is timed"
