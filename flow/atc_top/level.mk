@@ -51,6 +51,10 @@ define top_hold_stage
 endef
 LEVEL_GRT_STAGE_atc_top = top_hold_stage
 
+# One-corner sessions of the repair on the routed database, every clock
+# pair timed (route_repair.tcl): FF, then SS.
+ROUTE_REPAIR_CORNERS_atc_top = fast slow
+
 # Clock tree, routing, fill and GDS from the placed database
 atc_top-route: $(TOP_PLAN) $(TOP_VIEWS)
 	$(call routed,atc_top)

@@ -40,13 +40,31 @@
 # Reads   RESULTS_DIR/5_2_drt.odb, RESULTS_DIR/5_1_grt.sdc, the level's SDC
 # Writes  RESULTS_DIR/5_2_repair.spef (extract), RESULTS_DIR/5_2_route.odb
 #         and REPORTS_DIR/5_2_repair.rpt (repair)
-# Env     ROUTE_REPAIR_STEP          extract or repair
+# A level may add one-corner sessions (ROUTE_REPAIR_STEP corner, make's
+# ROUTE_REPAIR_CORNERS_<level>), each on the previous session's 5_2_route.odb
+# with one corner loaded and every clock pair timed: with the slow and the
+# fast corner in one session, reg_clk takes the other corner's latency up to
+# its gate, so the two-corner session leaves hold between core_clk and
+# reg_clk out (flow_scope.tcl). On P24 sign-off then read one reg_clk to
+# core_clk hold miss at every corner (-9.9 / -7.6 / -10.4 ps, the register
+# block's command pulse into its core, whose launching register a setup
+# swap had made SLVT) and one port register 47.4 ps from the mean at FF.
+# A corner session runs the setup, hold, clock and skew passes, and no
+# slew or gate pass; at the fast corner a data cell swaps slower for hold
+# only with ROUTE_REPAIR_FAST_SETUP_GUARD ps of setup slack through it
+# (default 150), since the slow corner's setup is not loaded there.
+#
+# Env     ROUTE_REPAIR_STEP          extract, repair or corner
 #         ROUTE_REPAIR_SETUP_MARGIN  ps of setup margin (default 10)
 #         ROUTE_REPAIR_HOLD_MARGIN   ps of hold margin (default 5)
 
 utl::set_metrics_stage "routerepair__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+set corner_step [expr {$::env(ROUTE_REPAIR_STEP) eq "corner"}]
+if {$corner_step && [llength $::env(CORNERS)] != 1} {
+  utl::error FLW 975 "route repair: a corner session needs one corner, CORNERS is '$::env(CORNERS)'"
+}
+load_design [expr {$corner_step ? "5_2_route.odb" : "5_2_drt.odb"}] 5_1_grt.sdc
 set spef $::env(RESULTS_DIR)/5_2_repair.spef
 
 if {$::env(ROUTE_REPAIR_STEP) eq "extract"} {
@@ -54,7 +72,7 @@ if {$::env(ROUTE_REPAIR_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   exit
-} elseif {$::env(ROUTE_REPAIR_STEP) ne "repair"} {
+} elseif {$::env(ROUTE_REPAIR_STEP) ni {repair corner}} {
   utl::error FLW 986 "route repair: ROUTE_REPAIR_STEP is '$::env(ROUTE_REPAIR_STEP)'"
 }
 
@@ -63,7 +81,11 @@ proc env_or {name default} {
 }
 set setup_margin [env_or ROUTE_REPAIR_SETUP_MARGIN 10]
 set hold_margin [env_or ROUTE_REPAIR_HOLD_MARGIN 5]
-set report_file $::env(REPORTS_DIR)/5_2_repair.rpt
+set report_file $::env(REPORTS_DIR)/5_2_repair[expr {$corner_step ? "_$::env(CORNERS)" : ""}].rpt
+set hold_setup_guard [expr {$setup_margin + 20}]
+if {$corner_step && $::env(CORNERS) eq "fast"} {
+  set hold_setup_guard [env_or ROUTE_REPAIR_FAST_SETUP_GUARD 150]
+}
 set block [ord::get_db_block]
 
 # PARASITICS AND CONSTRAINTS
@@ -78,7 +100,9 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 source $::env(ATC_SDC)
-source $::env(ATC_COMMON)/flow_scope.tcl
+if {!$corner_step} {
+  source $::env(ATC_COMMON)/flow_scope.tcl
+}
 
 proc figures {} {
   # in the platform's time unit, ps
@@ -138,6 +162,7 @@ proc failing {kind margin} {
 # One pass over the failing endpoints of one kind: max swaps faster cells
 # in order of stage delay, min swaps slower cells in path order.
 proc swap_pass {kind margin setup_margin hold_margin tried_name} {
+  global hold_setup_guard
   upvar $tried_name tried
   set block [ord::get_db_block]
   set step [expr {$kind eq "max" ? -1 : 1}]
@@ -170,7 +195,7 @@ proc swap_pass {kind margin setup_margin hold_margin tried_name} {
         continue
       }
       # a slower cell needs setup slack through it
-      if {$kind eq "min" && [get_property $pin slack_max] < $setup_margin + 20} {
+      if {$kind eq "min" && [get_property $pin slack_max] < $hold_setup_guard} {
         continue
       }
       dict set tried $key 1
@@ -257,6 +282,7 @@ proc gate_chain {gate} {
 }
 
 set gate_swaps 0
+if {!$corner_step} {
 foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
                -slack_max $setup_margin] {
   set endpoint [get_property $end endpoint]
@@ -297,6 +323,7 @@ if {[info exists gate_ends]} {
       $stage setDoNotTouch $held
     }
   }
+}
 }
 utl::info FLW 984 "route repair: $gate_swaps balance stages ahead of clock gates swapped slower"
 dict incr totals max $gate_swaps
@@ -572,7 +599,7 @@ proc slew_violators {} {
 
 set slew_swaps 0
 set slew_before [llength [slew_violators]]
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= ($corner_step ? 0 : 3)} {incr pass} {
   set swaps 0
   set violators [slew_violators]
   foreach name $violators {
