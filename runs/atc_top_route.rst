@@ -756,3 +756,48 @@ distance from 73.2 to 51.7 ps, with 37 registers left over 45 ps (head 3's
 walk-up registers, whose gate chain the hold and gate passes had made RVT,
 and one reset copy). The trunk offsets follow P22's flat arrivals
 (``partition_clock.tcl``). P24 runs all of it from the clock tree.
+
+P24: shift-mode hold, scan enable tree and port-register skew
+-------------------------------------------------------------
+
+P24 rebuilt the top from its placement with 12 threads: the clock tree on
+commit 5c8aefe (new trunk offsets), the global route onward on faeff7f
+and the hold stage and the repair on the routed database on 2ebf187, on
+S22's and T19's views. Its first attempt stopped at the global route:
+``global_route.tcl``'s hold repair, now with ``scan_en`` low, found 2,274
+functional hold misses (worst -143.1 ps) on that session's two-corner
+placement estimates right after the clock tree stage had met hold on its
+own, and inserted 12,833 buffers; that repair is gone (faeff7f), and the
+run restarted from the clock tree's database.
+
+Flow figures::
+
+    hold stage   FF  before -2.8 ps; 66 input endpoints under 10 ps (worst -72.6 ps
+                     with the scan inputs' 20 ps), met with buffers; after +6.3 ps
+                 TT  +16.3 ps, no input endpoint under 10 ps
+                 SS  +21.7 ps hold, setup -18.4 ps on the global route's estimates
+    route repair before setup -77.4 ps, hold -14.1 ps (two corners, flow scope)
+                 skew pass: 215 registers over 38 ps, largest 73.4 ps; 45 clock
+                 stages swapped, largest 56.1 ps, 77 still over 38 ps
+                 slew pass: 13 pins over, 0 after
+                 after 182 swaps: setup -55.3 ps, hold +5.2 ps
+
+Sign-off, timing checks only (``--only slack,clocks,electrical``, 10 jobs)::
+
+    setup      +14.4 / +123.6 / +186.9 ps at SS / TT / FF (h0_rwd_valid into its
+               input gate's enable)
+    hold       -9.9 / -7.6 / -10.4 ps, 1 endpoint in each mode and corner:
+               u_regs.u_axi.cmd_pulse (reg_clk) into u_regs.u_core.release_pending
+               (core_clk); the launching register is SLVT
+    shift hold met: the scan inputs' miss (-95.2 ps at SS on P22) is gone
+    port skew  37.6 / 34.0 ps at SS / TT within 45.45 ps; 47.4 ps at FF, one register
+               (head 2's RwD output valid)
+    slew       0 pins over at every corner (electrical fails only on its stale
+               pending row)
+
+The hold miss is a reg_clk to core_clk path, which the two-corner repair
+session leaves out (flow_scope.tcl), so neither its setup swaps (one made
+the launching register SLVT) nor its clock and skew passes saw it. Commit
+5c015eb adds one-corner sessions of the repair after the two-corner one
+(FF, then SS), with every clock pair timed; P25 reruns the repair from
+P24's detailed route with them.

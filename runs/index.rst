@@ -102,6 +102,10 @@ slice  E2    sign-off            1ec8def      +3.0                 +4.5         
                                                                                                                      SIGNOFF FAIL, 28 pass: a stale pending row
 top    P23   global route        5c54d0e                                                                 458 x 306   shift-mode input hold in the hold stage;
                                                                                                                      stopped on an input delay it cannot replace
+top    P24   sign-off (timing)   2ebf187      +14.4                -10.4      0         0                458 x 306   shift hold with scan_en low, skew pass,
+                                                                                                                     new offsets; one reg_clk hold miss, FF skew
+slice  E2    sign-off            1ec8def      +3.0                 +4.5                0 / 0            209.5 x 82  run again after the row's removal:
+                                                                                                                     SIGNOFF PASS, 29 checks
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -102,6 +102,16 @@ set ::clock_tree_built 1
 source $::env(ATC_SDC)
 if {!$corner_step} {
   source $::env(ATC_COMMON)/flow_scope.tcl
+} elseif {[llength [get_clocks -quiet reg_clk]]} {
+  # The flow's SDC, as ORFS wrote it after the clock tree, carries the
+  # flow's own hold exceptions between the two clocks: lift them. (P25's
+  # first corner sessions kept them, and timed no path from the register
+  # block's command pulse into its core at all.)
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  if {![llength [find_timing_paths -path_delay min -from [get_clocks reg_clk] -to [get_clocks core_clk] -endpoint_path_count 1]]} {
+    utl::error FLW 974 "route repair: no hold path from reg_clk to core_clk is timed"
+  }
 }
 
 proc figures {} {
