@@ -801,3 +801,38 @@ the launching register SLVT) nor its clock and skew passes saw it. Commit
 5c015eb adds one-corner sessions of the repair after the two-corner one
 (FF, then SS), with every clock pair timed; P25 reruns the repair from
 P24's detailed route with them.
+
+P25: one-corner repair sessions
+-------------------------------
+
+P25 reran the repair on the routed database from P24's detailed route
+(``5_2_drt.odb``) with commit 0342299: the two-corner session as before
+(the same 182 swaps), then a session at FF and one at SS, each with one
+corner loaded and the flow's hold exceptions between core_clk and reg_clk
+lifted. Its first attempt (5c015eb) kept those exceptions, which ORFS's
+SDC carries from the clock tree stage, and timed no reg_clk to core_clk
+path; it was stopped and the sessions rerun. The repair, fill, final
+report and GDS took 7 minutes.
+
+Flow figures::
+
+    FF session  before hold -10.4 ps (the command pulse into the register core);
+                1 data swap and 9 clock stages, hold +5.2 ps; skew pass: 15
+                registers over 38 ps, 3 swaps, 2 left (reset copies, 54.8 ps)
+    SS session  hold +0.6 -> +12.6 ps (1 swap), setup +13.2 ps; skew pass: 66
+                registers over 38 ps, 8 swaps, none left
+
+Sign-off, timing checks only (``--only slack,clocks,electrical``, 12 jobs)::
+
+    setup      +13.5 / +124.8 / +187.2 ps at SS / TT / FF (func), h1_rwd_valid
+               into its input station's valid register at SS
+    hold       +12.6 / +11.3 / +1.2 ps at SS / TT / FF (func); shift mode
+               +12.6 / +8.3 / +1.2 ps
+    port skew  34.3 / 31.2 ps at SS / TT; 46.2 ps at FF against 45.45 ps, one
+               register: head 2's RwD output valid register, 496.1 ps against
+               a mean of 449.9 ps, whose clock chain has no faster master left
+    slew, capacitance, fanout: no pin over at any corner
+
+Every timing item meets except that one register's port skew at FF, which
+stays open in signoff/pending. The whole sign-off run on P25 and the ECO
+top on it follow in the run index.

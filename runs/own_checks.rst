@@ -236,3 +236,33 @@ offset (46.1 ps) over-corrects by about that much; u_slice3's outside
 registers spread to 813.5 ps. The shift-mode misses are the scan inputs'
 hold, as in the top's own sign-off, and the FF functional ones two head
 valid inputs.
+
+Flat timing on S22, T19 and P25
+-------------------------------
+
+``make flat-timing FLAT_JOBS=2`` on the top P25 (its timing-only sign-off
+folder, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` pointed there), the
+slice S22 and the table T19, about 12 minutes::
+
+    corner mode   check   WNS (ps)   TNS (ps)  failing  endpoints
+    SS     func   setup       6.94       0.00        0      69254
+    SS     func   hold       12.63       0.00        0      69254
+    SS     shift  hold       12.63       0.00        0      69257
+    FF     func   hold        1.22       0.00        0      69254
+    FF     shift  hold       -1.52      -3.73        3      69257
+    SS func    u_slice0..3  spread 56.5 / 62.1 / 77.0 / 56.7 ps, u_table 67.5 ps (limit 90.9)
+    FF func    u_slice0..3  spread 52.1 / 58.4 / 38.0 / 62.9 ps, u_table 59.1 ps
+    FAIL FF shift: hold WNS -1.5 ps, TNS -3.7 ps, 3 failing endpoints
+    FLAT TIMING FAIL
+
+Every partition edge now lies within the port-register limit at both
+corners (P22: 105.0 ps at u_slice3 and 120.7 ps at the table at SS), and
+setup and functional hold meet across the hierarchy. The one miss is
+shift-mode hold from ``axil_wdata[13]``, ``[10]`` and ``[9]`` into the
+register block's write-data registers at FF: flat timing picks its
+reference register among all registers, the partitions' included, while
+the top's hold stage gave these inputs 5 ps to spare against the top's
+own pick, and the top's sign-off reads them met. The worst setup is each
+slice's near-other decision into a miss entry's clock-gate enable
+(+6.9 ps), the worst functional hold a scan hop between two heads at FF
+(+1.2 ps).
