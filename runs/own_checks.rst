@@ -266,3 +266,10 @@ own pick, and the top's sign-off reads them met. The worst setup is each
 slice's near-other decision into a miss entry's clock-gate enable
 (+6.9 ps), the worst functional hold a scan hop between two heads at FF
 (+1.2 ps).
+
+On P25's final database: ``make scan-flush LEVEL=atc_top`` passes (24
+chains, with S22 and T19 inside), ``make check-slvt`` passes (2.7% of 25,785
+standard cells), ``make check-channels`` passes (11.83 to 11.93 um against
+12 um), the top's floorplan check passes (24 of 24 chains, keep-out empty,
+channels 11.83 to 11.87 um), and ``make check-clock-budget`` passes on S22
+and T19.
