@@ -106,8 +106,10 @@ top    P24   sign-off (timing)   2ebf187      +14.4                -10.4      0 
                                                                                                                      new offsets; one reg_clk hold miss, FF skew
 slice  E2    sign-off            1ec8def      +3.0                 +4.5                0 / 0            209.5 x 82  run again after the row's removal:
                                                                                                                      SIGNOFF PASS, 29 checks
-top    P25   sign-off (timing)   0342299      +13.5                +1.2       0         0                458 x 306   P24 with one-corner repair sessions; all
-                                                                                                                     slack met, port skew 46.2 ps at FF (1 reg)
+top    P25   sign-off            0342299      +13.5                +1.2       0         0 / 0            458 x 306   P24 with one-corner repair sessions;
+                                                                                                                     SIGNOFF OPEN, 27 pass; open: clocks, ir
+top    E3    sign-off            0342299      +13.5                +1.2       0         0 / 0            458 x 306   ECO top: P25 with four E2 slices;
+                                                                                                                     SIGNOFF FAIL, 27 pass; clocks, ir, record
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

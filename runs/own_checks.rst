@@ -273,3 +273,28 @@ standard cells), ``make check-channels`` passes (11.83 to 11.93 um against
 12 um), the top's floorplan check passes (24 of 24 chains, keep-out empty,
 channels 11.83 to 11.87 um), and ``make check-clock-budget`` passes on S22
 and T19.
+
+IR drop on P25
+--------------
+
+``make ir-top`` and ``make ir-total IR_TOTAL_TOP=ir-top`` on P25's sign-off
+folder, with S22's and T19's reports (``ir-top-fault`` was named after
+``ir-top`` on the same command line and did not run once it failed)::
+
+    VDD    1.23 %    8.61 mV at u_table (441.6, 100.2)     limit 2.00 %
+    VSS    3.50 %   24.53 mV at wire7061 (190.7, 198.7)    limit 2.00 %
+    IR TOP FAIL
+    rail      atc_top   atc_slice   atc_table     total   limit
+    VDD         1.23%       0.27%       0.27%     1.50%   3.00%
+    VSS         3.50%       0.26%       0.24%     3.76%   3.00%
+    IR TOTAL FAIL
+
+The VSS worst point is a top cell, not a partition pin: ``wire7061``, a
+BUFx16f SLVT buffer on core_clk's trunk at (190.08, 198.72), on the row
+whose bottom edge touches the keep-out's top edge (163.2 to 203.2 x 168.7
+to 198.7 um), where the keep-out cuts the grid's straps. Sign-off's own ir
+check reads the same point (3.45%). That the keep-out's cut straps are the
+cause is read from the location only; the drop map was not traced in this
+pass. P19 read 1.07% for VSS, with no such buffer there. A placement
+blockage of a row or two around the keep-out, or the trunk routed clear of
+it, would be the next change.

@@ -44,16 +44,16 @@ atc_table,timed_endpoints,33317
 atc_table,wire_length_um,388060
 atc_top,bench_hit_latency_cycles,8
 atc_top,bench_lookups_per_kcycle,2000
-atc_top,cell_area_um2,3126.52
-atc_top,core_area_um2,143137
-atc_top,die_area_um2,144825
-atc_top,excepted_endpoints,8
-atc_top,exceptions,8
-atc_top,hold_slack_ns,-0.0684
+atc_top,cell_area_um2,3363.33
+atc_top,core_area_um2,138560
+atc_top,die_area_um2,140206
+atc_top,excepted_endpoints,56
+atc_top,exceptions,10
+atc_top,hold_slack_ns,0.001221
 atc_top,max_delays_ns,0.909
 atc_top,period_ns,0.909
-atc_top,power_mw,243.25
-atc_top,setup_slack_ns,-0.171085
+atc_top,power_mw,245.483
+atc_top,setup_slack_ns,0.013531
 atc_top,synth_cells,11251
-atc_top,timed_endpoints,18615
-atc_top,wire_length_um,364284
+atc_top,timed_endpoints,18647
+atc_top,wire_length_um,366410

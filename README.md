@@ -8,11 +8,11 @@ Firmware writes the tables and releases media over AXI4-Lite, and a release clea
 
 ![atc_top routed](runs/atc_top_routed.png)
 
-The top routed (run P22, commit acf7ef3, in runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S22) and runs/atc_table_routed.png (run T18, whose layout T19 keeps).
+The top routed (run P25, commit 0342299, in runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S22) and runs/atc_table_routed.png (run T18, whose layout T19 keeps).
 
 ## Status
 
-The design is **not signed off** as a whole. Since the release run, both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow, after the table's branches are balanced again on the flow's own route and each routed database is repaired by threshold-voltage swaps that keep every cell and wire in place (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). They were built in build folders that held their earlier stages, not yet in one `make signoff` from an empty folder. The top on their views (run P22, timing checks only, SIGNOFF FAIL) meets setup (+6.1 ps at SS) and functional hold at every corner (+19.0 / +12.2 / +5.1 ps at SS / TT / FF), after its partition trunks aim at the offsets that P20's extraction showed and the repair on the routed database swaps clock stages for hold and drivers for slew; open are shift-mode hold from the scan inputs into the reset synchronizers (-95.2 ps at SS), port skew (49.6 ps at SS against 45.45 ps, one head's output station) and one slew pin on the scan enable tree. A fix for the shift-mode hold (commit 5c54d0e) was not run to a routed database. The top's other checks were not run on P22. The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS); its slice sign-off (E2) passes 28 checks and failed only on a stale pending row, since removed; the ECO top was not run. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder. In it the slice (run R1) ends SIGNOFF FAIL with 26 checks passing, only `record` failing (its cell area moved) and `slack` open: a setup miss of -28.4 ps at SS from an SRAM read into the decide registers, with clocks, electrical, DRC, LVS, equivalence and IR passing. The table (run R1) ends SIGNOFF OPEN with 24 passing once run again with `--record`: open slack (-58.0 ps at SS, reset into clock-gate enables; hold -5.3 ps), clocks (port skew 51.7 ps at SS, clock slew 72.5 ps at TT) and one slew pin. The top (run R1) ends SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence, routing, crossings and gate simulation among them; failed `levels` (the slice's own FAIL) and `record`; open slack (setup -68.4 ps at SS on 10 endpoints, hold -33.2 ps at FF in func and -69.0 ps in shift), clocks (port skew 48.0 ps at SS), electrical (46 slew pins) and IR, a tool item: the sign-off IR analysis draws each partition's whole current at the centres of its supply pins and reads VDD 5.19% and VSS 3.40%, while the project's own check `make ir-top`, with that current spread along the pins, passes (IR TOP PASS, and IR TOTAL PASS summed with the partitions'). The write-disable ECO moved none of the slice's 84,386 placed instances; its slice sign-off failed on a missing ECO netlist (make signoff now builds it) and has the base's setup miss open (-28.7 ps); the ECO top gave no verdict before the run's working session ended. Of the project's own checks in that run, scan flush, SLVT, channels, the top's floorplan, the clock budget, the boundary views and both IR checks pass; the slice's floorplan check, flat timing, the boundary compare and the hand-off failed, and their lines were lost with the build folder before they were read. Commit 2d94b9e, after the release run, gives each partition's `rst_n` a 200 ps outside budget, since the top drives it from a reset copy beside the pin; on the release run's table layout that takes setup from -58.0 to -22.4 ps. The open items are in signoff/pending.
+The design is **not signed off** as a whole. Both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). The top on their views (run P25, commit 0342299, a whole sign-off run) ends **SIGNOFF OPEN**: 27 checks pass, slack among them with every setup and hold item met at every corner and mode (setup +13.5 ps at SS, hold +1.2 ps at FF), and DRC, LVS, equivalence, gate simulation and levels; open are port skew (one register 46.2 ps from the mean at FF against 45.45 ps) and IR drop, whose VDD figure is the tool item (each partition's current drawn at its pin centres) while its VSS figure, 3.45% at a top clock buffer on the row above the keep-out, is a design miss that the project's own `make ir-top` confirms (3.50%, IR TOP FAIL). Flat timing across the hierarchy (P25, S22, T19) meets setup and functional hold and every partition edge's skew limit, and fails one item: three AXI-Lite write-data inputs' shift-mode hold at FF by 1.5 ps. The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS) and its slice sign-off (E2) is SIGNOFF PASS with 29 checks; the ECO top on P25 (E3) passes the same 27 checks as the base top and fails on its two items and on `record`. None of these runs comes from one `make signoff` in a clean checkout: the levels were built in build folders that held their earlier stages. The boundary compare and the hand-off were not run on P25. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder; in it no level is signed off (slice SIGNOFF FAIL on record with setup -28.4 ps open, table SIGNOFF OPEN, top SIGNOFF FAIL). The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -31,22 +31,22 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
 | Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps, hold +4.5 ps, estimate | 98291c1, S22 (runs/atc_slice_routed.rst) |
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps, hold +4.0 ps, estimate | 98291c1, T19 (runs/atc_table_routed.rst) |
-| Top routed setup and hold | 0 ps at sign-off | setup +6.1 ps at SS; func hold +19.0 / +12.2 / +5.1 ps at SS / TT / FF; **shift hold -95.2 ps at SS** (scan inputs into the reset synchronizers, 4 endpoints; 27 at FF); timing checks only, on the partitions' views, estimate | acf7ef3, P22 (runs/atc_top_route.rst) |
-| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL**: setup -11.7 ps at SS (5 endpoints, a reset copy into u_slice3's clock-gate enables), functional hold +19.0 ps at SS and -7.8 ps at FF (2), shift-mode hold -97.5 ps at SS (scan inputs); port registers across partition edges within 90.9 ps at FF, at SS 52.2 to 87.3 ps at three slices, 105.0 ps at u_slice3 and 120.7 ps at the table, estimate | P22, S22, T19 (runs/own_checks.rst) |
+| Top routed setup and hold | 0 ps at sign-off | setup +13.5 ps at SS; hold +12.6 / +11.3 / +1.2 ps at SS / TT / FF in func, +12.6 / +8.3 / +1.2 ps in shift; all met, on the partitions' views, estimate | 0342299, P25 (runs/atc_top_route.rst) |
+| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** on one item: shift-mode hold -1.5 ps at FF (3 endpoints, AXI-Lite write-data inputs); setup +6.9 ps at SS and functional hold +12.6 / +1.2 ps at SS / FF met; port registers across every partition edge within 90.9 ps (SS 56.5 to 77.0 ps, FF 38.0 to 62.9 ps), estimate | P25, S22, T19 (runs/own_checks.rst) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
 | Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 380 / 285 / 230 (5.9%, 4.4%, 3.8% over, S22); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
-| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.19% (VDD), 3.40% (VSS)** with each partition's current at its pin centres (a tool item); IR TOP PASS and IR TOTAL PASS by the project's own checks (last read figures on P19: 1.24% and 1.07%, summed 1.54% and 1.34%) | 3f8ac83, release run R1; P19 |
-| SLVT share | at most 35% | slice 12.6% (S22), table 19.2% (T19); the release run's top passed (figure not read; 3.1% on P14) | S22, T19 (check-slvt); 3f8ac83 release run R1 |
-| Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | run P18, floorplan check |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.18% (VDD)** with each partition's current at its pin centres (a tool item) and **3.45% (VSS)** at a top clock buffer on the row above the keep-out; the project's own check reads VDD 1.23% and **VSS 3.50%** there (IR TOP FAIL), summed 1.50% and **3.76%** (IR TOTAL FAIL) | 0342299, P25 (runs/own_checks.rst) |
+| SLVT share | at most 35% | slice 12.6% (S22), table 19.2% (T19), top 2.7% (P25) | S22, T19, P25 (check-slvt) |
+| Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | P25, floorplan check |
 | Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 | run P18, floorplan check |
 | Aspect ratio | about 1.5:1 | 1.496:1 (457.92 x 306.18 um) | 2204973, run P18 |
 | Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
-| Scan chains | 4 a partition, 24 at the top | flushed on S22 and T19 (SCAN FLUSH PASS, 4 and 4 chains) and on the release run's top (24) | S22, T19; 3f8ac83 release run R1 |
+| Scan chains | 4 a partition, 24 at the top | flushed on S22 and T19 (SCAN FLUSH PASS, 4 and 4 chains) and on P25 with them inside (24) | S22, T19, P25 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation 24 of 24, bench 15 of 15, mutants 90% and 95% among them) | 98291c1, S22 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 98291c1, T19 |
-| Top sign-off | SIGNOFF PASS | P22, timing checks only: **SIGNOFF FAIL**; slack open (shift-mode hold -95.2 ps), clocks failed (port skew 49.6 ps at SS against 45.45 ps), electrical open (1 slew pin, 411.8 ps at a clock gate's SE pin). The last whole run is the release run's: **SIGNOFF FAIL**, 23 checks pass (DRC, LVS, routing, equivalence, crossings, bench, gate simulation among them); failed: levels, record; open: slack, clocks, electrical, IR drop (tool item) | acf7ef3 P22; 3f8ac83 release run R1 |
-| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | on S22: 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF FAIL**, 28 checks pass (frozen, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them), setup +3.0 ps and hold +4.5 ps meet, failed only on a stale pending row since removed; ECO top not run | 1ec8def, E2 (runs/atc_slice_routed.rst) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (slack 30 of 30, electrical, DRC, LVS, equivalence, routing, crossings, bench, gate simulation, mutants, levels on S22's and T19's PASS among them); open: clocks (one port register 46.2 ps from the mean at FF against 45.45 ps) and IR drop (VDD 5.18% at u_table, the tool item; VSS 3.45% at a top clock buffer beside the keep-out, a design miss) | 0342299, P25 (runs/atc_top_route.rst) |
+| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | on S22: 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF PASS**, 29 checks (frozen, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them; setup +3.0 ps, hold +4.5 ps); ECO top on P25 (E3) **SIGNOFF FAIL**, 27 checks pass as the base top's, failed clocks and ir (the base top's two items, before the ECO top had pending rows; open under them when run again) and record (run without `--record`) | 1ec8def, E2; 0342299, E3 (runs/atc_slice_routed.rst, runs/atc_top_route.rst) |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
@@ -54,7 +54,7 @@ Slack and power figures rest on the typical-only fakeram timing views, so they a
 
 Release 1.0 is commit 3f8ac83, the commit of the release run in runs/release.rst: one `make signoff` from a fresh clone with an empty build folder. **No level of that run is signed off**: the slice ends SIGNOFF FAIL (record; open slack -28.4 ps), the table SIGNOFF OPEN with `--record` (slack, clocks, electrical), the top SIGNOFF FAIL (levels, record; open slack, clocks, electrical and the IR tool item), the ECO slice SIGNOFF FAIL (its netlist was not built) and the ECO top gave no verdict; flat timing, the boundary compare and the hand-off failed. Its databases are the release's, as routed, and the build folder of that run was not kept.
 
-The commits after it sign off both partitions outside a release run (S22 and T19, commit 98291c1, SIGNOFF PASS each) and improve the top (P22: setup and functional hold met; shift-mode input hold, port skew and one slew pin open). A release run on the current commit, with `make signoff` now recording each run's figures and building the ECO's netlist, has not been made.
+The commits after it sign off both partitions outside a release run (S22 and T19, commit 98291c1, SIGNOFF PASS each) and bring the top to SIGNOFF OPEN (P25, commit 0342299: all timing met; one register's port skew at FF and the IR drop open). A release run on the current commit has not been made.
 
 ## Using the repository
 
