@@ -298,3 +298,20 @@ cause is read from the location only; the drop map was not traced in this
 pass. P19 read 1.07% for VSS, with no such buffer there. A placement
 blockage of a row or two around the keep-out, or the trunk routed clear of
 it, would be the next change.
+
+Boundary paths on P25
+---------------------
+
+``make boundary-compare FLAT_JOBS=4`` on P25's sign-off folder and the flat
+tables of the flat timing above: the planted cases behave (clean passes;
+far, missing, unparsed and absent rejected), and the comparison fails::
+
+    SS func   setup  2753 paths, views minus flat: median +29.6 ps (-19.2 to +99.7), 2,115 over 10 ps
+              hold   2773 paths: median +24.6 ps (-61.0 to +36.9), 2,530 over 10 ps
+    FF func   setup 1,387 and hold 2,175 pins over 10 ps (largest u_table/fw_rdata[15])
+    BOUNDARY COMPARE FAIL
+
+The top's timing on the partitions' views reads boundary slack about 25 to
+30 ps kinder at the median than flat timing does (P18: +8.2 and +21.3 ps).
+The difference was not traced further than on P18 (the views' ideal
+clock edge at a partition pin against the partition's routed tree).

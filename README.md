@@ -12,7 +12,7 @@ The top routed (run P25, commit 0342299, in runs/atc_top_route.rst): four slices
 
 ## Status
 
-The design is **not signed off** as a whole. Both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). The top on their views (run P25, commit 0342299, a whole sign-off run) ends **SIGNOFF OPEN**: 27 checks pass, slack among them with every setup and hold item met at every corner and mode (setup +13.5 ps at SS, hold +1.2 ps at FF), and DRC, LVS, equivalence, gate simulation and levels; open are port skew (one register 46.2 ps from the mean at FF against 45.45 ps) and IR drop, whose VDD figure is the tool item (each partition's current drawn at its pin centres) while its VSS figure, 3.45% at a top clock buffer on the row above the keep-out, is a design miss that the project's own `make ir-top` confirms (3.50%, IR TOP FAIL). Flat timing across the hierarchy (P25, S22, T19) meets setup and functional hold and every partition edge's skew limit, and fails one item: three AXI-Lite write-data inputs' shift-mode hold at FF by 1.5 ps. The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS) and its slice sign-off (E2) is SIGNOFF PASS with 29 checks; the ECO top on P25 (E3) passes the same 27 checks as the base top and fails on its two items and on `record`. None of these runs comes from one `make signoff` in a clean checkout: the levels were built in build folders that held their earlier stages. The boundary compare and the hand-off were not run on P25. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder; in it no level is signed off (slice SIGNOFF FAIL on record with setup -28.4 ps open, table SIGNOFF OPEN, top SIGNOFF FAIL). The open items are in signoff/pending.
+The design is **not signed off** as a whole. Both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). The top on their views (run P25, commit 0342299, a whole sign-off run) ends **SIGNOFF OPEN**: 27 checks pass, slack among them with every setup and hold item met at every corner and mode (setup +13.5 ps at SS, hold +1.2 ps at FF), and DRC, LVS, equivalence, gate simulation and levels; open are port skew (one register 46.2 ps from the mean at FF against 45.45 ps) and IR drop, whose VDD figure is the tool item (each partition's current drawn at its pin centres) while its VSS figure, 3.45% at a top clock buffer on the row above the keep-out, is a design miss that the project's own `make ir-top` confirms (3.50%, IR TOP FAIL). Flat timing across the hierarchy (P25, S22, T19) meets setup and functional hold and every partition edge's skew limit, and fails one item: three AXI-Lite write-data inputs' shift-mode hold at FF by 1.5 ps. The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS) and its slice sign-off (E2) is SIGNOFF PASS with 29 checks; the ECO top on P25 (E3) passes the same 27 checks as the base top and fails on its two items and on `record`. None of these runs comes from one `make signoff` in a clean checkout: the levels were built in build folders that held their earlier stages. The boundary compare on P25 fails (the views read boundary slack about 25 to 30 ps kinder than flat timing at the median); the hand-off was not run on P25. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder; in it no level is signed off (slice SIGNOFF FAIL on record with setup -28.4 ps open, table SIGNOFF OPEN, top SIGNOFF FAIL). The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -33,7 +33,7 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps, hold +4.0 ps, estimate | 98291c1, T19 (runs/atc_table_routed.rst) |
 | Top routed setup and hold | 0 ps at sign-off | setup +13.5 ps at SS; hold +12.6 / +11.3 / +1.2 ps at SS / TT / FF in func, +12.6 / +8.3 / +1.2 ps in shift; all met, on the partitions' views, estimate | 0342299, P25 (runs/atc_top_route.rst) |
 | Flat timing, whole hierarchy | 0 ps | **FLAT TIMING FAIL** on one item: shift-mode hold -1.5 ps at FF (3 endpoints, AXI-Lite write-data inputs); setup +6.9 ps at SS and functional hold +12.6 / +1.2 ps at SS / FF met; port registers across every partition edge within 90.9 ps (SS 56.5 to 77.0 ps, FF 38.0 to 62.9 ps), estimate | P25, S22, T19 (runs/own_checks.rst) |
-| Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL** in the release run (figures not read); on P18 median +8.2 ps setup, +21.3 ps hold at SS, 2,582 of 2,773 pins over 10 ps | 3f8ac83 release run R1; P18 |
+| Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL**: median +29.6 ps setup, +24.6 ps hold at SS (views minus flat), 2,115 and 2,530 of about 2,770 pins over 10 ps | P25, S22, T19 (runs/own_checks.rst) |
 | Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 380 / 285 / 230 (5.9%, 4.4%, 3.8% over, S22); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.18% (VDD)** with each partition's current at its pin centres (a tool item) and **3.45% (VSS)** at a top clock buffer on the row above the keep-out; the project's own check reads VDD 1.23% and **VSS 3.50%** there (IR TOP FAIL), summed 1.50% and **3.76%** (IR TOTAL FAIL) | 0342299, P25 (runs/own_checks.rst) |
 | SLVT share | at most 35% | slice 12.6% (S22), table 19.2% (T19), top 2.7% (P25) | S22, T19, P25 (check-slvt) |
