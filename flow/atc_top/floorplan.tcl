@@ -31,9 +31,16 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Rows are split at the keep-out so that no tap, endcap or filler can land in it.
+# A row whose edge lies within rail_gap of the keep-out's top or bottom edge
+# is split too: its rail there gets no via from the M5 straps, which pdngen
+# keeps off the keep-out's obstructions. On P25 the VSS rail at 198.720 um,
+# 12 nm above the keep-out's top edge, had no via over the keep-out's 41 um,
+# and a clock buffer and its neighbours on that row read 3.45% of VSS drop
+# in sign-off's ir check; the VDD rail 0.28 um above the edge had its vias.
+set rail_gap [expr {round(0.1 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+  if {[$box yMin] >= $y1 + $rail_gap || [$box yMax] <= $y0 - $rail_gap} continue
   if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
   set site [$row getSite]
   set site_width [$site getWidth]
