@@ -315,3 +315,65 @@ The top's timing on the partitions' views reads boundary slack about 25 to
 30 ps kinder at the median than flat timing does (P18: +8.2 and +21.3 ps).
 The difference was not traced further than on P18 (the views' ideal
 clock edge at a partition pin against the partition's routed tree).
+
+Cause of the boundary gap
+-------------------------
+
+We traced the P25 gap on four pins near their class medians, at SS and FF
+in func, with and without derates, in sessions set up as
+``boundary_views.tcl`` and ``flat_timing.tcl`` set theirs up (slacks within
+0.1 ps of P25's tables). Each partition's models were written again from
+its routed database as ``flow/common/views.tcl`` writes them, with one
+setting changed at a time, and the whole boundary table was run again at SS
+func with every derate removed.
+
+The views are the optimistic side, and flat timing is not pessimistic.
+``write_timing_model`` writes nominal values: the slice and table models
+written with derates, without them and without clock uncertainty are
+byte-identical. At the top, the 5% derates scale the views' clock-to-output
+arcs, but setup and hold constraints are checks and are never derated. An
+input pin's constraint folds in the partition's own tree and its path to the
+register, which flat timing derates on both sides, so the views lose about
+5% of tree plus path in setup and in hold alike.
+
+=======================  =====  ======  ======  =====  ========  ==========  ===========
+Pin (SS func)            Check  Views   Flat    Gap    Derate    Pin slew    Output arc
+=======================  =====  ======  ======  =====  ========  ==========  ===========
+u_slice0/hd_rwd_addr[15] setup  541.5   503.1   +38.4  +27.2     +8.1
+u_slice0/hd_rwd_addr[15] hold   112.8   92.0    +20.8  +26.1     -4.1
+u_table/s1_up_key[11]    setup  479.3   418.3   +61.0  +31.6     +22.0
+u_table/s1_up_key[11]    hold   186.8   177.0   +9.8   +32.7     -17.2
+u_slice0/mc_req_addr[3]  setup  439.5   448.2   -8.7   -0.5      +6.6        -12.8
+u_slice0/mc_req_addr[3]  hold   191.4   166.8   +24.6  -1.3      -6.6        +30.2
+u_table/s1_dn_data[71]   setup  432.1   447.9   -15.8  -0.9      +4.7        -8.5
+u_table/s1_dn_data[71]   hold   187.3   155.6   +31.7  -1.7      -4.7        +26.8
+=======================  =====  ======  ======  =====  ========  ==========  ===========
+
+Slacks and terms are in ps, views minus flat. The remainder (up to 11 ps)
+is the top's last trunk buffer, which drives the partition's whole
+clock-pin capacitance as one lump on the views.
+
+- Derate. Removed from both sides over all pins at SS func, it takes the
+  median gap from +29.6 to +2.0 ps for setup and from +24.6 to +14.9 ps for
+  hold (slice inputs +27 ps, table inputs +32 ps at SS, 15 to 20 ps at FF).
+- Pin slew. ``views.tcl`` writes the models without ``set_driving_cell``,
+  so every constraint is taken at a 0 ps transition, where the top drives
+  the pins at 22 to 90 ps. Written again at the top's slews, the
+  constraints move by exactly the terms above.
+- Output arc. A view has one clock-to-output arc per edge, from the late
+  analysis, which the top's hold check reads as well. Flat timing's early
+  arrival at ``mc_req_addr[3]`` is 17.3 ps before its late one, and the arc
+  stands a further 12 to 14 ps above the partition's own late arrival, for
+  a reason not found (derates, uncertainty and load each left it
+  unchanged).
+
+So the top's sign-off on the views overstates boundary margins: on P25 the
+worst boundary setup, ``u_slice3/rst_n`` at SS, reads +82.0 ps on the views
+and +45.6 ps flat, and the worst boundary hold, ``u_slice1/hd_req_addr[6]``
+at FF, +24.7 ps against +10.8 ps. No boundary path fails in flat timing,
+which stays the judge at the partition edges. The 10 ps limit of the
+comparison cannot be met by views written this way; closing it would need
+views with the partition's OCV at each pin (early and late arcs, or 5% of
+tree plus path as a margin), characterized at the top's pin slews, with an
+early arc of their own for outputs. Only the slew part was tried. Shift mode
+and the all-pin run at FF were not repeated without derates.

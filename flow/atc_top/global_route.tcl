@@ -9,6 +9,15 @@
 # synchronizer's SI pin. The scan enable tree is repaired here, on
 # placement estimates, with scan_en free and then held at 0 again.
 set_propagated_clock [all_clocks]
+
+# SLEW MARGIN
+# The repairs on the global route work to half the slew limit, as the
+# slice's do. On P26, with the stock margin of 20%, a reset copy's buffer
+# drove 99 gates over 35 um and sign-off read 345.5 ps at FF on the routed
+# wires (33 pins over 320 ps), where the global route had estimated it
+# inside the limit.
+set ::env(SLEW_MARGIN) 50
+
 # ORFS sets the dont-use list only after this hook
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -65,6 +65,7 @@ repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 # on the routed wires. Each corner's session repairs the design rules with
 # scan_en free, on the global route's wires, before its hold repair.
 unset_case_analysis [get_ports scan_en]
+set ::env(SLEW_MARGIN) 50                ;# as in global_route.tcl
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
@@ -115,6 +116,39 @@ utl::info FLW 995 [format "hold stage at %s: shift mode before, %d input endpoin
   $::env(CORNERS) [llength $shift_paths] $margin [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 utl::info FLW 994 [format "hold stage at %s: shift mode after, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
+
+# SCAN HOPS
+# A scan hop joins registers far apart in the clock tree, and the clock
+# swaps of the repair on the routed database move them further: on P26 a
+# hop from head 3's walk into head 2's request output station, 96 ps of
+# skew at FF, left at +5.0 ps by the fast session, read -6.3 ps at
+# sign-off after the slow session's swaps. At FF the SI pins alone are
+# repaired to a wider margin; their setup slack is large, and the other
+# endpoints are held out by false paths for this one repair.
+if {$::env(CORNERS) eq "fast"} {
+  set hop_margin [expr {$margin + 15}]
+  set others {}
+  set hops 0
+  foreach end [find_timing_paths -path_delay min -slack_max $hop_margin -group_path_count 20000 -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    if {[string match */SI [get_full_name $endpoint]]} {
+      incr hops
+    } else {
+      lappend others $endpoint
+    }
+  }
+  utl::info FLW 968 [format "hold stage at fast: %d scan hops under %.0f ps" $hops $hop_margin]
+  if {$hops} {
+    if {[llength $others]} {
+      set_false_path -hold -to $others
+    }
+    repair_timing -hold -hold_margin $hop_margin -max_buffer_percent 60
+    if {[llength $others]} {
+      unset_path_exceptions -hold -to $others
+    }
+  }
+  utl::info FLW 967 [format "hold stage at fast: scan hops after, hold %.1f ps" [sta::worst_slack -min]]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$::env(CORNERS).rpt
 check_placement -verbose

@@ -53,6 +53,11 @@
 # slew or gate pass; at the fast corner a data cell swaps slower for hold
 # only with ROUTE_REPAIR_FAST_SETUP_GUARD ps of setup slack through it
 # (default 150), since the slow corner's setup is not loaded there.
+# Each corner session leaves the data cells of its near-critical paths
+# (hold at the fast corner, setup at the slow one, within
+# ROUTE_REPAIR_GUARD_PS, default 15) in a list that the later sessions do
+# not swap: on P26 the slow session's swaps took a scan hop that the fast
+# session had left at +5.0 ps of hold to -6.3 ps at FF in sign-off.
 #
 # Env     ROUTE_REPAIR_STEP          extract, repair or corner
 #         ROUTE_REPAIR_SETUP_MARGIN  ps of setup margin (default 10)
@@ -87,6 +92,28 @@ if {$corner_step && $::env(CORNERS) eq "fast"} {
   set hold_setup_guard [env_or ROUTE_REPAIR_FAST_SETUP_GUARD 150]
 }
 set block [ord::get_db_block]
+
+# CELLS HELD FOR THE OTHER CORNER
+set guard_ps [env_or ROUTE_REPAIR_GUARD_PS 15]
+set ::held_cells [dict create]
+if {!$corner_step} {
+  file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/5_2_repair_held_*.txt]
+} else {
+  foreach held_file [glob -nocomplain $::env(RESULTS_DIR)/5_2_repair_held_*.txt] {
+    if {$held_file eq "$::env(RESULTS_DIR)/5_2_repair_held_$::env(CORNERS).txt"} {
+      continue
+    }
+    set stream [open $held_file]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      dict set ::held_cells $name 1
+    }
+    close $stream
+    utl::info FLW 963 "route repair: [dict size $::held_cells] cells held from swaps by [file tail $held_file]"
+  }
+}
+proc held {inst} {
+  return [dict exists $::held_cells [$inst getName]]
+}
 
 # PARASITICS AND CONSTRAINTS
 # One extraction, read for each corner: the stock final report reads its
@@ -196,7 +223,7 @@ proc swap_pass {kind margin setup_margin hold_margin tried_name} {
       set pin [get_pins [lindex $stage 0]]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set key "$kind [$inst getName]"
-      if {[$inst isDoNotTouch] || [dict exists $tried $key]} {
+      if {[$inst isDoNotTouch] || [dict exists $tried $key] || [held $inst]} {
         continue
       }
       set master [$inst getMaster]
@@ -391,7 +418,7 @@ proc register_clock_iterm {pin_name} {
 proc clock_swap {stage step endpoint property margin setup_margin hold_margin} {
   set master [$stage getMaster]
   set other [vt_master $master $step]
-  if {$other eq ""} {
+  if {$other eq "" || [held $stage]} {
     return 0
   }
   set slack [get_property [pin_or_port $endpoint] $property]
@@ -549,7 +576,7 @@ if {$skew_threshold ne ""} {
       dict set tried $key 1
       set master [$stage getMaster]
       set other [vt_master $master $step]
-      if {$other eq ""} {
+      if {$other eq "" || [held $stage]} {
         continue
       }
       set held [$stage isDoNotTouch]
@@ -674,6 +701,30 @@ if {[llength [$block getInsts]] != [dict size $masters_before]} {
 }
 if {[routed_nets $block] ne $routed_before} {
   utl::error FLW 985 "route repair left a net without its wire"
+}
+
+# NEAR-CRITICAL CELLS FOR THE NEXT SESSIONS
+# The data cells of each path within guard_ps of its limit, registers
+# included. Clock stages are left free: held, they barred the slow
+# session's skew pass on P26's database (55 registers over 38 ps, the
+# largest 67.8 ps, left as they were).
+if {$corner_step} {
+  set kind [expr {$::env(CORNERS) eq "fast" ? "min" : "max"}]
+  set near [dict create]
+  foreach end [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 2000 \
+                 -endpoint_path_count 1 -slack_max $guard_ps] {
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        dict set near [get_full_name $cell] 1
+      }
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/5_2_repair_held_$::env(CORNERS).txt w]
+  puts $stream [join [dict keys $near] "\n"]
+  close $stream
+  utl::info FLW 964 [format "route repair: %d cells on %s paths within %.0f ps held for the next sessions" \
+    [dict size $near] [expr {$kind eq "min" ? "hold" : "setup"}] $guard_ps]
 }
 
 lassign [figures] setup_after tns_after hold_after hold_tns_after
