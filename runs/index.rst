@@ -110,6 +110,8 @@ top    P25   sign-off            0342299      +13.5                +1.2       0 
                                                                                                                      SIGNOFF OPEN, 27 pass; open: clocks, ir
 top    E3    sign-off            0342299      +13.5                +1.2       0         0 / 0            458 x 306   ECO top: P25 with four E2 slices;
                                                                                                                      SIGNOFF FAIL, 27 pass; clocks, ir, record
+top    P26   sign-off (timing)   6d753b0      +12.0                -6.3       0                          458 x 306   row above the keep-out split, VSS 1.55%;
+                                                                                                                     clocks pass; FF slew and one hop; stopped
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

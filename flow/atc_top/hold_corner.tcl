@@ -118,26 +118,49 @@ repair_timing -hold -hold_margin $margin -max_buffer_percent 60
 utl::info FLW 994 [format "hold stage at %s: shift mode after, hold %.1f ps" $::env(CORNERS) [sta::worst_slack -min]]
 
 # SCAN HOPS
-# A scan hop joins registers far apart in the clock tree, and the clock
+# A scan hop can join registers far apart in the clock tree, and the clock
 # swaps of the repair on the routed database move them further: on P26 a
-# hop from head 3's walk into head 2's request output station, 96 ps of
-# skew at FF, left at +5.0 ps by the fast session, read -6.3 ps at
-# sign-off after the slow session's swaps. At FF the SI pins alone are
-# repaired to a wider margin; their setup slack is large, and the other
-# endpoints are held out by false paths for this one repair.
+# hop from head 3's walk into head 2's request output station, captured
+# 96 ps after its launch at FF, left at +5.0 ps by the fast session, read
+# -6.3 ps at sign-off after the slow session's swaps. At FF the SI pins of
+# hops captured more than hop_skew after their launch are repaired to a
+# wider margin; their setup slack is large, and every other endpoint is
+# held out by false paths for this one repair. All 2,906 hops under 25 ps
+# took 2,935 buffers on P27's first attempt, and after their legalization
+# the global route read -91.5 ps of hold at FF on head 3's RwD output
+# stations. The skew is between the registers' mean clock arrivals, the
+# midpoints of early and late: the P26 hop's registers are 17 ps apart so
+# on P27's global route (82 ps from early launch to late capture), and 14
+# of 2,903 hops under 25 ps are more than 10 ps apart.
 if {$::env(CORNERS) eq "fast"} {
   set hop_margin [expr {$margin + 15}]
+  set hop_skew 10.0                      ;# ps
+  set arrival [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set arrival [get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+  }
   set others {}
   set hops 0
   foreach end [find_timing_paths -path_delay min -slack_max $hop_margin -group_path_count 20000 -endpoint_path_count 1] {
     set endpoint [get_property $end endpoint]
+    set skew 0.0
     if {[string match */SI [get_full_name $endpoint]]} {
+      set launch [get_full_name [get_cells -quiet -of_objects [get_property $end startpoint]]]/CLK
+      set capture [get_full_name [get_cells -of_objects $endpoint]]/CLK
+      if {[dict exists $arrival $launch] && [dict exists $arrival $capture]} {
+        set skew [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
+      }
+    }
+    if {$skew > $hop_skew} {
       incr hops
     } else {
       lappend others $endpoint
     }
   }
-  utl::info FLW 968 [format "hold stage at fast: %d scan hops under %.0f ps" $hops $hop_margin]
+  utl::info FLW 968 [format "hold stage at fast: %d scan hops under %.0f ps captured over %.0f ps after launch" \
+    $hops $hop_margin $hop_skew]
   if {$hops} {
     if {[llength $others]} {
       set_false_path -hold -to $others
