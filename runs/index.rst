@@ -112,6 +112,10 @@ top    E3    sign-off            0342299      +13.5                +1.2       0 
                                                                                                                      SIGNOFF FAIL, 27 pass; clocks, ir, record
 top    P26   sign-off (timing)   6d753b0      +12.0                -6.3       0                          458 x 306   row above the keep-out split, VSS 1.55%;
                                                                                                                      clocks pass; FF slew and one hop; stopped
+top    P27   sign-off            uncommitted  +13.6                -4.8       0         0 / 0            458 x 306   38d7051, hop filter at 40 ps; slew margin;
+                                                                                                                     SIGNOFF FAIL, 27 pass: slack; open: ir
+top    E4    sign-off            uncommitted  +13.6                -4.8       0         0 / 0            458 x 306   ECO top: P27 with four E2 slices;
+                                                                                                                     SIGNOFF FAIL, 27 pass: slack; open: ir
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

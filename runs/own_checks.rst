@@ -377,3 +377,59 @@ views with the partition's OCV at each pin (early and late arcs, or 5% of
 tree plus path as a margin), characterized at the top's pin slews, with an
 early arc of their own for outputs. Only the slew part was tried. Shift mode
 and the all-pin run at FF were not repeated without derates.
+
+Flat timing and boundary paths on P27
+-------------------------------------
+
+``make flat-timing`` on P27's sign-off folder with S22 and T19::
+
+    SS func    setup +6.9 ps, hold +9.4 ps
+    SS shift   hold +3.5 ps
+    FF func    hold -4.8 ps, one endpoint: the scan hop from head 3's walk
+               into head 2's request output station, as at the top's sign-off
+    FF shift   hold -4.8 ps, 6 endpoints: that hop, and AXI-Lite inputs into
+               the register block's write-data and read-address registers
+               (axil_wdata[30] -3.2 ps, axil_wdata[28] -2.9 ps, three more
+               within 0.2 ps)
+    FLAT TIMING FAIL
+
+Every partition edge lies within the 90.9 ps limit at both corners (SS 58.2
+to 89.6 ps, u_slice3 the widest; FF 48.3 to 64.3 ps). The AXI-Lite inputs
+were given 10 ps to spare in the hold stage's shift mode for P26, against 5
+on P25, and still miss here by up to 3.2 ps. Flat timing picks its
+reference register among all registers, the partitions' included, and its
+pick sits more than 10 ps later than the top's own at FF; the spare follows
+a difference between two picks, not a path, and was not widened further.
+
+``make boundary-compare`` on the same tables fails as on P25, for the cause
+above (SS func: median +29.3 ps setup and +24.6 ps hold, 2,144 and 2,540
+pins over 10 ps; FF func: +16.9 and +13.8 ps). The planted cases behave.
+
+Top IR drop on P27
+------------------
+
+The keep-out's top row is split since P26, so no cell sits on the VSS rail
+that the straps did not reach. On P27's sign-off folder::
+
+    make ir-top        VDD 1.23% at u_table (441.6, 100.2), VSS 1.09% at u_slice2
+                       (165.0, 84.8), limit 2%: IR TOP PASS
+    make ir-top-fault  missing database, unparsed power, not a database and the
+                       table at ten times its power (VDD 11.80%) rejected
+    make ir-total      VDD 1.50%, VSS 1.35% against 3%: IR TOTAL PASS
+
+Sign-off's own ir check on the same layout still reads 5.18% (VDD) and
+3.42% (VSS), both at partition pin centres, where it draws each partition's
+whole current; its worst top cell is 1.55% (VSS, a register of the south
+input strip), against 3.45% on P25. The ECO hierarchy (E4's sign-off folder,
+E2's slice report) gives the same figures, IR TOP PASS and IR TOTAL PASS;
+``make ir-total`` needed the ECO levels' names passed in
+(``IR_TOP_NAME``, ``IR_SLICE_NAME``), which it now takes.
+
+On P27's final database: ``make scan-flush LEVEL=atc_top`` passes (24
+chains, with S22's and T19's inside), ``make check-slvt`` reads 4.2% SLVT
+of 27,200 standard cells (2.7% on P25; the slew margin's buffers and the
+repair's swaps), the channels lie within 11.83 to 11.93 um, and ``make
+check-floorplan`` passes, the keep-out empty. ``make handoff`` and ``make
+handoff-eco`` collected every level's files on P27 (HANDOFF PASS, HANDOFF
+ECO PASS), the top's views written a corner a session by ``make
+atc_top-views``.

@@ -130,15 +130,18 @@ ir-top-fault:
 IR_SLICE_REPORT ?= $(FLAT_SIGNOFF)/atc_slice/report.json
 IR_TABLE_REPORT ?= $(FLAT_SIGNOFF)/atc_table/report.json
 IR_TOTAL_TOP    ?= signoff
+# The names that the reports must carry; the ECO hierarchy's are atc_top_eco and atc_slice_eco.
+IR_TOP_NAME     ?= atc_top
+IR_SLICE_NAME   ?= atc_slice
 
-ir_total_top = $(if $(filter ir-top,$(IR_TOTAL_TOP)),--top-own atc_top $(IR_TOP_WORK)/drops.json,$(if \
-  $(filter signoff,$(IR_TOTAL_TOP)),--top atc_top $(IR_TOP_REPORT),$(error IR_TOTAL_TOP must be signoff or ir-top)))
+ir_total_top = $(if $(filter ir-top,$(IR_TOTAL_TOP)),--top-own $(IR_TOP_NAME) $(IR_TOP_WORK)/drops.json,$(if \
+  $(filter signoff,$(IR_TOTAL_TOP)),--top $(IR_TOP_NAME) $(IR_TOP_REPORT),$(error IR_TOTAL_TOP must be signoff or ir-top)))
 
 .PHONY: ir-total ir-total-cases ir-total-fault
 
 ir-total:
 	python3 scripts/ir_total.py $(ir_total_top) \
-	  --part atc_slice $(IR_SLICE_REPORT) --part atc_table $(IR_TABLE_REPORT)
+	  --part $(IR_SLICE_NAME) $(IR_SLICE_REPORT) --part atc_table $(IR_TABLE_REPORT)
 
 ir-total-cases:
 	python3 scripts/ir_total.py --top atc_top tests/cases/ir_top.json \

@@ -101,8 +101,8 @@ signoff-eco-own: signoff-eco-top signoff-own
 	  FLAT_SLICE_NETLIST=$(SIGNOFF_OUT)/atc_slice_eco/layout/final.v \
 	  FLAT_SLICE_SPEF='$(SIGNOFF_OUT)/atc_slice_eco/parasitics/{corner}.spef' || failed=1; \
 	$(MAKE) ir-top IR_TOP_SIGNOFF=$(SIGNOFF_OUT)/atc_top_eco IR_TOP_WORK=$(BUILD)/ir_top_eco || failed=1; \
-	$(MAKE) ir-total IR_TOTAL_TOP=ir-top IR_TOP_WORK=$(BUILD)/ir_top_eco \
-	  IR_SLICE_REPORT=$(SIGNOFF_OUT)/atc_slice_eco/report.json || failed=1; \
+	$(MAKE) ir-total IR_TOTAL_TOP=ir-top IR_TOP_WORK=$(BUILD)/ir_top_eco IR_TOP_NAME=atc_top_eco \
+	  IR_SLICE_NAME=atc_slice_eco IR_SLICE_REPORT=$(SIGNOFF_OUT)/atc_slice_eco/report.json || failed=1; \
 	$(MAKE) handoff-eco || failed=1; \
 	exit $$failed)
 

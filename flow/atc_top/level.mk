@@ -7,7 +7,7 @@ TOP_RESULTS := $(call orfs_results,atc_top)
 TOP_PLAN    := $(TOP_WORK)/floorplan/floorplan.mk
 TOP_VIEWS   := $(TOP_WORK)/views/atc_slice_slow.lib
 
-.PHONY: atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-route atc_top-early atc_top-check atc_top-picture atc_top-report \
+.PHONY: atc_top-hold-eco atc_top-plan atc_top-synth atc_top-floorplan atc_top-place atc_top-route atc_top-early atc_top-check atc_top-picture atc_top-report \
   atc_top-congestion
 
 # Threads are fixed for each level, so that a run repeats exactly.
@@ -54,6 +54,12 @@ LEVEL_GRT_STAGE_atc_top = top_hold_stage
 # One-corner sessions of the repair on the routed database, every clock
 # pair timed (route_repair.tcl): FF, then SS.
 ROUTE_REPAIR_CORNERS_atc_top = fast slow
+
+# Delay buffers for the endpoints still under the hold margin at FF on the
+# routed database (hold_eco.tcl), then fill and GDS again
+atc_top-hold-eco:
+	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/atc_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco CORNERS=fast)
+	$(call orfs,atc_top,finish)
 
 # Clock tree, routing, fill and GDS from the placed database
 atc_top-route: $(TOP_PLAN) $(TOP_VIEWS)
