@@ -132,7 +132,6 @@ if {[llength $work]} {
     }
     set stream [open $reroute_file a]
     foreach {line pin} $pins {
-      set pin [string map {\\ {}} $pin]
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
       puts $stream [[$iterm getNet] getName]
