@@ -88,11 +88,13 @@ set_case_analysis 0 [get_ports scan_en]
 # setup left out (func.sdc's 450 ps budget does not apply in shift). The
 # AXI-Lite inputs keep func.sdc's reg_clk budget, whose reference-pin
 # delays OpenSTA can neither replace nor unset, and gain a second, minimum
-# delay from core_clk's reference as shift.sdc gives them, with 10 ps to
+# delay from core_clk's reference as shift.sdc gives them, with 20 ps to
 # spare (their routed wires came out about 20 ps kinder than the estimate).
 # With 5 ps, flat timing on P25 read -1.5 ps at FF on axil_wdata[13], [10]
 # and [9], since it picks its reference among all registers, the
-# partitions' included, where the top's own sign-off read them met.
+# partitions' included, where the top's own sign-off read them met; with
+# 10 ps, flat timing on P27 read -3.2 ps on axil_wdata[30] and -2.9 ps on
+# [28], so they now get 20 ps.
 set core_side [at_mean_arrival core_clk]
 set scan_inputs [get_ports scan_in*]
 set register_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready
@@ -100,7 +102,7 @@ set register_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata
 unset_path_exceptions -from $scan_inputs
 set_false_path -setup -from $scan_inputs
 set_input_delay {*}$core_side -min -20 $scan_inputs
-set_input_delay {*}$core_side -min -10 -add_delay $register_inputs
+set_input_delay {*}$core_side -min -20 -add_delay $register_inputs
 # The head inputs get 10 ps to spare the same way (the delay of the same
 # clock and reference register takes the new minimum): flat timing on P22
 # picked its reference among all registers, partitions' included, and read
