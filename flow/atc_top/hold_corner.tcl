@@ -88,13 +88,17 @@ set_case_analysis 0 [get_ports scan_en]
 # setup left out (func.sdc's 450 ps budget does not apply in shift). The
 # AXI-Lite inputs keep func.sdc's reg_clk budget, whose reference-pin
 # delays OpenSTA can neither replace nor unset, and gain a second, minimum
-# delay from core_clk's reference as shift.sdc gives them, with 20 ps to
-# spare (their routed wires came out about 20 ps kinder than the estimate).
+# delay from core_clk's reference as shift.sdc gives them, with 30 ps to
+# spare (on P25 their routed wires came out about 20 ps kinder than the
+# estimate).
 # With 5 ps, flat timing on P25 read -1.5 ps at FF on axil_wdata[13], [10]
 # and [9], since it picks its reference among all registers, the
 # partitions' included, where the top's own sign-off read them met; with
 # 10 ps, flat timing on P27 read -3.2 ps on axil_wdata[30] and -2.9 ps on
-# [28], so they now get 20 ps.
+# [28]; with 20 ps, which the global route's estimate left at 30 ps or
+# more with the margin, P28's sign-off read +11.8 ps on axil_araddr[0] at
+# FF and flat timing -0.1 ps (its reference 11.9 ps earlier), so they now
+# get 30 ps.
 set core_side [at_mean_arrival core_clk]
 set scan_inputs [get_ports scan_in*]
 set register_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready
@@ -102,7 +106,7 @@ set register_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata
 unset_path_exceptions -from $scan_inputs
 set_false_path -setup -from $scan_inputs
 set_input_delay {*}$core_side -min -20 $scan_inputs
-set_input_delay {*}$core_side -min -20 -add_delay $register_inputs
+set_input_delay {*}$core_side -min -30 -add_delay $register_inputs
 # The head inputs get 10 ps to spare the same way (the delay of the same
 # clock and reference register takes the new minimum): flat timing on P22
 # picked its reference among all registers, partitions' included, and read
