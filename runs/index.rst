@@ -116,6 +116,10 @@ top    P27   sign-off            uncommitted  +13.6                -4.8       0 
                                                                                                                      SIGNOFF FAIL, 27 pass: slack; open: ir
 top    E4    sign-off            uncommitted  +13.6                -4.8       0         0 / 0            458 x 306   ECO top: P27 with four E2 slices;
                                                                                                                      SIGNOFF FAIL, 27 pass: slack; open: ir
+top    P28   sign-off            094f2ae      +13.1                +4.6       0         0 / 0            458 x 306   hop filter at 10 ps (13 hops), AXI-Lite
+                                                                                                                     spare 20 ps; SIGNOFF OPEN, 28 pass; open: ir
+top    E5    sign-off            094f2ae      +13.1                +4.6       0         0 / 0            458 x 306   ECO top: P28 with four E2 slices;
+                                                                                                                     SIGNOFF OPEN, 28 pass; open: ir
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -433,3 +433,41 @@ check-floorplan`` passes, the keep-out empty. ``make handoff`` and ``make
 handoff-eco`` collected every level's files on P27 (HANDOFF PASS, HANDOFF
 ECO PASS), the top's views written a corner a session by ``make
 atc_top-views``.
+
+Project checks on P28 and E5
+----------------------------
+
+``make flat-timing`` on P28's sign-off folder with S22 and T19::
+
+    SS func    setup +6.9 ps, hold +8.7 ps
+    SS shift   hold +1.3 ps (axil_araddr[0])
+    FF func    hold +4.5 ps (inside the slices); the scan hop met
+    FF shift   hold -0.08 ps, one endpoint: axil_araddr[0] into the register
+               block's read-address register (axil_araddr[3] 0.00 ps,
+               axil_wdata[5] +1.8 ps)
+    FLAT TIMING FAIL
+
+The top's own sign-off read that endpoint at +11.8 ps: the hold stage gave
+the AXI-Lite inputs 20 ps to spare from core_clk's reference in shift mode,
+the routed wires and the repair on the routed database took about 18 ps of
+the 30 ps or more that the global route's estimate showed, and flat
+timing's reference
+lies 11.9 ps earlier than the top's. The spare is 30 ps from commit
+4348573 (P29). Every partition edge lies within the 90.9 ps limit at both
+corners (SS 58.0 to 89.6 ps, FF 47.6 to 64.0 ps).
+
+On the ECO hierarchy (E5's sign-off folder with E2's slice): FLAT TIMING
+PASS, setup +7.0 ps, SS hold +4.9 ps (shift), FF hold +0.6 ps (shift, the
+same input), edges within 90.1 ps.
+
+``make boundary-compare``: BOUNDARY COMPARE FAIL as before (SS func median
++29.4 ps setup and +24.6 ps hold, 2,141 and 2,540 of about 2,770 pins over
+10 ps), for the cause above; its planted cases behave.
+
+``make ir-top`` VDD 1.23%, VSS 1.09% (IR TOP PASS), ``make ir-top-fault``
+rejects its four faults, ``make ir-total IR_TOTAL_TOP=ir-top`` 1.50% and
+1.35% (IR TOTAL PASS); the same on E5 with E2. ``make scan-flush
+LEVEL=atc_top`` passes (24 chains), SLVT 4.1% of 27,261 standard cells,
+channels 11.83 to 11.93 um, ``make check-floorplan`` and ``make
+check-clock-budget`` pass, and ``make atc_top-views handoff handoff-eco``
+gives HANDOFF PASS and HANDOFF ECO PASS.

@@ -45,9 +45,12 @@ signoff-slice: signoff-slice-route
 signoff-table: signoff-table-route
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/atc_table.toml -j 2 --out $(SIGNOFF_OUT)/atc_table)
 
-# The top's check 'levels' reads the partitions' verdicts.
+# The top's check 'levels' reads the partitions' verdicts. The top's runs
+# take 7 checks at a time (-j), which sets only how many run side by side:
+# about 50 minutes each on P28 beside each other; the release run's top
+# step took 2 h 24 min at 4 beside other steps.
 signoff-top: signoff-top-route signoff-slice signoff-table
-	$(call signoff_step,$(SIGNOFF_RUN) signoff/atc_top.toml -j 4 --out $(SIGNOFF_OUT)/atc_top)
+	$(call signoff_step,$(SIGNOFF_RUN) signoff/atc_top.toml -j 7 --out $(SIGNOFF_OUT)/atc_top)
 
 # PROJECT CHECKS
 # The slice's floorplan check judges the plan: its utilization target and
@@ -88,10 +91,10 @@ signoff-eco-layout: signoff-slice-route
 	$(call signoff_step,$(MAKE) eco-synth && $(MAKE) eco-layout && $(MAKE) eco-moves)
 
 signoff-eco-slice: signoff-eco-layout
-	$(call signoff_step,$(SIGNOFF_RUN) signoff/atc_slice_eco.toml -j 2 --out $(SIGNOFF_OUT)/atc_slice_eco)
+	$(call signoff_step,$(SIGNOFF_RUN) signoff/atc_slice_eco.toml -j 4 --out $(SIGNOFF_OUT)/atc_slice_eco)
 
 signoff-eco-top: signoff-eco-layout signoff-top-route signoff-eco-slice signoff-table
-	$(call signoff_step,$(MAKE) eco-top-gds && $(SIGNOFF_RUN) signoff/atc_top_eco.toml -j 4 --out $(SIGNOFF_OUT)/atc_top_eco)
+	$(call signoff_step,$(MAKE) eco-top-gds && $(SIGNOFF_RUN) signoff/atc_top_eco.toml -j 7 --out $(SIGNOFF_OUT)/atc_top_eco)
 
 signoff-eco-own: signoff-eco-top signoff-own
 	$(call signoff_step,failed=0; \
