@@ -466,3 +466,15 @@ row is removed (commit 38484dd). ``signoff run signoff/atc_slice_eco.toml
 --only slack -j 4`` after its removal: ``PASS slack``, setup +3.0 ps and
 hold +4.5 ps (SIGNOFF PARTIAL, since only that check ran). A whole ECO
 sign-off run after the removal was not made.
+
+The ECO's route at six threads
+------------------------------
+
+``flow/atc_slice/eco.tcl`` on S22 ran again at 6 threads (the make rule's
+command with ``NUM_CORES=6``, in a scratch work folder), beside the top's
+detailed route. Its router took the same seven passes with the same
+markers as E2's at 3 threads (536, 522, 522, 8, 2, 2, 0) in 52 minutes,
+and the DEF files written from the two databases differ in no line. So
+the ECO's layout does not depend on its thread count between 3 and 6, and
+``make eco-layout`` now runs at 6 (scripts/eco.mk), which shortens the
+longest chain of ``make signoff`` (slice, ECO, ECO sign-offs).

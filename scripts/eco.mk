@@ -152,8 +152,12 @@ ECO_ORFS_RTL     := $(addprefix $(ECO_SRC)/rtl/,atc_pkg.sv atc_clock_gate.sv atc
 
 .PHONY: eco-synth eco-layout eco-views eco-moves eco-moves-case
 
-# The main flow keeps the other cores.
-eco-synth eco-layout eco-views $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds: ORFS_THREADS = 3
+# Six threads, the slice's own count. The ECO's route gives the same
+# database at 3 and at 6 threads: on S22, E2 (3 threads) and a run at 6
+# wrote DEF files that differ in no line, after the same markers in each of
+# the router's seven passes (536, 522, 522, 8, 2, 2, 0), and the run at 6
+# took its route in 52 minutes beside the top's detailed route.
+eco-synth eco-layout eco-views $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds: ORFS_THREADS = 6
 
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied flow/atc_slice/config.mk flow/common/settings.mk
 	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_ORFS_RTL)' do-yosys-canonicalize do-yosys)
