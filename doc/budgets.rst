@@ -146,11 +146,11 @@ the judge at the boundaries: a top register and the partition register that
 it faces must arrive within 10% of the period (90.9 ps) in all four slice
 placements, at SS and at FF.
 
-Flat timing on the top run P28 with the slice S22 and the table T19
+Flat timing on the top run P29 with the slice S22 and the table T19
 (``make flat-timing``, runs/own_checks.rst) reads every edge within that
-limit in all four slice placements: at SS from 58.0 ps (u_slice2) to 89.6
-ps (u_slice3), at FF from 47.6 ps (u_slice3) to 64.0 ps (u_slice1); on the
-ECO hierarchy (E5 with the ECO slice E2) within 90.1 ps. ``make
+limit in all four slice placements: at SS from 58.0 ps (u_slice2) to 89.8
+ps (u_slice3), at FF from 47.8 ps (u_slice3) to 65.3 ps (u_slice1); on the
+ECO hierarchy (E6 with the ECO slice E2) within 90.2 ps. ``make
 check-clock-budget`` finds the mean port-register arrival of S22 and T19
 within each partition's budget at every corner. These figures
 rest on the typical-only SRAM views and are estimates.

@@ -120,6 +120,10 @@ top    P28   sign-off            094f2ae      +13.1                +4.6       0 
                                                                                                                      spare 20 ps; SIGNOFF OPEN, 28 pass; open: ir
 top    E5    sign-off            094f2ae      +13.1                +4.6       0         0 / 0            458 x 306   ECO top: P28 with four E2 slices;
                                                                                                                      SIGNOFF OPEN, 28 pass; open: ir
+top    P29   sign-off            4348573      +13.4                +5.1       0         0 / 0            458 x 306   AXI-Lite spare 30 ps; SIGNOFF OPEN, 28
+                                                                                                                     pass; open: ir; flat timing passes
+top    E6    sign-off            4348573      +13.4                +5.1       0         0 / 0            458 x 306   ECO top: P29 with four E2 slices;
+                                                                                                                     SIGNOFF OPEN, 28 pass; open: ir
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -471,3 +471,33 @@ LEVEL=atc_top`` passes (24 chains), SLVT 4.1% of 27,261 standard cells,
 channels 11.83 to 11.93 um, ``make check-floorplan`` and ``make
 check-clock-budget`` pass, and ``make atc_top-views handoff handoff-eco``
 gives HANDOFF PASS and HANDOFF ECO PASS.
+
+Project checks on P29 and E6
+----------------------------
+
+``make flat-timing`` on P29's sign-off folder with S22 and T19, the AXI-Lite
+inputs' spare at 30 ps::
+
+    SS func    setup +6.9 ps, hold +8.9 ps
+    SS shift   hold +8.9 ps (the AXI-Lite inputs from +11.2 ps)
+    FF func    hold +4.5 ps (inside the slices)
+    FF shift   hold +4.6 ps (axil_wdata[16] +4.7 ps, axil_araddr[0] no
+               longer among the worst)
+    FLAT TIMING PASS
+
+Every partition edge lies within the 90.9 ps limit in all four slice
+placements (SS 58.0 ps at u_slice2 to 89.8 ps at u_slice3, FF 47.8 to 65.3
+ps). On the ECO hierarchy (E6's sign-off folder with E2's slice): FLAT
+TIMING PASS, setup +7.0 ps, hold +4.5 ps at FF, edges within 90.2 ps.
+
+``make boundary-compare``: BOUNDARY COMPARE FAIL as before (SS func median
++29.4 ps setup and +24.6 ps hold, 2,142 and 2,544 pins over 10 ps), for
+the cause above; its planted cases behave.
+
+``make ir-top`` VDD 1.23%, VSS 1.09% (IR TOP PASS), ``make ir-top-fault``
+rejects its four faults, ``make ir-total IR_TOTAL_TOP=ir-top`` 1.50% and
+1.35% (IR TOTAL PASS); the same on E6 with E2. ``make scan-flush
+LEVEL=atc_top`` passes (24 chains), SLVT 4.1% of 27,312 standard cells,
+channels 11.83 to 11.92 um, ``make check-floorplan`` and ``make
+check-clock-budget`` pass, and ``make atc_top-views handoff handoff-eco``
+gives HANDOFF PASS and HANDOFF ECO PASS.
