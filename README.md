@@ -66,7 +66,7 @@ The commits after it sign off both partitions outside a release run (S22 and T19
 | `make atc_slice-place`, `make atc_table-place` | a partition through detailed placement; `make atc_slice-views` writes its views for the top |
 | `make atc_top-place`, `make atc_top-route` | the top through detailed placement or to GDS, from the partitions' views |
 | `make check-floorplan`, `make scan-flush`, `make four-state`, `make flat-timing`, `make boundary-compare`, `make check-clock-budget`, `make ir-top`, `make ir-total` | the project's own checks, each with a planted fault that it must catch |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on each (with `--record`, one run at a time, so runs/signoff.csv takes the run's figures), the write-disable ECO, the project's own checks and the hand-off views of the base and the ECO (`make handoff`, `make handoff-eco`), steps side by side (`SIGNOFF_JOBS`, default 3); about 8 hours or more from an empty build folder on 15 cores; failed steps are listed in build/signoff/failed.txt |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on each (with `--record`, one run at a time, so runs/signoff.csv takes the run's figures), the write-disable ECO, the project's own checks and the hand-off views of the base and the ECO (`make handoff`, `make handoff-eco`), steps side by side (`SIGNOFF_JOBS`, default 3); the release run on 3f8ac83 had not ended after 8 h 47 min from an empty build folder on 15 cores (runs/release.rst); the ECO layout now runs at 6 threads and the two top sign-offs at 7 checks each, side by side, which should take about 1.5 h off its longest chain (an estimate, not yet seen in a release run); failed steps are listed in build/signoff/failed.txt |
 | `make eco-src`, `make eco-bench`, `make eco-bench-base` | the write-disable ECO's patched copy, its benches, and its new tests on the base RTL, which must fail |
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
