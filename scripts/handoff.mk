@@ -13,7 +13,9 @@ HANDOFF_ECO = $(BUILD)/handoff_eco
 
 .PHONY: handoff handoff-eco atc_top-views
 
-# The top's own views, one corner a session, like the partitions'
+# The top's own views, one corner a session, like the partitions'. handoff
+# and handoff-eco read them but do not make them: run atc_top-views first,
+# in a make of its own when -j is given.
 atc_top-views: $(call orfs_results,atc_top)/6_final.gds
 	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/atc_top/handoff_views)
 	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/atc_top/handoff_views)

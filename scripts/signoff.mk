@@ -57,6 +57,9 @@ signoff-top: signoff-top-route signoff-slice signoff-table
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/atc_top.toml -j 7 --out $(SIGNOFF_OUT)/atc_top)
 
 # PROJECT CHECKS
+# The hand-off reads the top's views, so it runs in a make of its own after
+# atc_top-views: under make signoff's -j the two targets of one make ran side
+# by side, and the release run's hand-off found the views not yet written.
 # The slice's floorplan check judges the plan: its utilization target and
 # its spare share count the placed cells, before the tree and the repairs
 # add theirs, so it reads the placed database. On S22's final database it
@@ -79,7 +82,7 @@ signoff-own: signoff-top
 	$(MAKE) boundary-compare || failed=1; \
 	$(MAKE) ir-top ir-top-fault || failed=1; \
 	$(MAKE) ir-total IR_TOTAL_TOP=ir-top || failed=1; \
-	$(MAKE) atc_top-views handoff || failed=1; \
+	$(MAKE) atc_top-views && $(MAKE) handoff || failed=1; \
 	exit $$failed)
 
 # WRITE-DISABLE ECO
