@@ -152,5 +152,10 @@ limit in all four slice placements: at SS from 58.0 ps (u_slice2) to 89.8
 ps (u_slice3), at FF from 47.8 ps (u_slice3) to 65.3 ps (u_slice1); on the
 ECO hierarchy (E6 with the ECO slice E2) within 90.2 ps. ``make
 check-clock-budget`` finds the mean port-register arrival of S22 and T19
-within each partition's budget at every corner. These figures
+within each partition's budget at every corner. The release run of
+Release 1.0 (R2, runs/release.rst), which rebuilt every level from an
+empty build folder, read the same: flat timing edges at SS from 58.0 to
+89.8 ps and at FF from 47.8 to 65.3 ps (the ECO hierarchy within 90.2 ps),
+and CLOCK BUDGET PASS with the slice at 402.4 / 297.5 / 238.8 ps and the
+table at 540.3 / 404.3 / 329.0 ps at SS / TT / FF. These figures
 rest on the typical-only SRAM views and are estimates.

@@ -98,13 +98,13 @@ top    P21   global route        bacf61c                                      GR
                                                                                                                      its buffers overflowed; stopped
 top    P22   sign-off (timing)   acf7ef3      +6.1                 -95.2      0         0                458 x 306   trunks aim at routed offsets, clock stage
                                                                                                                      swaps; func hold met; shift hold, port skew
-slice  E2    sign-off            1ec8def      +3.0                 +4.5                0 / 0            209.5 x 82  write-disable ECO on S22, 100% unmoved;
+slice  E2    sign-off            1ec8def      +3.0                 +4.5                 0 / 0            209.5 x 82  write-disable ECO on S22, 100% unmoved;
                                                                                                                      SIGNOFF FAIL, 28 pass: a stale pending row
 top    P23   global route        5c54d0e                                                                 458 x 306   shift-mode input hold in the hold stage;
                                                                                                                      stopped on an input delay it cannot replace
 top    P24   sign-off (timing)   2ebf187      +14.4                -10.4      0         0                458 x 306   shift hold with scan_en low, skew pass,
                                                                                                                      new offsets; one reg_clk hold miss, FF skew
-slice  E2    sign-off            1ec8def      +3.0                 +4.5                0 / 0            209.5 x 82  run again after the row's removal:
+slice  E2    sign-off            1ec8def      +3.0                 +4.5                 0 / 0            209.5 x 82  run again after the row's removal:
                                                                                                                      SIGNOFF PASS, 29 checks
 top    P25   sign-off            0342299      +13.5                +1.2       0         0 / 0            458 x 306   P24 with one-corner repair sessions;
                                                                                                                      SIGNOFF OPEN, 27 pass; open: clocks, ir
@@ -124,10 +124,20 @@ top    P29   sign-off            4348573      +13.4                +5.1       0 
                                                                                                                      pass; open: ir; flat timing passes
 top    E6    sign-off            4348573      +13.4                +5.1       0         0 / 0            458 x 306   ECO top: P29 with four E2 slices;
                                                                                                                      SIGNOFF OPEN, 28 pass; open: ir
+table  R2    sign-off            7529644      +10.0     0          +3.8       0         0 / 0    71.4%   228 x 107   release run 1.0 from an empty build folder;
+                                                                                                                     T19's routing; SIGNOFF PASS, 27 pass
+slice  R2    sign-off            7529644      +3.5      0          +7.2       0         0 / 0    71.5%   209.5 x 82  release run 1.0; S22's routing; SIGNOFF PASS,
+                                                                                                                     27 pass
+slice  R2E   sign-off            7529644      +3.0                 +7.2                 0 / 0            209.5 x 82  ECO on the release slice, 100% unmoved;
+                                                                                                                     SIGNOFF PASS, 28 pass
+top    R2    sign-off            7529644      +13.4                +5.1       0         0 / 0            458 x 306   release run 1.0; P29's layout; SIGNOFF OPEN,
+                                                                                                                     27 pass; open: ir; flat timing passes
+top    R2E   sign-off            7529644      +13.4                +5.1       0         0 / 0            458 x 306   ECO top on R2 with four R2E slices;
+                                                                                                                     SIGNOFF OPEN, 27 pass; open: ir
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
-they stood. R1 is the release run (``release.rst``). T9's DRC gives the router's markers, then the kit deck's.
+they stood. R1 is the first release run and R2 the release run of Release 1.0 (both in ``release.rst``). T9's DRC gives the router's markers, then the kit deck's.
 Records: ``atc_slice_trial.rst``, ``atc_slice_routed.rst``,
 ``atc_table_trial.rst``, ``atc_table_routed.rst``, ``atc_top_trial.rst``,
 ``atc_top_placed.rst`` (where P3, P6 and P7 are runs 3, 6 and 7).

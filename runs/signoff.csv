@@ -7,9 +7,9 @@ atc_slice,core_area_um2,16572.2
 atc_slice,die_area_um2,17197.4
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,1
-atc_slice,hold_slack_ns,0.004543
+atc_slice,hold_slack_ns,0.007238
 atc_slice,period_ns,0.909
-atc_slice,power_mw,38.6915
+atc_slice,power_mw,38.6904
 atc_slice,setup_slack_ns,0.003463
 atc_slice,synth_cells,33571
 atc_slice,timed_endpoints,28667
@@ -22,9 +22,9 @@ atc_slice_eco,core_area_um2,16572.2
 atc_slice_eco,die_area_um2,17197.4
 atc_slice_eco,excepted_endpoints,0
 atc_slice_eco,exceptions,1
-atc_slice_eco,hold_slack_ns,0.00454
+atc_slice_eco,hold_slack_ns,0.007239
 atc_slice_eco,period_ns,0.909
-atc_slice_eco,power_mw,38.6942
+atc_slice_eco,power_mw,38.6931
 atc_slice_eco,setup_slack_ns,0.00297
 atc_slice_eco,synth_cells,33681
 atc_slice_eco,timed_endpoints,28667
@@ -35,9 +35,9 @@ atc_table,core_area_um2,24464.8
 atc_table,die_area_um2,25193.3
 atc_table,excepted_endpoints,0
 atc_table,exceptions,1
-atc_table,hold_slack_ns,0.003986
+atc_table,hold_slack_ns,0.003848
 atc_table,period_ns,0.909
-atc_table,power_mw,78.9669
+atc_table,power_mw,78.9666
 atc_table,setup_slack_ns,0.010027
 atc_table,synth_cells,22645
 atc_table,timed_endpoints,33317
@@ -52,7 +52,7 @@ atc_top,exceptions,10
 atc_top,hold_slack_ns,0.005145
 atc_top,max_delays_ns,0.909
 atc_top,period_ns,0.909
-atc_top,power_mw,245.385
+atc_top,power_mw,245.38
 atc_top,setup_slack_ns,0.013355
 atc_top,synth_cells,11251
 atc_top,timed_endpoints,18647
@@ -67,7 +67,7 @@ atc_top_eco,exceptions,10
 atc_top_eco,hold_slack_ns,0.005145
 atc_top_eco,max_delays_ns,0.909
 atc_top_eco,period_ns,0.909
-atc_top_eco,power_mw,245.41
+atc_top_eco,power_mw,245.405
 atc_top_eco,setup_slack_ns,0.013355
 atc_top_eco,synth_cells,11251
 atc_top_eco,timed_endpoints,18647

@@ -8,11 +8,11 @@ Firmware writes the tables and releases media over AXI4-Lite, and a release clea
 
 ![atc_top routed](runs/atc_top_routed.png)
 
-The top routed (run P29, commit 4348573, in runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S22) and runs/atc_table_routed.png (run T18, whose layout T19 keeps).
+The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/release.rst; drawn from that run's database, the picture is the same file as run P29's, runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S22, whose routing R2 repeats) and runs/atc_table_routed.png (run T18, whose layout T19 keeps and R2 repeats).
 
 ## Status
 
-The design is **not signed off** as a whole. Both partitions end **SIGNOFF PASS**: the slice (run S22, 28 checks) and the table (run T19, 28 checks), on commit 98291c1's flow (runs/atc_slice_routed.rst, runs/atc_table_routed.rst). The top on their views (run P29, commit 4348573, a whole sign-off run) ends **SIGNOFF OPEN**: 28 checks pass, slack (setup +13.4 ps, hold +5.1 ps), clocks, electrical, DRC, LVS, equivalence, gate simulation and levels among them, and only the IR drop stays open, on the tool item (the check draws each partition's whole current at its pin centres: VDD 5.18%, VSS 3.42%), while the top's own cells read at most 1.55% and the project's own `make ir-top` passes (VDD 1.23%, VSS 1.09%). Flat timing across the hierarchy (P29, S22, T19) passes (**FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +4.5 ps at FF, every partition edge within the 90.9 ps skew limit in all four slice placements). The write-disable ECO on S22 moved none of the slice's 84,547 placed instances (ECO MOVES PASS) and its slice sign-off (E2) is SIGNOFF PASS with 29 checks; the ECO top on P29 (E6) ends as the base top, SIGNOFF OPEN with 28 checks passing and IR open on the tool item, and flat timing on the ECO hierarchy passes. The hand-off views of the base and the ECO were collected on P29 (HANDOFF PASS, HANDOFF ECO PASS). The boundary compare fails, and its cause is traced: the partitions' timing views carry no OCV, no pin slew and a single late output arc, so the top's timing on them reads boundary slack about 25 to 30 ps kinder than flat timing at the median (runs/own_checks.rst). None of these runs comes from one `make signoff` in a clean checkout: the levels were built in build folders that held their earlier stages. The release run (runs/release.rst) is one `make signoff` on commit 3f8ac83 from a fresh clone with an empty build folder; in it no level is signed off (slice SIGNOFF FAIL on record with setup -28.4 ps open, table SIGNOFF OPEN, top SIGNOFF FAIL). The open items are in signoff/pending.
+The design is **not signed off** as a whole: the top ends SIGNOFF OPEN on one item, the sign-off command's IR drop, which is a tool item. Release 1.0 is commit 7529644, and its release run (run R2, runs/release.rst) is one `make signoff` from a fresh clone with an empty build folder, 5 h 6 min on 15 cores. In it the slice and the table each end **SIGNOFF PASS** (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record are N/A), and so does the slice with the write-disable ECO (**SIGNOFF PASS**, 28 checks, `frozen` with 0 changes; ECO MOVES PASS, 100.00% of 84,547 placed instances unmoved). The top on their views ends **SIGNOFF OPEN**: 27 checks pass, slack (setup +13.4 ps, hold +5.1 ps), clocks, electrical, DRC, LVS, equivalence, gate simulation and levels among them, and only the IR drop stays open, on the tool item (the check draws each partition's whole current at its pin centres: VDD 5.18%, VSS 3.42%), while the top's own cells read at most 1.55% (on P27 to P29, whose layout R2 repeats) and the project's own `make ir-top` passes (VDD 1.23%, VSS 1.09%; summed with a partition's own, 1.50% and 1.35% against 3%). The ECO top ends the same, SIGNOFF OPEN on that item alone. Flat timing across the hierarchy passes (**FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF, every partition edge within the 90.9 ps skew limit in all four slice placements), and so do the scan flush, the four-state check, the floorplan, channels, SLVT and clock-budget checks. Two project checks fail in that run: the boundary compare, for its traced cause (the partitions' timing views carry no OCV, no pin slew and a single late output arc, so the top's timing on them reads boundary slack about 25 to 30 ps kinder than flat timing at the median; runs/own_checks.rst), and the hand-off, because make signoff ran the collection beside the writing of the top's views (fixed in the commit after the release; `make handoff` on that run's build folder afterwards gave HANDOFF PASS, outside the run). On the ECO hierarchy (the top with four ECO slices) flat timing, the top's own IR drop, the summed IR drop and the ECO hand-off pass. The open items are in signoff/pending.
 
 RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
@@ -24,37 +24,37 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 (also at MISS_ENTRIES 16 and 32) | top bench `test=workload` in the P18 sign-off run |
-| Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice | P18 and S19 sign-off runs |
-| Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8 | S19 |
-| Table cells (plan) | 19,000 | 22,645 synthesized | T15 |
-| Top cells (plan) | 12,000 | 11,251 synthesized | P18 |
-| Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps, hold +4.5 ps, estimate | 98291c1, S22 (runs/atc_slice_routed.rst) |
-| Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps, hold +4.0 ps, estimate | 98291c1, T19 (runs/atc_table_routed.rst) |
-| Top routed setup and hold | 0 ps at sign-off | setup +13.4 ps at SS; hold +5.1 ps at FF, +6.5 ps at TT, +8.8 ps at SS; on the partitions' views, estimate | 4348573, P29 (runs/atc_top_route.rst) |
-| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +4.5 ps at FF (func and shift); port registers across every partition edge within 89.8 ps (SS 58.0 to 89.8 ps, FF 47.8 to 65.3 ps), estimate; on the ECO hierarchy FLAT TIMING PASS (edges within 90.2 ps) | P29, S22, T19; E6, E2 (runs/own_checks.rst) |
-| Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL**: median +29.4 ps setup, +24.6 ps hold at SS (views minus flat), 2,142 and 2,544 of about 2,770 pins over 10 ps; cause: the views carry no OCV, no pin slew and one late output arc | P29, S22, T19 (runs/own_checks.rst) |
-| Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 402 / 297 / 239 at SS / TT / FF (S22, the budget follows S22's tree; against S18's 380 / 285 / 230 it stood 5.9%, 4.4%, 3.8% over); table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (T19) | S22, T19 |
-| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.18% (VDD)** and **3.42% (VSS)**, both at partition pin centres where the check draws each partition's whole current (the tool item), the top's own cells at most 1.55%; the project's own check IR TOP PASS (VDD 1.23%, VSS 1.09%), summed 1.50% and 1.35% (IR TOTAL PASS), the same on the ECO hierarchy | P29, E6 (runs/own_checks.rst) |
-| SLVT share | at most 35% | slice 12.6% (S22), table 19.2% (T19), top 4.1% (P29) | S22, T19, P29 (check-slvt) |
-| Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.87 um corridors | P29, floorplan check |
-| Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 | run P18, floorplan check |
-| Aspect ratio | about 1.5:1 | 1.496:1 (457.92 x 306.18 um) | 2204973, run P18 |
-| Spare cells | about 1% of the slice, at both rights checks | 360 (0.94% of 38,286 cells), 103 and 101 within 20 um of the two checks | bfa7815, run S19, floorplan check |
-| Scan chains | 4 a partition, 24 at the top | flushed on S22 and T19 (SCAN FLUSH PASS, 4 and 4 chains) and on P29 with them inside (24) | S22, T19, P29 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95% (one survivor is an inverted header-gate clock, which no port shows) | S19 |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation 24 of 24, bench 15 of 15, mutants 90% and 95% among them) | 98291c1, S22 |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 98291c1, T19 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 checks pass (slack, clocks 16 of 16, electrical, DRC, LVS, equivalence, routing, crossings, bench, gate simulation, mutants, levels on S22's and T19's PASS among them); open: IR drop (the tool item) | 4348573, P29 (runs/atc_top_route.rst) |
-| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | on S22: 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF PASS**, 29 checks (frozen, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them; setup +3.0 ps, hold +4.5 ps); ECO top on P29 (E6) **SIGNOFF OPEN**, 28 checks pass as the base top's, open IR (the tool item) | 1ec8def, E2; 4348573, E6 (runs/atc_slice_routed.rst, runs/atc_top_route.rst) |
+| Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 (also at MISS_ENTRIES 16 and 32 in the P18 sign-off run) | top bench `test=workload`, 7529644, R2 (runs/release.rst) |
+| Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice | 7529644, R2 (runs/release.rst) |
+| Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8; 40,959 placed | 7529644, R2 (runs/release.rst) |
+| Table cells (plan) | 19,000 | 22,645 synthesized; 28,053 placed | 7529644, R2 (runs/release.rst) |
+| Top cells (plan) | 12,000 | 11,251 synthesized; 27,312 placed | 7529644, R2 (runs/release.rst) |
+| Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps at SS, hold +7.2 ps at FF, estimate (S22's routing, whose hold read +4.5 ps) | 7529644, R2 (runs/release.rst) |
+| Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps at SS, hold +3.8 ps at FF, estimate (T19's routing, whose hold read +4.0 ps) | 7529644, R2 (runs/release.rst) |
+| Top routed setup and hold | 0 ps at sign-off | setup +13.4 ps at SS; hold +5.1 ps at FF, +6.5 ps at TT, +8.8 ps at SS; on the partitions' views, estimate (P29's layout) | 7529644, R2 (runs/release.rst) |
+| Flat timing, whole hierarchy | 0 ps | **FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF (func and shift); port registers across every partition edge within 89.8 ps (SS 58.0 to 89.8 ps, FF 47.8 to 65.3 ps), estimate; on the ECO hierarchy FLAT TIMING PASS (edges within 90.2 ps) | 7529644, R2 (runs/release.rst) |
+| Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL**: median +29.4 ps setup, +24.6 ps hold at SS (views minus flat), 2,142 and 2,544 of 2,793 pins over 10 ps; cause: the views carry no OCV, no pin slew and one late output arc | 7529644, R2 (runs/release.rst); cause in runs/own_checks.rst |
+| Partition insertion delay | within 6% of the budget | slice 402.4 / 297.5 / 238.8 ps against 402 / 297 / 239 at SS / TT / FF; table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (CLOCK BUDGET PASS) | 7529644, R2 (runs/release.rst) |
+| IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.18% (VDD)** and **3.42% (VSS)**, both at partition pin centres where the check draws each partition's whole current (the tool item), the top's own cells at most 1.55% (P27 to P29); the project's own check IR TOP PASS (VDD 1.23%, VSS 1.09%), summed 1.50% and 1.35% (IR TOTAL PASS), the same on the ECO hierarchy | 7529644, R2 (runs/release.rst) |
+| SLVT share | at most 35% | slice 12.6%, table 19.2%, top 4.1% (check-slvt) | 7529644, R2 (runs/release.rst) |
+| Top channels | at most 12 um | 11.86 um rows, 11.83 to 11.93 um corridors, keep-out channel and east strips (floorplan check) | 7529644, R2 (runs/release.rst) |
+| Keep-out | 40 x 30 um at 40% / 60%, empty on M1 to M7 | empty, blocked on M1 to M7 (floorplan check) | 7529644, R2 (runs/release.rst) |
+| Aspect ratio | about 1.5:1 | 1.496:1 (457.92 x 306.18 um) | 7529644, R2 (runs/release.rst) |
+| Spare cells | about 1% of the slice, at both rights checks | 360 (1.03% of 35,036 placed cells), 103 and 101 within 20 um of the two checks (floorplan check) | 7529644, R2 (runs/release.rst) |
+| Scan chains | 4 a partition, 24 at the top | SCAN FLUSH PASS on the slice (4 chains), the table (4) and the top with both inside (24) | 7529644, R2 (runs/release.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95%, table 100% and 95%, top 96.7% and 80% (one slice survivor is an inverted header-gate clock, which no port shows) | 7529644, R2 (runs/release.rst) |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation, bench, mutants among them) | 7529644, R2 (runs/release.rst) |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 7529644, R2 (runs/release.rst) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, crossings, bench, gate simulation, mutants, levels on R2's slice and table PASS among them); open: IR drop (the tool item) | 7529644, R2 (runs/release.rst) |
+| Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF PASS**, 28 checks (frozen with 0 changes, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them; setup +3.0 ps, hold +7.2 ps); ECO top **SIGNOFF OPEN**, 27 checks pass as the base top's, open IR (the tool item) | 7529644, R2 (runs/release.rst) |
 
 Slack and power figures rest on the typical-only fakeram timing views, so they are estimates. MISS_ENTRIES is 8, the lowest allowed, because trial synthesis gave 32,318 slice cells at 8 entries, 40,667 at 16 and 55,160 at 32 against the planned 23,000.
 
 ## Release 1.0
 
-Release 1.0 is commit 3f8ac83, the commit of the release run in runs/release.rst: one `make signoff` from a fresh clone with an empty build folder. **No level of that run is signed off**: the slice ends SIGNOFF FAIL (record; open slack -28.4 ps), the table SIGNOFF OPEN with `--record` (slack, clocks, electrical), the top SIGNOFF FAIL (levels, record; open slack, clocks, electrical and the IR tool item), the ECO slice SIGNOFF FAIL (its netlist was not built) and the ECO top gave no verdict; flat timing, the boundary compare and the hand-off failed. Its databases are the release's, as routed, and the build folder of that run was not kept.
+Release 1.0 is commit 7529644. Its release run (R2, runs/release.rst) is one `make signoff` in a fresh clone of that commit with an empty build folder, started 2026-12-25T08:24:57Z and ended 2026-12-25T13:31:10Z (5 h 6 min on 15 cores). Signed off (SIGNOFF PASS) in that run: atc_slice, atc_table and the write-disable ECO slice. **Not signed off**: atc_top and the ECO top, SIGNOFF OPEN on the sign-off command's IR drop alone, a tool item (signoff/pending), for which the project's `make ir-top` and `make ir-total` stand in and pass. Of the project's own checks, flat timing, the summed IR drop, scan flush, four-state, floorplan, channels, SLVT and clock budget pass on the base hierarchy and on the ECO hierarchy; the boundary compare fails for its recorded cause, and the hand-off step failed on the order in which make signoff ran it (`make handoff` by itself on the same build folder afterwards gave HANDOFF PASS; the fix is in the commit after the release, and no release run has run it). The release's databases are those of that run, as routed; its build folder is not part of the repository, and `make signoff` rebuilds it from the commit.
 
-The commits after it sign off both partitions outside a release run (S22 and T19, commit 98291c1, SIGNOFF PASS each) and bring the top to 28 passing checks with flat timing met (P29: SIGNOFF OPEN, only the IR tool item open). A release run on the current commit has not been made.
+The first release run, on commit 3f8ac83, signed off no level; it is kept in runs/release.rst as run R1.
 
 ## Using the repository
 
@@ -66,7 +66,7 @@ The commits after it sign off both partitions outside a release run (S22 and T19
 | `make atc_slice-place`, `make atc_table-place` | a partition through detailed placement; `make atc_slice-views` writes its views for the top |
 | `make atc_top-place`, `make atc_top-route` | the top through detailed placement or to GDS, from the partitions' views |
 | `make check-floorplan`, `make scan-flush`, `make four-state`, `make flat-timing`, `make boundary-compare`, `make check-clock-budget`, `make ir-top`, `make ir-total` | the project's own checks, each with a planted fault that it must catch |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on each (with `--record`, one run at a time, so runs/signoff.csv takes the run's figures), the write-disable ECO, the project's own checks and the hand-off views of the base and the ECO (`make handoff`, `make handoff-eco`), steps side by side (`SIGNOFF_JOBS`, default 3); the release run on 3f8ac83 had not ended after 8 h 47 min from an empty build folder on 15 cores (runs/release.rst); the ECO layout now runs at 6 threads and the two top sign-offs at 7 checks each, side by side, which should take about 1.5 h off its longest chain (an estimate, not yet seen in a release run); failed steps are listed in build/signoff/failed.txt |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on each (with `--record`, so runs/signoff.csv takes the run's figures), the write-disable ECO, the project's own checks and the hand-off views of the base and the ECO (`make handoff`, `make handoff-eco`), steps side by side (`SIGNOFF_JOBS`, default 3); the release run of Release 1.0 took 5 h 6 min from an empty build folder on 15 cores (runs/release.rst); failed steps are listed in build/signoff/failed.txt |
 | `make eco-src`, `make eco-bench`, `make eco-bench-base` | the write-disable ECO's patched copy, its benches, and its new tests on the base RTL, which must fail |
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
