@@ -23,7 +23,9 @@
       "+test=order",
       "+test=storm",
       "+test=sweep",
-      "+test=correct"
+      "+test=correct",
+      "+test=stale",
+      "+test=starve"
     ]
   },
   "spec": "doc/specification.rst",

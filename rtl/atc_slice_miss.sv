@@ -71,6 +71,7 @@ module atc_slice_miss
   logic [1:0]           status       [MISS_ENTRIES];
   logic [2:0]           used         [MISS_ENTRIES];   // slots taken since the entry opened
   logic [1:0]           slot_state   [MISS_ENTRIES][SLOTS];
+  logic                 slot_late    [MISS_ENTRIES][SLOTS];  // parked after the entry's walk was issued
   logic                 slot_channel [MISS_ENTRIES][SLOTS];
   logic [HEADER_W-1:0]  slot_header  [MISS_ENTRIES][SLOTS];
 
@@ -179,11 +180,18 @@ module atc_slice_miss
   // between the channels when both want to. The other one, or one that finds no room,
   // bounces. A fresh miss that parks on a replaying entry makes it walk again.
   //
+  // A channel bounced for want of an entry or slot is owed the next one. Until it parks
+  // or opens, the other channel may not open the last free entry, and it wins the turn.
+  // When both are owed, the one owed first goes first. Without this, a channel whose
+  // queue rewinds after a bounce can miss every freed entry while the other streams misses.
+  //
   // A replay leaves only when no older header of its channel is left in the entry,
   // because an older replay that missed may be parked there for the next walk.
   // Otherwise it parks again without a walk. A failed replay leaves with the status
   // it was staged with, since the entry's own status changes if it walks again while
-  // the replay is in flight.
+  // the replay is in flight. A failed replay of a header that parked after the entry's
+  // walk was issued makes the entry walk again instead, because that walk may have read
+  // the table before the header was accepted.
   logic [1:0] fresh;
   logic [1:0] replay;
   logic [1:0] match_any;
@@ -197,6 +205,13 @@ module atc_slice_miss
   logic [1:0] write;
   logic       writer;                              // channel that parks or opens
   logic       rwd_first;                           // RwD wins the next conflict
+  logic [1:0] owed;                                // bounced for want of an entry or slot
+  logic       owed_rwd_first;                      // RwD was owed first, when both are
+  logic       turn_rwd;                            // RwD has the turn
+  logic       free_two;                            // two entries or more are free
+  logic [1:0] open_ok;
+  logic [1:0] starved;
+  logic [1:0] decide_late;
   logic [1:0] rewalk;                              // a fresh miss joins a replaying entry
   logic [1:0] replay_entry_ok;
   logic [1:0] replay_behind;                       // an older header of the channel is still in the entry
@@ -215,7 +230,9 @@ module atc_slice_miss
                                && (!match_replaying[channel] || match_pending[channel] || !decide_hit[channel]);
       need_open[channel]       = fresh[channel] && !match_any[channel] && !decide_hit[channel];
       want[channel]            = need_park[channel] || need_open[channel];
-      room[channel]            = need_park[channel] ? match_room[channel] : free_any;
+      open_ok[channel]         = free_any && (free_two || !owed[1 - channel]
+                                              || (owed[channel] && turn_rwd == 1'(channel)));
+      room[channel]            = need_park[channel] ? match_room[channel] : open_ok[channel];
 
       rewalk[channel]          = need_park[channel] && match_replaying[channel] && !match_pending[channel];
 
@@ -228,28 +245,51 @@ module atc_slice_miss
                                     && 2'(slot) < decide_slot[channel]);
         end
       end
+      decide_late[channel]     = 1'b0;
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          decide_late[channel] = decide_late[channel]
+                               | (decide_one_hot[channel][entry] && slot_late[entry][slot]
+                                  && decide_slot[channel] == 2'(slot));
+        end
+      end
       replay_out[channel]      = replay[channel] && replay_entry_ok[channel] && !replay_behind[channel]
-                               && (decide_failed[channel] || decide_hit[channel]);
+                               && ((decide_failed[channel] && !decide_late[channel]) || decide_hit[channel]);
       replay_revert[channel]   = replay[channel] && replay_entry_ok[channel] && !replay_behind[channel]
-                               && !decide_failed[channel] && !decide_hit[channel];
+                               && (!decide_failed[channel] || decide_late[channel]) && !decide_hit[channel];
     end
 
-    writer   = want[1] && (!want[0] || rwd_first);
+    writer   = want[1] && (!want[0] || turn_rwd);
     write[0] = want[0] && !writer && room[0];
     write[1] = want[1] && writer && room[1];
 
     for (int channel = 0; channel < 2; channel++) begin
       bounce[channel]     = want[channel] && !write[channel];
+      starved[channel]    = want[channel] && writer == 1'(channel) && !room[channel];
       out_enable[channel] = replay_out[channel]
                           || (fresh[channel] && !need_park[channel] && !need_open[channel]);
     end
   end
 
+  // TURN
+  assign free_two = (~entry_valid & ~free_first) != '0;
+  assign turn_rwd = owed == 2'b11 ? owed_rwd_first : owed == 2'b00 ? rwd_first : owed[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rwd_first <= 1'b0;
-    end else if (want == 2'b11) begin
-      rwd_first <= !rwd_first;
+      rwd_first      <= 1'b0;
+      owed           <= 2'b00;
+      owed_rwd_first <= 1'b0;
+    end else begin
+      if (want == 2'b11) rwd_first <= !rwd_first;
+      for (int channel = 0; channel < 2; channel++) begin
+        if (starved[channel]) begin
+          owed[channel] <= 1'b1;
+        end else if (fresh[channel] && !bounce[channel]) begin
+          owed[channel] <= 1'b0;
+        end
+      end
+      if (owed != 2'b11) owed_rwd_first <= owed[1];
     end
   end
 
@@ -371,6 +411,7 @@ module atc_slice_miss
   logic [MISS_ENTRIES-1:0] control_enable;
   logic [1:0]              state_next      [MISS_ENTRIES];
   logic [1:0]              slot_state_next [MISS_ENTRIES][SLOTS];
+  logic                    slot_late_next  [MISS_ENTRIES][SLOTS];
   logic [SLOTS-1:0]        slot_write      [MISS_ENTRIES];
 
   always_comb begin
@@ -411,6 +452,16 @@ module atc_slice_miss
         busy = busy || slot_state_next[entry][slot] == PARKED || slot_state_next[entry][slot] == ISSUED;
       end
 
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_late_next[entry][slot] = slot_late[entry][slot];
+        if (walk_issue && walk_grant[entry] && slot_state[entry][slot] == PARKED) begin
+          slot_late_next[entry][slot] = 1'b0;
+        end
+        if (slot_write[entry][slot]) begin
+          slot_late_next[entry][slot] = state[entry] != WAIT_WALK && state_next[entry] != WAIT_WALK;
+        end
+      end
+
       close[entry]          = entry_valid[entry] && state_next[entry] == REPLAYING && !busy;
       control_enable[entry] = write_here[entry] || close[entry]
                            || state_next[entry] != state[entry]
@@ -444,6 +495,7 @@ module atc_slice_miss
     logic [1:0]           stored_status;
     logic [2:0]           stored_used;
     logic [1:0]           stored_slot_state   [SLOTS];
+    logic                 stored_slot_late    [SLOTS];
     logic                 stored_slot_channel [SLOTS];
     logic [GRANULE_W-1:0] stored_key;
 
@@ -456,6 +508,7 @@ module atc_slice_miss
         stored_used   <= 3'd0;
         for (int slot = 0; slot < SLOTS; slot++) begin
           stored_slot_state[slot]   <= EMPTY;
+          stored_slot_late[slot]    <= 1'b0;
           stored_slot_channel[slot] <= 1'b0;
         end
       end else begin
@@ -468,6 +521,7 @@ module atc_slice_miss
         if (fill_done && fill_one_hot[entry]) stored_status <= fill_status;
         for (int slot = 0; slot < SLOTS; slot++) begin
           stored_slot_state[slot] <= slot_state_next[entry][slot];
+          stored_slot_late[slot]  <= slot_late_next[entry][slot];
           if (slot_write[entry][slot]) stored_slot_channel[slot] <= writer;
         end
       end
@@ -504,6 +558,7 @@ module atc_slice_miss
     assign key[entry]         = stored_key;
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       assign slot_state[entry][slot]   = stored_slot_state[slot];
+      assign slot_late[entry][slot]    = stored_slot_late[slot];
       assign slot_channel[entry][slot] = stored_slot_channel[slot];
     end
 

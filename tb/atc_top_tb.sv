@@ -1503,6 +1503,268 @@ module atc_top_tb;
     run_script("counters");
   endtask
 
+  // DIRECT HEADERS AND LISTS
+  function automatic logic [191:0] header_record(logic [51:0] address, logic [1:0] status, logic [45:0] media,
+                                                 logic [1:0] other_status, logic [45:0] other_media);
+    logic [191:0] record = '0;
+    record[51:0]    = address;
+    record[57:56]   = status;
+    record[103:58]  = media;
+    record[105:104] = other_status;
+    record[151:106] = other_media;
+    record[191:188] = 4'd1;
+    return record;
+  endfunction
+
+  function automatic logic [191:0] exact_record(logic [51:0] address, logic [1:0] status, logic [45:0] media);
+    return header_record(address, status, media, status, media);
+  endfunction
+
+  function automatic logic [127:0] extent_data(logic [30:0] first, logic [30:0] last, logic [24:0] base);
+    logic [127:0] data = '0;
+    data[30:0]  = first;
+    data[61:31] = last;
+    data[86:62] = base;
+    data[87]    = 1'b1;
+    data[88]    = 1'b1;
+    data[102]   = 1'b1;
+    return data;
+  endfunction
+
+  // one header on one channel, left to leave in its own time
+  task automatic offer(int channel, logic [191:0] record);
+    stream_mem[channel * STREAM_DEPTH] = record;
+    stream_length[channel] = 1;
+    drive_loop[channel]    = 1'b0;
+    drive_sent[channel]    = 0;
+    drive_limit[channel]   = 1;
+    gap_permille[channel]  = 0;
+    drive_on[channel]      = 1'b1;
+  endtask
+
+  // group 0 of a host: entries 0 to 7, then its index word, unused entries and keys empty
+  task automatic program_group(logic [1:0] host, logic [127:0] entries [8]);
+    for (int index = 0; index < 8; index++) table_command(3'd0, host, 9'(index), entries[index], 1'b0);
+    for (int group = 0; group < 8; group++) begin
+      table_command(3'd1, host, 9'(group), group == 0 ? {97'd0, entries[0][30:0]} : {97'd0, 31'h7FFF_FFFF}, 1'b0);
+    end
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] status;
+    longint      start = cycle;
+    do begin
+      read_value(REG_STATUS, status);
+      if (cycle - start > BUSY_TIMEOUT) begin
+        fail($sformatf("STATUS never showed %s", what));
+        finish_bench();
+      end
+    end while ((status & mask) != expected);
+  endtask
+
+  // STALE WALK ANSWERS
+  // Headers R0 and W0 share an entry whose walk answers unmapped. A release scan then keeps
+  // W0 parked while firmware maps the granule under walk-hold, and a third header W1 to the
+  // granule is taken before the scan ends. W1 must wait for a walk of its own and leave ok.
+  task automatic stale_after_scan(int channel, int delay, int number, inout int reached);
+    logic [30:0]  granule;
+    logic [51:0]  address;
+    logic [45:0]  media;
+    logic [127:0] entry;
+    longint       taken;
+    longint       release_written;
+    bit           overlap;
+    granule = 31'h1035 + 31'(number * 'h200);
+    address = {granule, 21'h3};
+    media   = {25'h1234, 21'h3};
+    entry   = extent_data(granule, granule, 25'h1234);
+
+    // The release, the hold and the entry share staging words 1 to 3, so that only STAGE0 is
+    // written inside the scan. Its first value gives the hold its set bit and the release a first
+    // media granule (0x20001) above every base in use, and STAGE1 puts the last one above that.
+    stage({entry[127:32], 32'h0002_0001});
+
+    offer(0, header_record(address, 2'd2, 46'd0, 2'd0, media));
+    offer(1, header_record(address, 2'd2, 46'd0, 2'd0, media));
+    wait_sent();
+    taken = accept_log[0][0];
+    if (accept_log[1][0] != taken) fail("R0 and W0 were not taken in one cycle");
+    wait_cycles(delay);
+
+    // release, hold, entry
+    release_written = cycle;
+    write_expect(REG_COMMAND, command_word(3'd4, 2'd0, 9'd0), RESP_OKAY);
+    wait_status(32'h1, 32'h0, "the release taken");
+    write_expect(REG_COMMAND, command_word(3'd3, 2'd0, 9'd0), RESP_OKAY);
+    wait_status(32'h11, 32'h10, "the walk-hold of host 0");
+    write_expect(REG_STAGE0, entry[31:0], RESP_OKAY);
+    write_expect(REG_COMMAND, command_word(3'd0, 2'd0, 9'd1), RESP_OKAY);
+    wait_status(32'h1, 32'h0, "the entry written");
+
+    offer(channel, exact_record(address, 2'd0, media));
+    wait_sent();
+    overlap = outstanding[0] + outstanding[1] > 1;
+    if (overlap) reached++;
+    $display("stale scan %s delay %0d: R0 and W0 taken at %0d, release at %0d, W1 taken at %0d, %0d of them in flight",
+             channel_name(channel), delay, taken, release_written, accept_log[channel][0],
+             outstanding[0] + outstanding[1] - 1);
+
+    wait_cycles(100);
+    table_command(3'd3, 2'd0, 9'd0, 128'd0, 1'b0);
+    wait_release(100);
+    drain();
+  endtask
+
+  // Header H0 walks while slot 0 of host 3's level-1 keys is invalid. The slot is then made
+  // valid, and H1 to the same granule, taken after the write completed, must leave ok.
+  task automatic stale_level1(int channel, int delay, inout int reached);
+    logic [51:0] address;
+    logic [45:0] media;
+    longint      taken;
+    bit          overlap;
+    address = {31'h131E, 21'h2};
+    media   = {25'h531E, 21'h2};
+    stage({96'd0, 32'h8000_1000});
+
+    offer(channel, header_record(address, 2'd2, 46'd0, 2'd0, media));
+    wait_sent();
+    taken = accept_log[channel][0];
+    wait_cycles(delay);
+    write_expect(REG_COMMAND, command_word(3'd2, 2'd3, 9'd0), RESP_OKAY);
+    wait_status(32'h1, 32'h0, "the level-1 key written");
+
+    offer(channel, exact_record(address, 2'd0, media));
+    wait_sent();
+    overlap = outstanding[channel] > 1;
+    if (overlap) reached++;
+    $display("stale level-1 %s delay %0d: H0 taken at %0d, H1 at %0d, %0d of H0 in flight", channel_name(channel),
+             delay, taken, accept_log[channel][0], outstanding[channel] - 1);
+    drain();
+
+    // slot 0 invalid again and the extent out of the cache
+    table_command(3'd2, 2'd3, 9'd0, {96'd0, 32'h0000_1000}, 1'b0);
+    release_interval({25'h533F, 25'h5300}, 101);
+  endtask
+
+  task automatic test_stale();
+    logic [127:0] entries [8];
+    int           reached;
+    int           number;
+    watchdog_cycles = 120000;
+
+    // host 0 maps [0x100, 0x1FF] alone, so granule 0x1035 and its neighbors are unmapped
+    for (int index = 0; index < 8; index++) entries[index] = '0;
+    entries[0] = extent_data(31'h100, 31'h1FF, 25'h100);
+    program_group(2'd0, entries);
+    table_command(3'd2, 2'd0, 9'd0, {96'd0, 32'h8000_0100}, 1'b0);
+
+    // host 3 holds [0x1300, 0x133F] as extent 3, with level-1 slot 0 left invalid
+    for (int index = 0; index < 4; index++) begin
+      entries[index] = extent_data(31'h1000 + 31'(index * 'h100), 31'h103F + 31'(index * 'h100),
+                                   25'h5000 + 25'(index * 'h100));
+    end
+    program_group(2'd3, entries);
+
+    // a walk answer reused across a release scan, one new granule per run
+    reached = 0;
+    number  = 0;
+    for (int channel = 1; channel >= 0; channel--) begin
+      for (int delay = 0; delay < 10; delay++) begin
+        stale_after_scan(channel, delay, number, reached);
+        number++;
+      end
+    end
+    if (reached == 0) fail("R0 and W0 had always left before W1 was taken, so no run reached the release scan case");
+
+    // a walk answer reused across a level-1 write
+    reached = 0;
+    for (int channel = 6; channel < 8; channel++) begin
+      for (int delay = 0; delay < 12; delay++) stale_level1(channel, delay, reached);
+    end
+    if (reached == 0) fail("H0 had always left before H1 was taken, so no run reached the level-1 case");
+  endtask
+
+  // MISS FAIRNESS
+  // Streams with both channels missing alike, or with found fills, wait at most 260 cycles.
+  // The bound is about twice that, enough for a sent-back header to see a few entries close,
+  // while a starved header waits for the whole stream.
+  localparam int STARVE_BOUND  = 500;
+  localparam int STARVE_CYCLES = 5000;
+
+  bit watching_waits = 1'b0;
+  int longest_wait [2];
+
+  always @(posedge core_clk) begin
+    if (watching_waits) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (pending_valid[channel][slot]) begin
+            int waited;
+            waited = int'(cycle - pending_accept[channel][slot]);
+            if (waited > longest_wait[channel]) longest_wait[channel] = waited;
+            if (waited > STARVE_BOUND) begin
+              fail($sformatf("%s tag %h host address %h accepted at %0d has waited %0d cycles, over %0d",
+                             channel_name(channel), pending_tag[channel][slot], pending_record[channel][slot][51:0],
+                             pending_accept[channel][slot], waited, STARVE_BOUND));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Head 0 only. One channel misses on a new unmapped granule every cycle, and the other
+  // walks a cached extent five granules at a time, so it misses once in each 1 GB region.
+  task automatic starve_stream(int hit_channel, logic [30:0] first, logic [24:0] base);
+    int     miss_channel;
+    longint taken [2];
+    miss_channel = 1 - hit_channel;
+    for (int position = 0; position < STREAM_DEPTH; position++) begin
+      logic [30:0] granule;
+      logic [20:0] offset;
+      offset  = 21'(position * 'h40);
+      granule = 31'h1000 + 31'(position);
+      stream_mem[miss_channel * STREAM_DEPTH + position] = exact_record({granule, offset}, 2'd2, 46'd0);
+      granule = first + 31'(5 * position);
+      stream_mem[hit_channel * STREAM_DEPTH + position] =
+        exact_record({granule, offset}, 2'd0, {base + 25'(granule - first), offset});
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      stream_length[channel] = STREAM_DEPTH;
+      drive_loop[channel]    = 1'b1;
+      drive_sent[channel]    = 0;
+      drive_limit[channel]   = 1 << 30;
+      gap_permille[channel]  = 0;
+      longest_wait[channel]  = 0;
+      taken[channel]         = accepted_total[channel];
+      drive_on[channel]      = 1'b1;
+    end
+    watching_waits = 1'b1;
+    wait_cycles(STARVE_CYCLES);
+    stop_drivers();
+    drain();
+    watching_waits = 1'b0;
+    for (int channel = 0; channel < 2; channel++) begin
+      $display("starve, hits on %s: %s took %0d headers, longest wait %0d cycles", channel_name(hit_channel),
+               channel_name(channel), accepted_total[channel] - taken[channel], longest_wait[channel]);
+    end
+  endtask
+
+  task automatic test_starve();
+    logic [127:0] entries [8];
+    watchdog_cycles = 60000;
+
+    // two read-write extents of 20 regions each, in sets 0 to 19 and 20 to 39
+    for (int index = 0; index < 8; index++) entries[index] = '0;
+    entries[0] = extent_data(31'h4_0000, 31'h4_27FF, 25'h1_0000);
+    entries[1] = extent_data(31'h4_2800, 31'h4_4FFF, 25'h2_0000);
+    program_group(2'd0, entries);
+    table_command(3'd2, 2'd0, 9'd0, {96'd0, 32'h8004_0000}, 1'b0);
+
+    starve_stream(1, 31'h4_0000, 25'h1_0000);
+    starve_stream(0, 31'h4_2800, 25'h2_0000);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1522,6 +1784,8 @@ module atc_top_tb;
       "storm":      test_storm();
       "sweep":      test_sweep();
       "correct":    test_correct();
+      "stale":      test_stale();
+      "starve":     test_starve();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d cycles, headers accepted %0d", test_name, cycle,

@@ -33,7 +33,7 @@ $(BENCH_TOP)/%/obj/bench: $(BENCH_TOP_RTL) $(BENCH_TOP_FILES) $(BENCH_TOP_MODELS
 
 bench-top-build: $(BENCH_TOP)/default/obj/bench $(foreach size,$(BENCH_TOP_VARIANTS),$(BENCH_TOP)/$(size)/obj/bench)
 
-# Every run of design.json's bench, then the workload and the miss storm at MISS_ENTRIES 16 and 32 (the design itself uses 8).
+# Every run of design.json's bench, then the workload, the miss storm and the stale-answer and starvation runs at MISS_ENTRIES 16 and 32 (the design itself uses 8).
 # A run that prints no BENCH PASS fails the target.
 bench-top: bench-top-build
 	@runs="$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')"; \
@@ -54,6 +54,8 @@ bench-top: bench-top-build
 	for size in $(BENCH_TOP_VARIANTS); do \
 	  run_one $$size "+test=workload" || failed=1; \
 	  run_one $$size "+test=storm" || failed=1; \
+	  run_one $$size "+test=stale" || failed=1; \
+	  run_one $$size "+test=starve" || failed=1; \
 	done; \
 	exit $$failed
 
