@@ -189,7 +189,9 @@ These stand in the RTL as it is and are not fixed, W-1 aside.
   on a set with an unseen bad way.
 - W-2, DR-3 is resolved as one entry but not in one cycle. The second header
   is sent back and rewinds its channel's queue, which costs that channel a
-  few cycles.
+  few cycles. A header sent back for want of an entry or slot waits for an
+  entry to free, and its channel is owed that entry, so the wait does not
+  grow with the other channel's traffic.
 - W-3, slots are not reused before the entry closes. An entry takes at most
   four headers in its life, so a granule that keeps missing sends more
   headers back than four reusable slots would.

@@ -40,6 +40,7 @@ the last position that holds a data bit.
 
 The media address of a host address ``A`` in extent ``E`` is
 ``{E.base + (A[51:21] - E.first), A[20:0]}``, truncated to 46 bits.
+An extent's media range must not pass the top of the media space, so ``base + last - first`` must be at most 0x1FFFFFF.
 
 Status codes
 ------------
@@ -276,7 +277,8 @@ op     Name              Effect
                          and the table sets bit 31 to the XOR of bits 30:0 (read-modify-write)
 2      write level-1     level-1 key ``fw_index[2:0]`` gets ``fw_data[30:0]`` and its valid bit ``fw_data[31]``
 3      set hold          walk-hold bit of the host gets ``fw_data[0]``
-4      release           release the media interval in ``fw_data[49:0]``, as on the down channel
+4      release           release the media interval in ``fw_data[49:0]``, as on the down channel,
+                         with the first granule ``fw_data[24:0]`` at most the last ``fw_data[49:25]``
 5      read entry        ``fw_rdata`` gets the stored 128 bits of the entry, uncorrected
 6      read index key    ``fw_rdata[31:0]`` gets the stored 32-bit key of the group, bits 127:32 zero
 7      (none)            refused
@@ -381,7 +383,8 @@ Cycle  Register                   Level
 8      output register            top
 =====  =========================  ==========
 
-A hit taken at a head port in cycle ``t`` leaves on the media port with ``m<h>_*_valid`` high in cycle ``t + 8``.
+A hit taken at a head port in cycle ``t`` leaves on the media port with ``m<h>_*_valid`` high in cycle ``t + 8``,
+provided that no fill, replay, release scan or send-back takes its cycles at the slice.
 While ``m<h>_*_valid`` is low, the other media outputs hold the values of the last header, or zero after a core reset.
 
 The walk channels pass one top station in each direction, so ``up_*``, ``up_ack`` and ``dn_*`` each arrive one cycle after they leave.
@@ -433,6 +436,7 @@ shortest core reset at the partitions                      32
 register block enters reset after assertion                3
 AXI4-Lite ready outputs low after assertion                2 or 3
 register block leaves reset after release                  3
+``reg_clk_phase`` first low after release, then toggles    3
 AXI4-Lite ready outputs rise after release                 5
 =========================================================  ===========
 
@@ -440,6 +444,7 @@ A core reset alone has these effects:
 
 * the slices, the table and the top's stations and command state are reset, and the head ``ready`` outputs are low,
 * an access to a register marked core completes with SLVERR and no effect, and the other registers stay accessible,
+* ``IRQ_STATUS``, ``RDATA`` and ``cmd_error`` are cleared, so ``irq`` falls,
 * ``STATUS`` reads zero in bits 7:0 and one in bit 8,
 * ``reg_clk``, ``reg_clk_phase``, ``CONTROL`` and the staging registers are not affected.
 
@@ -458,11 +463,13 @@ Register access
 The slave holds one write and one read at a time.
 The write address and write data may arrive in either order or together.
 The write takes effect one register cycle after both have been taken and the previous response has completed, and ``axil_bvalid`` rises in the same cycle.
+A write to a core register (``IRQ_STATUS`` or ``COMMAND``) reaches the core domain at the following register clock edge, so ``irq`` follows an ``IRQ_STATUS`` write one register cycle later than a ``CONTROL`` write.
 The read is sampled one register cycle after its address has been taken and the previous read response has completed.
 A read whose address is taken in or after the cycle of a write's response handshake returns the value after that write, for core registers as well.
 A read whose address is taken earlier may return the value before or after the write.
 Every access to an address not in the register map, including one that is not a multiple of four, responds SLVERR, and a read of it returns zero.
 A write to a read-only register and a read of ``COMMAND`` complete with OKAY and have no effect, except for core registers during a core reset.
+A read of ``COMMAND`` returns zero.
 ``irq`` is a register on ``reg_clk`` that takes ``CONTROL.irq_enable`` AND ``IRQ_STATUS.release_done`` one register cycle later.
 It is a level that stays high until firmware clears ``IRQ_STATUS`` or ``CONTROL``, or a reset clears them.
 
@@ -471,7 +478,7 @@ Register map
 
 Registers are 32 bits wide at word addresses; a bit not listed reads zero and ignores writes.
 Registers marked core live in the core domain.
-During a core reset an access to them completes with SLVERR and has no effect, while the others stay accessible.
+During a core reset an access to them completes with SLVERR and has no effect, and a read of them returns zero, while the others stay accessible.
 An address not listed reads zero and responds SLVERR.
 
 =======  ===========  ======  ====  ==============================================================
@@ -505,7 +512,7 @@ A COMMAND write while ``cmd_busy`` is set, or a release command while ``release_
 Command path
 ~~~~~~~~~~~~
 
-An accepted COMMAND write raises ``fw_valid`` at the next register clock edge, with ``fw_op``, ``fw_host`` and ``fw_index`` from the written word.
+An accepted COMMAND write raises ``fw_valid`` at the register clock edge after the one at which the write takes effect, with ``fw_op``, ``fw_host`` and ``fw_index`` from the written word.
 ``fw_data`` is copied from the staging registers at that edge and held in the core domain.
 Firmware may rewrite the staging registers as soon as the COMMAND write's response has arrived, and a register reset does not change a command in progress.
 ``fw_valid`` stays high until the table raises ``fw_ready``, so each accepted COMMAND write gives exactly one transfer.
@@ -546,6 +553,10 @@ Inside the slice this order rests on these rules:
   take turns, and the other header is sent back. Misses on both channels to
   one granule in one cycle therefore open one entry and start one walk, and
   the header that was sent back parks in that entry when it returns.
+- A channel whose header was sent back for want of an entry or slot is owed
+  the next one. It has the turn until it parks or opens, and until then the
+  other channel may not open the last free entry. When both channels are
+  owed, the one owed first goes first.
 - An entry opened or parked into at the decide stage is seen by the next
   header of either channel in the next cycle.
 - An entry takes at most four headers in its life. Slots are used in
@@ -559,9 +570,11 @@ Inside the slice this order rests on these rules:
 - Replays are not matched against their own entry. A replay leaves only when
   no older header of its own channel is still in the entry, and otherwise it
   parks again without a walk. A replay that misses goes back to its slot and
-  the entry walks again. A replay staged after an unmapped or uncorrected
-  fill leaves with the status of that fill, even if the entry has walked
-  again since.
+  the entry walks again. A header that parked before the entry's walk was
+  issued, and whose replay is staged after an unmapped or uncorrected fill,
+  leaves with the status of that fill, even if the entry has walked again
+  since. A header that parked after the walk was issued never leaves with
+  that walk's failed status, because its replay makes the entry walk again.
 - A header that finds no free entry or no free slot rewinds its channel's
   input queue. It and every later header of that channel, whatever their
   granule, are read again from the queue in acceptance order. Hits on a
@@ -617,12 +630,17 @@ Fill and release
 Firmware edit and walk
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Firmware edits a host's list only while the host's walk-hold bit is set. Set
-  hold completes only once no walk of that host is past the walk queue, so no
-  walk reads a half-edited list. Walks of other hosts go on.
-- Table writes and reads take cycles from walks. The order between a command
-  and walks of a host that is not held is free, and a walk that reads an entry
-  in the cycle of its write sees either the old or the new entry.
+- Firmware makes an edit of several writes to a host's list only while that
+  host's walk-hold bit is set. Moving or removing extents, rewriting keys and
+  the rebuild after a core reset are such edits. Set hold completes only once no walk of that
+  host is past the walk queue, so no walk reads a half-edited list. Walks of
+  other hosts go on.
+- A single write to a host that is not held is allowed, such as a new extent
+  in an unused slot or one level-1 key. Table writes and reads take cycles
+  from walks, and the order between such a write and walks in flight is free.
+  A walk that reads an entry in the cycle of its write sees either the old or
+  the new entry, and every header accepted after the write's ``fw_done`` that
+  misses is answered from the new table.
 - Removing an extent from a list does not clear cached copies. Only the
   release does, so firmware must remove the extent from every host's list
   before it writes the release.

@@ -121,8 +121,12 @@ header that can still arrive. A header keeps its place in the queue until it
 leaves the decide stage. A header that cannot park rewinds its channel's
 queue, so that it and every later header of the channel are read again in
 acceptance order. One header a cycle, over both channels, may park or open an
-entry, and the channels take turns when both need to. Nothing stalls after the
-SRAM read, and hit throughput does not depend on the number of miss entries.
+entry, and the channels take turns when both need to in one cycle. A channel
+whose header was sent back for want of an entry or slot is owed the next one.
+It has the turn until it parks or opens, and until then the other channel may
+not open the last free entry. When both channels are owed, the one owed first
+goes first. Nothing stalls after the SRAM read, and hit throughput does not
+depend on the number of miss entries.
 
 The rules that keep one channel's headers to one granule in order, and the
 outcomes of every collision, are given in the Ordering and collisions section
@@ -173,10 +177,10 @@ cycles after the request reaches the table when there is no contention.
 
 Firmware writes entries through four 32-bit staging registers and a command,
 so an entry changes in one cycle. Each host has a walk-hold bit, and firmware
-edits a host's list only while its hold is set. To release an extent,
-firmware removes it from every host's list and then writes the release. The
-table stops starting walks, lets each walk in flight deliver its fill,
-broadcasts the release to the four slices, waits for all four
+sets it for every edit of a host's list that takes several writes. To release
+an extent, firmware removes it from every host's list and then writes the
+release. The table stops starting walks, lets each walk in flight deliver its
+fill, broadcasts the release to the four slices, waits for all four
 acknowledgements and reports completion. No header accepted after completion
 is translated through the released interval.
 
