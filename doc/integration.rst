@@ -51,9 +51,9 @@ synchronizes both on ``core_clk``, and in ``test_mode`` it holds them inactive.
   lost, and the link layer must not expect their translations. A header that
   is waiting when ``ready`` falls has not been taken, and the link layer may
   withdraw it.
-- Head ``ready`` is low from the fourth core cycle after the block samples
-  ``core_rst_n`` low, and high again 37 core cycles after it samples
-  ``core_rst_n`` high.
+- Head ``ready`` falls at the fourth ``core_clk`` edge after the edge that
+  samples ``core_rst_n`` low, and rises again at the 37th edge after the edge
+  that samples ``core_rst_n`` high.
 - After a core reset the extent tables are unmapped until firmware writes
   them again, including the level-1 keys.
 - During a register reset the AXI4-Lite ready outputs stay low. They fall at
@@ -167,7 +167,15 @@ consists of:
 - Liberty timing models at the slow and fast corners, in ``func`` and ``shift``;
 - the gate-level netlist after scan stitching;
 - SPEF from the routed database;
-- the SDC of each mode.
+- the SDC of each mode as OpenROAD writes it on the routed database at SS,
+  with plain numbers and reference pins, so that it needs none of the
+  sign-off tool's scripts.
+
+The Liberty and SDC files are named by mode, for example
+``atc_slice_func_slow.lib``, ``atc_slice_shift_slow.lib`` and
+``atc_slice_shift.sdc``. The sign-off picks each port budget's reference
+register again at FF, so port slacks at FF on the handed-off SDC can differ
+from the sign-off's by a picosecond or two.
 
 All of them are built from the checkout into the build folder and are never
 committed. Figures that rest on the typical-only fakeram views (the macros'

@@ -188,11 +188,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb flow/atc_slice/eco.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
 
-# Views for the top, one corner a session as for the base
-eco-views: $(ECO_RESULTS)/6_final.gds
-	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(ECO_VIEWS))
-	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(ECO_VIEWS))
-	$(call orfs,atc_slice,FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(ECO_VIEWS))
+# Views for the top and the hand-off, in both modes as for the base
+eco-views: $(ECO_RESULTS)/6_final.gds $(shift_libraries)
+	$(call views,atc_slice,$(ECO_VIEWS),FLOW_VARIANT=$(ECO_VARIANT))
 
 eco-layout: eco-views
 

@@ -13,12 +13,9 @@ FLAT_TABLE_NETLIST ?= $(FLAT_SIGNOFF)/atc_table/layout/final.v
 FLAT_TABLE_SPEF    ?= $(FLAT_SIGNOFF)/atc_table/parasitics/{corner}.spef
 
 # LIBERTY
-# OpenSTA passes no rising edge through an ICG whose SE is held high, which leaves every gated
-# register untimed in shift. The run-time copies of the SEQ views drop the condition on that arc.
-# Every SEQ view holds ten ICG cells, so any other count of edits stops the rule.
-FLAT_NLDM    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLAT_LIBERTY = $(FLAT_WORK)/liberty
-flat_seq     = $(foreach vt,RVT LVT SLVT,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+# The SEQ views are the shift copies (common.mk), whose ICG arcs pass the clock with SE held high.
+FLAT_NLDM    = $(NLDM_DIR)
+flat_seq     = $(call shift_seq,$(1))
 flat_cells   = $(foreach vt,RVT LVT SLVT, \
   $(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -26,13 +23,6 @@ flat_cells   = $(foreach vt,RVT LVT SLVT, \
   $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(call flat_seq,$(1)) \
   $(FLAT_NLDM)/fakeram7_64x256.lib $(FLAT_NLDM)/fakeram_256x128.lib
-
-$(FLAT_LIBERTY)/%.lib: $(FLAT_NLDM)/%.lib
-	@mkdir -p $(@D)
-	awk '/timing_type : combinational/ { arc = NR } \
-	  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && NR == arc + 1 { next } { print }' $< > $@.tmp
-	test $$(diff $< $@.tmp | grep -c '^<') -eq 10
-	mv $@.tmp $@
 
 flat_corners = --liberty SS $(call flat_cells,SS) --liberty FF $(call flat_cells,FF)
 flat_run     = python3 scripts/flat_timing.py run --jobs $(FLAT_JOBS) $(flat_corners)

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # make handoff collects, for each level, what chip integration reads: GDS,
-# abstract LEF, Liberty at SS, TT and FF, the final netlist, SPEF and the
-# SDC of each mode. It needs every level routed and its views written.
+# abstract LEF, Liberty of each mode at SS, TT and FF, the final netlist,
+# SPEF and the SDC of each mode as read on the routed database. It needs
+# every level routed and its views written.
 # make handoff-eco does the same for the write-disable ECO: the ECO slice
 # from its own results and views, and the top with the ECO slice, whose
 # netlist, SPEF, LEF and Liberty are the base top's (the slice kept its
@@ -16,21 +17,25 @@ HANDOFF_ECO = $(BUILD)/handoff_eco
 # The top's own views, one corner a session, like the partitions'. handoff
 # and handoff-eco read them but do not make them: run atc_top-views first,
 # in a make of its own when -j is given.
-atc_top-views: $(call orfs_results,atc_top)/6_final.gds
-	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/atc_top/handoff_views)
-	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/atc_top/handoff_views)
-	$(call orfs,atc_top,run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/atc_top/handoff_views)
+atc_top-views: $(call orfs_results,atc_top)/6_final.gds $(shift_libraries)
+	$(call views,atc_top,$(BUILD)/atc_top/handoff_views)
 
-# $(call handoff_files,LEVEL,RESULTS,VIEWS,GDS): the files of one level
-handoff_files = $(4) $(2)/6_final.v $(2)/6_final.spef \
-  $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib \
-  $(ROOT)/constraints/$(1)/func.sdc $(ROOT)/constraints/$(1)/shift.sdc
+# $(call handoff_files,LEVEL,RESULTS,VIEWS,GDS): the files of one level, each
+# as PATH, or as PATH=NAME where the copy takes another name. The views
+# folder names the functional Liberty LEVEL_slow.lib for the top's flow, and
+# the hand-off names it by mode. The SDC of each mode is the one written on
+# the routed database, with plain numbers and reference pins, because the
+# checkout's constraint files source a script of the sign-off tool.
+handoff_files = $(4) $(2)/6_final.v $(2)/6_final.spef $(3)/$(1).lef \
+  $(foreach corner,slow typical fast,$(3)/$(1)_$(corner).lib=$(1)_func_$(corner).lib $(3)/$(1)_shift_$(corner).lib) \
+  $(3)/$(1)_func.sdc $(3)/$(1)_shift.sdc
 
 # $(call handoff_level,OUT,LEVEL,FILES): copy one level's files into OUT/LEVEL
 define handoff_level
 	out=$(1)/$(2); rm -rf $$out; mkdir -p $$out; missing=0; \
-	for file in $(3); do \
-	  if [ -s $$file ]; then cp $$file $$out/; else echo "handoff: $(2): $$file is missing or empty"; missing=1; fi; \
+	for entry in $(3); do \
+	  file=$${entry%%=*}; name=$$(basename $${entry#*=}); \
+	  if [ -s $$file ]; then cp $$file $$out/$$name; else echo "handoff: $(2): $$file is missing or empty"; missing=1; fi; \
 	done; \
 	if [ $$missing = 0 ]; then echo "handoff: $(2) in $$out"; else failed=1; fi;
 endef

@@ -22,12 +22,16 @@ $(TOP_PLAN): flow/atc_top/floorplan.py $(ATC_SLICE_VIEWS)/atc_slice.lef $(ATC_TA
 
 # The top's flow reads a copy, so that a partition run can write new views
 # while the top is in progress. The copies' LEFs lose their M6 obstruction,
-# which floorplan.tcl puts back as a routing obstruction of the top.
-$(TOP_VIEWS): flow/atc_top/route_views.py $(wildcard $(ATC_SLICE_VIEWS)/atc_slice* $(ATC_TABLE_VIEWS)/atc_table*)
+# which floorplan.tcl puts back as a routing obstruction of the top. Only
+# the functional Liberty is copied, since the top times its partitions by
+# it in both modes.
+TOP_PARTITION_VIEWS = $(wildcard $(ATC_SLICE_VIEWS)/atc_slice.* $(ATC_TABLE_VIEWS)/atc_table.* \
+  $(foreach corner,slow typical fast,$(ATC_SLICE_VIEWS)/atc_slice_$(corner).lib $(ATC_TABLE_VIEWS)/atc_table_$(corner).lib))
+
+$(TOP_VIEWS): flow/atc_top/route_views.py $(TOP_PARTITION_VIEWS)
 	mkdir -p $(dir $@)
 	rm -f $(dir $@)*.gds
-	cp $(wildcard $(ATC_SLICE_VIEWS)/atc_slice.* $(ATC_SLICE_VIEWS)/atc_slice_*.lib \
-	  $(ATC_TABLE_VIEWS)/atc_table.* $(ATC_TABLE_VIEWS)/atc_table_*.lib) $(dir $@)
+	cp $(TOP_PARTITION_VIEWS) $(dir $@)
 	$(PYTHON) flow/atc_top/route_views.py --libs $(dir $@)*.lib -- $(dir $@)atc_slice.lef $(dir $@)atc_table.lef
 
 atc_top-synth: $(TOP_PLAN) $(TOP_VIEWS)

@@ -62,6 +62,38 @@ define routed
 	$(call orfs,$(1),finish)
 endef
 
+# SEQ VIEWS FOR SHIFT
+# OpenSTA passes no rising edge through an ICG whose SE is held high, which leaves every gated
+# register untimed in shift. The run-time copies of the SEQ views drop the condition on that arc,
+# for the shift-mode Liberty views and flat timing. Every SEQ view holds ten ICG cells, so any
+# other count of edits stops the rule.
+NLDM_DIR        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SHIFT_LIBERTY   = $(BUILD)/liberty
+shift_seq       = $(foreach vt,RVT LVT SLVT,$(SHIFT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+shift_libraries = $(foreach corner,SS TT FF,$(call shift_seq,$(corner)))
+
+$(SHIFT_LIBERTY)/%.lib: $(NLDM_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational/ { arc = NR } \
+	  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && NR == arc + 1 { next } { print }' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^<') -eq 10
+	mv $@.tmp $@
+
+# LIBERTY VIEWS
+# $(call views,LEVEL,DIR,ORFS ARGUMENTS) writes the Liberty of both modes at
+# SS, TT and FF into DIR, one corner a session, since with several loaded
+# every view takes the slow corner's clock to output. The functional views
+# keep the names that the top reads (LEVEL_slow.lib), and the shift views
+# are LEVEL_shift_slow.lib and so on. Each mode's slow session also writes
+# that mode's SDC as read on the database (LEVEL_func.sdc, LEVEL_shift.sdc),
+# and the functional one the LEF and GDS.
+define views_session
+	$(call orfs,$(1),$(5) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(3) \
+	  VIEWS_MODE=$(2) CORNERS=$(3) VIEWS_DIR=$(4) SHIFT_LIBERTY=$(SHIFT_LIBERTY))
+
+endef
+views = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(call views_session,$(1),$(mode),$(corner),$(2),$(3))))
+
 define partition
 .PHONY: $(1)-synth $(1)-place $(1)-route $(1)-report $(1)-congestion $(1)-views $(1)-views-cts $(1)-early
 
@@ -98,16 +130,13 @@ $(1)-congestion:
 $(1)-route: $(BUILD)/$(1)/floorplan/plan.tcl
 	$$(call routed,$(1))
 
-# LEF, GDS and Liberty of the routed database in build/LEVEL/views for the
-# top. Each corner is written in a session of its own, since with several
-# loaded every view takes the slow corner's clock to output.
-$(1)-views: $(call orfs_results,$(1))/6_final.gds
-	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
-	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEWS_DIR=$(BUILD)/$(1)/views)
-	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
+# LEF, GDS, Liberty and SDC of the routed database in build/LEVEL/views,
+# for the top and the hand-off
+$(1)-views: $(call orfs_results,$(1))/6_final.gds $(shift_libraries)
+	$$(call views,$(1),$(BUILD)/$(1)/views)
 
-# The same views from the clock tree's database, on estimated wires, so that
-# the top can be placed before the partition is routed.
+# The functional views from the clock tree's database, on estimated wires,
+# so that the top can be placed before the partition is routed.
 $(1)-views-cts: $(call orfs_results,$(1))/4_cts.odb
 	rm -f $(BUILD)/$(1)/views/$(1).gds
 	$$(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_cts_slow VIEWS_STAGE=4_cts CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
