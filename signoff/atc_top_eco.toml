@@ -76,15 +76,15 @@ reason = "asynchronous reset inputs from outside the block, each into a two-flop
 # PARTITION BITS WITHOUT A TIMING ARC
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.up_entry"]
-to = ["g_head[*].u_walk.u_up.out_data"]
-reason = "the slice ties up_entry[4:3] to zero (five bits for up to 32 miss entries, MISS_ENTRIES is 8), so its timing view has no arc for them and they never change"
+from = ["u_slice*.up_entry[3]", "u_slice*.up_entry[4]"]
+to = ["g_head[*].u_walk.u_up.out_data[3]", "g_head[*].u_walk.u_up.out_data[4]"]
+reason = "the slice ties up_entry[4:3] to zero (five bits for up to 32 miss entries, MISS_ENTRIES is 8), so its timing view has no arc for them and they never change; they are bits 4:3 of the up station, below the 31-bit key"
 
 [[crossing]]
 scheme = "static"
-from = ["u_table.s*_dn_data"]
-to = ["g_head[*].u_walk.u_down.out_data"]
-reason = "the table ties bits 127:120 of each down channel to zero (a fill carries 112 entry bits and 8 check bits, a release its interval in bits 49:0), so its timing view has no arc for them and they never change"
+from = ["u_table.s*_dn_data[120]", "u_table.s*_dn_data[121]", "u_table.s*_dn_data[122]", "u_table.s*_dn_data[123]", "u_table.s*_dn_data[124]", "u_table.s*_dn_data[125]", "u_table.s*_dn_data[126]", "u_table.s*_dn_data[127]"]
+to = ["g_head[*].u_walk.u_down.out_data[122]", "g_head[*].u_walk.u_down.out_data[123]", "g_head[*].u_walk.u_down.out_data[124]", "g_head[*].u_walk.u_down.out_data[125]", "g_head[*].u_walk.u_down.out_data[126]", "g_head[*].u_walk.u_down.out_data[127]", "g_head[*].u_walk.u_down.out_data[128]", "g_head[*].u_walk.u_down.out_data[129]"]
+reason = "the table ties bits 127:120 of each down channel to zero (a fill carries 112 entry bits and 8 check bits, a release its interval in bits 49:0), so its timing view has no arc for them and they never change; they are bits 129:122 of the down station, above the 2-bit status"
 
 # SCAN INPUTS IN FUNCTION MODE
 [[crossing]]
