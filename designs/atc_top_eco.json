@@ -20,12 +20,10 @@
       "+test=ecc",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=order",
-      "+test=storm",
+      "+test=order,stale",
+      "+test=storm,starve",
       "+test=sweep",
-      "+test=correct",
-      "+test=stale",
-      "+test=starve"
+      "+test=correct"
     ]
   },
   "spec": "build/eco/src/doc/specification.rst",

@@ -1650,7 +1650,7 @@ module atc_top_tb;
     logic [127:0] entries [8];
     int           reached;
     int           number;
-    watchdog_cycles = 120000;
+    watchdog_cycles = cycle + 120000;
 
     // host 0 maps [0x100, 0x1FF] alone, so granule 0x1035 and its neighbors are unmapped
     for (int index = 0; index < 8; index++) entries[index] = '0;
@@ -1752,7 +1752,7 @@ module atc_top_tb;
 
   task automatic test_starve();
     logic [127:0] entries [8];
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
 
     // two read-write extents of 20 regions each, in sets 0 to 19 and 20 to 39
     for (int index = 0; index < 8; index++) entries[index] = '0;
@@ -1763,6 +1763,25 @@ module atc_top_tb;
 
     starve_stream(1, 31'h4_0000, 25'h1_0000);
     starve_stream(0, 31'h4_2800, 25'h2_0000);
+  endtask
+
+  // TWO TESTS IN ONE RUN
+  // The sign-off bench takes twelve runs at most, so the miss-entry fault tests follow the
+  // order and storm tests in their runs, after a power-on reset of their own. The first
+  // test reads the case files under its own name.
+  task automatic test_pair(string first);
+    case_dir = {case_dir.substr(0, case_dir.len() - test_name.len() - 1), first};
+    case (first)
+      "order": test_order();
+      "storm": test_storm();
+      default: fail($sformatf("unknown test %s", first));
+    endcase
+    drain();
+    power_on_reset();
+    case (first)
+      "order": test_stale();
+      "storm": test_starve();
+    endcase
   endtask
 
   // MAIN
@@ -1786,6 +1805,8 @@ module atc_top_tb;
       "correct":    test_correct();
       "stale":      test_stale();
       "starve":     test_starve();
+      "order,stale":  test_pair("order");
+      "storm,starve": test_pair("storm");
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d cycles, headers accepted %0d", test_name, cycle,

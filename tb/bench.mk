@@ -53,9 +53,8 @@ bench-top: bench-top-build
 	done <<< "$$runs"; \
 	for size in $(BENCH_TOP_VARIANTS); do \
 	  run_one $$size "+test=workload" || failed=1; \
-	  run_one $$size "+test=storm" || failed=1; \
+	  run_one $$size "+test=storm,starve" || failed=1; \
 	  run_one $$size "+test=stale" || failed=1; \
-	  run_one $$size "+test=starve" || failed=1; \
 	done; \
 	exit $$failed
 
