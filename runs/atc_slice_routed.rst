@@ -478,3 +478,75 @@ and the DEF files written from the two databases differ in no line. So
 the ECO's layout does not depend on its thread count between 3 and 6, and
 ``make eco-layout`` now runs at 6 (scripts/eco.mk), which shortens the
 longest chain of ``make signoff`` (slice, ECO, ECO sign-offs).
+
+S23: the mended miss entries
+----------------------------
+
+S23 is the slice on the RTL of commit 98913b1 (the miss-entry mend: a late
+mark for each slot and the owed turn between the channels) with the flow
+files of d825a04, from an empty build folder at 6 threads. Synthesis gave
+34,398 cells against R2's 33,571. Clock tree 15 min 47 s, global route
+56 min, detailed route 1 h 59 min (13 passes, 20,497 markers in the first,
+none after the last), repair on the routed database and finish about
+35 minutes. Its whole sign-off run on c59a71c's checkout, without
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL atc_slice (not signed off): 25 passed; failed: slack,
+   clocks, electrical, record; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   fail setup/func/SS: -0.025343 ns, u_miss.g_entry[1].stored_state[0] to
+        u_miss.replay_header[27]; 34 of 16903 endpoints miss
+   fail hold/func/FF: -0.057208 ns, u_req.decide_header[20] to
+        u_req.decide_header[7]/SI; 28 of 16903 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.11725 ns (at most 0.04545),
+        u_req.decide_header[16]/CLK at 0.5345, mean 0.4172
+   fail slew/func/TT: 196.32 ps (at most 60), u_req.decide_header[16]/CLK;
+        26 of 5251 pins over
+   fail slew/func/SS: 15 pins over; worst _60378_/A2 0.3913 ns (at most 0.32)
+
+===============  ===========================  ===========================
+Figure           S22                          S23
+===============  ===========================  ===========================
+setup at SS      +3.5 ps                      -25.3 ps, 34 endpoints
+hold at FF       +4.5 ps                      -57.2 ps, 28 endpoints
+port skew        34.5 ps at SS                117.3 ps at SS (445 over)
+clock slew       42.8 ps                      196.3 ps (26 pins over)
+data slew pins   none                         15 over at SS
+hold buffers     not recorded                 2,719 (tree) + 1,720 (global
+                                              route)
+cells            40,959 placed, 71.5%         44,716 placed, 73.3%
+global route     no overflow (S19, 405,258    no overflow after 27 extra
+                 um)                          iterations, 433,336 um
+power            38.7 mW                      39.5 mW
+IR drop          0.27%                        0.27%
+mutants          90% and 95%                  86.7% and 95%
+===============  ===========================  ===========================
+
+Every timing figure rests on the typical-only SRAM views and is an
+estimate. DRC, LVS, equivalence, the bench (with the new runs),
+coverage, gate simulation (24 of 24), crossings, routing and IR pass.
+
+The misses share one cause. The leaf net ``clknet_4_9_0_u_req.match_clk``
+(a BUFx12 driving nine sinks, 45 fF) reaches the decide registers of the
+Req channel with 192 ps of slew and 63 ps of wire delay at FF, so those
+registers are clocked about 120 ps after the mean. Their hold from the
+read registers and from the next scan flop then needs more than the
+tree's repair gave on placement estimates (-57 ps at FF), and the same
+late clock is the port skew and clock slew miss. The global route needed
+27 extra iterations to clear overflow around the Req copy's SRAM read
+data (``req_read_b``), where the decide registers sit, and its repair
+found 1,034 hold endpoints, whose 1,720 buffers went partly into setup
+paths (five in series on the worst one, into ``u_miss.replay_header``).
+The repair on the routed database took setup from -113.2 to -25.3 ps with
+698 swaps, but swaps cannot move the hold of the late leaf.
+
+Not yet tried: bounding the leaf clusters of ``u_req.match_clk`` at the
+tree (fanout or wire length), so that the leaf keeps its slew on the
+routed wires, and judging the result at global route before detailed
+routing. The write-disable ECO, the top and flat timing were not run on
+S23's views for sign-off. Of the slice's 30 drawn mutants four survive,
+one of them in the new turn logic (``!room`` inverted in ``starved``,
+which only changes which channel is owed); the slice bench has no
+starvation run yet.

@@ -641,3 +641,34 @@ Every figure rests on the typical-only SRAM views and is an estimate.
 T19 was built from commits 3505417 (T18's flow) and 98291c1 (the repair
 stage) in a build folder that had T18's earlier stages; it is not yet a
 run from an empty build folder, which the release run has to give.
+
+T20: the table again beside the mended slice
+--------------------------------------------
+
+The table's RTL and layout scripts did not change with the slice's
+miss-entry mend (commit 98913b1), so T20 is the table laid out again from
+an empty build folder at 5 threads (``make atc_table-route`` on d825a04's
+files, 55 minutes), then its views in both modes and its whole sign-off
+run (``make signoff-table`` on 06abb14's, 31 minutes). The detailed router took eight passes (12,836, 2,541, 1,980, 87,
+10, 9, 9 and 0 markers).
+
+.. code-block:: text
+
+   SIGNOFF PASS atc_table: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+===========  ==============================  ==============================
+Figure       T19                             T20
+===========  ==============================  ==============================
+setup        +10.0 ps (SS)                   +10.0 ps (SS)
+hold         +4.0 ps (FF)                    +3.8 ps (FF)
+port skew    38.8 ps at SS                   38.8 ps at SS
+clock slew   46.9 ps                         46.9 ps
+latency      540.3 ps at SS                  540.3 ps at SS
+IR drop      0.27%                           0.27%
+power        79.0 mW                         79.0 mW
+cells        28,053 placed, 71.4%            28,053 placed, 71.4%
+===========  ==============================  ==============================
+
+Every figure rests on the typical-only SRAM views and is an estimate. T20
+repeats R2's table (hold +3.8 ps there too).

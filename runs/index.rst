@@ -134,6 +134,11 @@ top    R2    sign-off            7529644      +13.4                +5.1       0 
                                                                                                                      27 pass; open: ir; flat timing passes
 top    R2E   sign-off            7529644      +13.4                +5.1       0         0 / 0            458 x 306   ECO top on R2 with four R2E slices;
                                                                                                                      SIGNOFF OPEN, 27 pass; open: ir
+table  T20   sign-off            06abb14      +10.0     0          +3.8       0         0 / 0    71.4%   228 x 107   T19 again beside the mended slice, from an
+                                                                                                                     empty build folder; SIGNOFF PASS, 28 pass
+slice  S23   sign-off            98913b1      -25.3     -490.8     -57.2      0         0 / 0    73.3%   209.5 x 82  mended miss entries; late leaf of the decide
+                                                                                                                     registers; SIGNOFF FAIL: slack, clocks,
+                                                                                                                     electrical, record
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -12,9 +12,11 @@ The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/r
 
 ## Status
 
+The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) fail on the old RTL and pass on the new one, at MISS_ENTRIES 8, 16 and 32. On the mended RTL nothing is signed off yet. The table, whose RTL did not change, was laid out again and ends **SIGNOFF PASS** (run T20, 28 checks). The slice was laid out again (run S23) and ends **SIGNOFF FAIL** on slack, clocks, electrical and record: setup -25.3 ps at SS and hold -57.2 ps at FF, both from one clock leaf that reaches the Req channel's decide registers about 120 ps late (runs/atc_slice_routed.rst, signoff/pending). The write-disable ECO, the top, flat timing and the other hierarchy checks have not been run on the mended RTL. Everything below this paragraph and the rows of the table marked R2 describe Release 1.0, on the RTL before the mend.
+
 The design is **not signed off** as a whole: the top ends SIGNOFF OPEN on one item, the sign-off command's IR drop, which is a tool item. Release 1.0 is commit 7529644, and its release run (run R2, runs/release.rst) is one `make signoff` from a fresh clone with an empty build folder, 5 h 6 min on 15 cores. In it the slice and the table each end **SIGNOFF PASS** (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record are N/A), and so does the slice with the write-disable ECO (**SIGNOFF PASS**, 28 checks, `frozen` with 0 changes; ECO MOVES PASS, 100.00% of 84,547 placed instances unmoved). The top on their views ends **SIGNOFF OPEN**: 27 checks pass, slack (setup +13.4 ps, hold +5.1 ps), clocks, electrical, DRC, LVS, equivalence, gate simulation and levels among them, and only the IR drop stays open, on the tool item (the check draws each partition's whole current at its pin centres: VDD 5.18%, VSS 3.42%), while the top's own cells read at most 1.55% (on P27 to P29, whose layout R2 repeats) and the project's own `make ir-top` passes (VDD 1.23%, VSS 1.09%; summed with a partition's own, 1.50% and 1.35% against 3%). The ECO top ends the same, SIGNOFF OPEN on that item alone. Flat timing across the hierarchy passes (**FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF, every partition edge within the 90.9 ps skew limit in all four slice placements), and so do the scan flush, the four-state check, the floorplan, channels, SLVT and clock-budget checks. Two project checks fail in that run: the boundary compare, for its traced cause (the partitions' timing views carry no OCV, no pin slew and a single late output arc, so the top's timing on them reads boundary slack about 25 to 30 ps kinder than flat timing at the median; runs/own_checks.rst), and the hand-off, because make signoff ran the collection beside the writing of the top's views (fixed in the commit after the release; `make handoff` on that run's build folder afterwards gave HANDOFF PASS, outside the run). On the ECO hierarchy (the top with four ECO slices) flat timing, the top's own IR drop, the summed IR drop and the ECO hand-off pass. The open items are in signoff/pending.
 
-RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
+RTL freeze: the RTL froze at 5edd427. The one change since is the slice's miss-entry unit (commit 98913b1), which mends two faults: a header that parked after its entry's walk was issued could leave with that walk's unmapped answer, and a channel whose header was sent back for want of an entry could wait for almost the whole of the other channel's miss stream. The outlines are the frozen ones, with the table reshaped at its frozen area so that the top comes out at 1.5:1:
 
 | Level | Standard-cell area (synthesis) | Target | Die |
 |---|---|---|---|
@@ -24,13 +26,13 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 (also at MISS_ENTRIES 16 and 32 in the P18 sign-off run) | top bench `test=workload`, 7529644, R2 (runs/release.rst) |
-| Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice | 7529644, R2 (runs/release.rst) |
-| Slice cells (plan) | 23,000 | 33,571 synthesized at MISS_ENTRIES 8; 40,959 placed | 7529644, R2 (runs/release.rst) |
+| Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 on the mended RTL at MISS_ENTRIES 8, 16 and 32; the same before the mend | top bench `test=workload`, `make bench-top` at c59a71c; 7529644, R2 (runs/release.rst) |
+| Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice, before and after the mend | `make bench-top` at c59a71c, S23's bench; 7529644, R2 |
+| Slice cells (plan) | 23,000 | 34,398 synthesized at MISS_ENTRIES 8; 44,716 placed (33,571 and 40,959 before the mend) | 98913b1, S23 (R2 before the mend) |
 | Table cells (plan) | 19,000 | 22,645 synthesized; 28,053 placed | 7529644, R2 (runs/release.rst) |
 | Top cells (plan) | 12,000 | 11,251 synthesized; 27,312 placed | 7529644, R2 (runs/release.rst) |
-| Slice routed setup and hold | 0 ps at sign-off | setup +3.5 ps at SS, hold +7.2 ps at FF, estimate (S22's routing, whose hold read +4.5 ps) | 7529644, R2 (runs/release.rst) |
-| Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps at SS, hold +3.8 ps at FF, estimate (T19's routing, whose hold read +4.0 ps) | 7529644, R2 (runs/release.rst) |
+| Slice routed setup and hold | 0 ps at sign-off | mended RTL: **setup -25.3 ps** at SS, **hold -57.2 ps** at FF, estimate; before the mend: setup +3.5 ps, hold +7.2 ps | 98913b1, S23 (runs/atc_slice_routed.rst); 7529644, R2 |
+| Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps at SS, hold +3.8 ps at FF, estimate | 06abb14, T20 (runs/atc_table_routed.rst); the same in R2 |
 | Top routed setup and hold | 0 ps at sign-off | setup +13.4 ps at SS; hold +5.1 ps at FF, +6.5 ps at TT, +8.8 ps at SS; on the partitions' views, estimate (P29's layout) | 7529644, R2 (runs/release.rst) |
 | Flat timing, whole hierarchy | 0 ps | **FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF (func and shift); port registers across every partition edge within 89.8 ps (SS 58.0 to 89.8 ps, FF 47.8 to 65.3 ps), estimate; on the ECO hierarchy FLAT TIMING PASS (edges within 90.2 ps) | 7529644, R2 (runs/release.rst) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL**: median +29.4 ps setup, +24.6 ps hold at SS (views minus flat), 2,142 and 2,544 of 2,793 pins over 10 ps; cause: the views carry no OCV, no pin slew and one late output arc | 7529644, R2 (runs/release.rst); cause in runs/own_checks.rst |
@@ -43,8 +45,8 @@ RTL freeze: the RTL is frozen at 5edd427 and has not changed since. The outlines
 | Spare cells | about 1% of the slice, at both rights checks | 360 (1.03% of 35,036 placed cells), 103 and 101 within 20 um of the two checks (floorplan check) | 7529644, R2 (runs/release.rst) |
 | Scan chains | 4 a partition, 24 at the top | SCAN FLUSH PASS on the slice (4 chains), the table (4) and the top with both inside (24) | 7529644, R2 (runs/release.rst) |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95%, table 100% and 95%, top 96.7% and 80% (one slice survivor is an inverted header-gate clock, which no port shows) | 7529644, R2 (runs/release.rst) |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, IR, gate simulation, bench, mutants among them) | 7529644, R2 (runs/release.rst) |
-| Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 7529644, R2 (runs/release.rst) |
+| Slice sign-off | SIGNOFF PASS | mended RTL: **SIGNOFF FAIL**, 25 checks pass (DRC, LVS, equivalence, IR, gate simulation, bench, coverage, mutants at 86.7% and 95% among them), failed slack, clocks, electrical and record; before the mend SIGNOFF PASS (27 checks) | 98913b1, S23; 7529644, R2 |
+| Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 06abb14, T20; R2 the same with 27 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, crossings, bench, gate simulation, mutants, levels on R2's slice and table PASS among them); open: IR drop (the tool item) | 7529644, R2 (runs/release.rst) |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF PASS**, 28 checks (frozen with 0 changes, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them; setup +3.0 ps, hold +7.2 ps); ECO top **SIGNOFF OPEN**, 27 checks pass as the base top's, open IR (the tool item) | 7529644, R2 (runs/release.rst) |
 
@@ -61,13 +63,15 @@ The first release run, on commit 3f8ac83, signed off no level; it is kept in run
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks (about 17 minutes): sign-off function checks (lock, design, bench, mutants) of every level, the slice through global placement with the floorplan check, its scan flush and its early sign-off run, early runs on the table's and the top's netlists, the model's self-test and the four-state reset check |
-| `make bench-top`, `make bench-slice`, `make bench-table` | every bench run, and the workload at other MISS_ENTRIES settings |
+| `make bench-top`, `make bench-slice`, `make bench-table` | every bench run, and the workload, miss storm, stale-answer and starvation runs at other MISS_ENTRIES settings |
 | `make model` | the Murphi protocol models with rumur (outside CI; installs the Debian package rumur if missing) |
 | `make atc_slice-place`, `make atc_table-place` | a partition through detailed placement; `make atc_slice-views` writes its views for the top |
 | `make atc_top-place`, `make atc_top-route` | the top through detailed placement or to GDS, from the partitions' views |
 | `make check-floorplan`, `make scan-flush`, `make four-state`, `make flat-timing`, `make boundary-compare`, `make check-clock-budget`, `make ir-top`, `make ir-total` | the project's own checks, each with a planted fault that it must catch |
 | `make signoff` | every level from the checkout to GDS, the sign-off command on each (with `--record`, so runs/signoff.csv takes the run's figures), the write-disable ECO, the project's own checks and the hand-off views of the base and the ECO (`make handoff`, `make handoff-eco`), steps side by side (`SIGNOFF_JOBS`, default 3); the release run of Release 1.0 took 5 h 6 min from an empty build folder on 15 cores (runs/release.rst); failed steps are listed in build/signoff/failed.txt |
 | `make eco-src`, `make eco-bench`, `make eco-bench-base` | the write-disable ECO's patched copy, its benches, and its new tests on the base RTL, which must fail |
+| `make handoff`, `make handoff-eco` | each level's GDS, LEF, netlist, SPEF, Liberty of both modes at SS, TT and FF (LEVEL_func_slow.lib, LEVEL_shift_slow.lib and so on) and each mode's SDC as written on the routed database, in build/handoff |
+| `make atc_top-hold-eco` | a hold ECO on the top's routed database (flow/atc_top/hold_eco.tcl), outside the flow and CI; it was written for run P27 at commit 12e145d and is not needed by later layouts |
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
 
