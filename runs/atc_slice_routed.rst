@@ -531,7 +531,12 @@ coverage, gate simulation (24 of 24), crossings, routing and IR pass.
 The misses share one cause. The leaf net ``clknet_4_9_0_u_req.match_clk``
 (a BUFx12 driving nine sinks, 45 fF) reaches the decide registers of the
 Req channel with 192 ps of slew and 63 ps of wire delay at FF, so those
-registers are clocked about 120 ps after the mean. Their hold from the
+registers are clocked about 120 ps after the mean. Its eight register
+sinks lie within 4 um of the driver (x 42.4 to 46.6 um, y 18.3 to
+18.8 um), with one dummy load of the tree 19 um to the west, yet the
+routed net carries 39.0 fF of wire and pin (SPEF), as do its neighbours
+``clknet_4_8_0`` (31.4 fF) and ``clknet_4_10_0`` (41.2 fF), against
+7.6 fF for ``clknet_4_11_0``: the leaves were detoured in routing. Their hold from the
 read registers and from the next scan flop then needs more than the
 tree's repair gave on placement estimates (-57 ps at FF), and the same
 late clock is the port skew and clock slew miss. The global route needed
@@ -542,10 +547,9 @@ paths (five in series on the worst one, into ``u_miss.replay_header``).
 The repair on the routed database took setup from -113.2 to -25.3 ps with
 698 swaps, but swaps cannot move the hold of the late leaf.
 
-Not yet tried: bounding the leaf clusters of ``u_req.match_clk`` at the
-tree (fanout or wire length), so that the leaf keeps its slew on the
-routed wires, and judging the result at global route before detailed
-routing. The write-disable ECO, the top and flat timing were not run on
+Not yet tried: keeping these leaves short in routing (the congestion
+around the decide registers, or the tree's dummy loads on these nets),
+and judging the result at global route before detailed routing. The write-disable ECO, the top and flat timing were not run on
 S23's views for sign-off. Of the slice's 30 drawn mutants four survive,
 one of them in the new turn logic (``!room`` inverted in ``starved``,
 which only changes which channel is owed); the slice bench has no
