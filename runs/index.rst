@@ -139,6 +139,9 @@ table  T20   sign-off            06abb14      +10.0     0          +3.8       0 
 slice  S23   sign-off            98913b1      -25.3     -490.8     -57.2      0         0 / 0    73.3%   209.5 x 82  mended miss entries; late leaf of the decide
                                                                                                                      registers; SIGNOFF FAIL: slack, clocks,
                                                                                                                      electrical, record
+top    P30   routed              c9aeb5c      +14.0                +5.0       0         1                458 x 306   on S23 and T20 views, for the hand-off and
+                                                                                                                     crossing changes; one M6 short at u_slice1;
+                                                                                                                     no whole sign-off
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
