@@ -536,7 +536,15 @@ sinks lie within 4 um of the driver (x 42.4 to 46.6 um, y 18.3 to
 18.8 um), with one dummy load of the tree 19 um to the west, yet the
 routed net carries 39.0 fF of wire and pin (SPEF), as do its neighbours
 ``clknet_4_8_0`` (31.4 fF) and ``clknet_4_10_0`` (41.2 fF), against
-7.6 fF for ``clknet_4_11_0``: the leaves were detoured in routing. Their hold from the
+7.6 fF for ``clknet_4_11_0``. A scratch run outside the flow destroyed
+the wires of the ten clock nets with the most capacitance for their pin
+spread and routed them again on S23's database (incremental global and
+detailed route, seven passes, 759 markers to none, after a first attempt
+stopped on DRT-1231 at an SE pin whose net was then added). The leaf came
+back with 39.6 fF, and hold into ``u_req.decide_header[7]`` read -60.6 ps
+at FF, so the load is not a routing detour that a second route removes.
+Whether it is coupling in the crowded region or the tree's dummy load was
+not separated. Their hold from the
 read registers and from the next scan flop then needs more than the
 tree's repair gave on placement estimates (-57 ps at FF), and the same
 late clock is the port skew and clock slew miss. The global route needed
@@ -547,9 +555,9 @@ paths (five in series on the worst one, into ``u_miss.replay_header``).
 The repair on the routed database took setup from -113.2 to -25.3 ps with
 698 swaps, but swaps cannot move the hold of the late leaf.
 
-Not yet tried: keeping these leaves short in routing (the congestion
-around the decide registers, or the tree's dummy loads on these nets),
-and judging the result at global route before detailed routing. The write-disable ECO, the top and flat timing were not run on
+Not yet tried: a tree for ``u_req.match_clk`` whose leaves drive less
+load (smaller clusters, no dummy load on them), or less congestion around
+the decide registers, judged at global route before detailed routing. The write-disable ECO, the top and flat timing were not run on
 S23's views for sign-off. Of the slice's 30 drawn mutants four survive,
 one of them in the new turn logic (``!room`` inverted in ``starved``,
 which only changes which channel is owed); the slice bench has no
