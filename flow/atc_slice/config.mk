@@ -23,9 +23,33 @@ export MACRO_ROWS_HALO_Y = 2
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
+# The balance after the tree moves long leaf buffers among their registers,
+# and the tree builder's dummy loads stay behind on the old spots: in S23
+# clkload160 stood 19 um west of the leaf buffer of the Req decide
+# registers, whose sinks lie within 4 um of it, and that leaf reached them
+# with 192 ps of slew at TT, about 120 ps after the mean. The branches are
+# balanced after the tree anyway, so the builder adds no dummy loads (as on
+# the table).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+
 # Leaf balance, SRAM clock shift and held clock cells, after the common
 # branch balance.
 export LEVEL_CLOCK_TCL = $(LEVEL_DIR)/clock_skew.tcl
+
+# The tree is balanced on placement estimates, which in S23 put the routed
+# clock arrivals 26 ps rms and up to 108 ps off the extracted ones at SS:
+# the replay, input and scan-end registers came out 50 to 75 ps after the
+# mean, and sign-off read 117 ps of port-register skew. The branches are
+# therefore balanced once more on the flow's own global route, after its
+# repair (post_global_route.tcl), and the balance after the tree only
+# counts the long leaves, which that balance measures.
+export CLOCK_BALANCE_ON_ROUTE = 1
+export POST_GLOBAL_ROUTE_TCL = $(ATC_COMMON)/post_global_route.tcl
+# The balance moves the clocks of the slice's near-critical paths (the SRAM
+# reads into the decide registers and the replay out of them), so setup is
+# repaired again after it, as well as hold.
+export POST_GRT_REPAIR = setup_hold
 
 # TIMING REPAIR
 # S19 lost 6.6 ps of hold between the repair on global routes and sign-off
@@ -46,3 +70,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # SPARE CELLS
 # Placed after global placement, once the rights checks have a place.
 export SPARE_CELLS_TCL = $(LEVEL_DIR)/spares.tcl
+
+# REPAIR ON THE ROUTED DATABASE
+# Port-register skew is known only on extracted wires (S23: 445 registers
+# more than 45.45 ps from the mean at SS), so the repair on the routed
+# database swaps the clock cells above each register that lies more than
+# 38 ps from its clock's mean, as on the top.
+export ROUTE_REPAIR_SKEW_PS = 38

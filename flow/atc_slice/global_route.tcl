@@ -17,3 +17,32 @@ set ::env(SLEW_MARGIN) 50
 
 # EDGE KEEP-OUT
 source $::env(ATC_COMMON)/edge_keepout.tcl
+
+# CLOCK TRUNK SPACING
+# On S23's extracted wires the replay, input and scan-end registers were
+# clocked 50 to 90 ps after the mean at SS, and read without coupling
+# capacitance they came 96 ps earlier on the worst path: its trunk nets ran
+# beside signal wires in the crowded middle of the slice (delaybuf_24's net
+# at 40.5 fF extracted, 24.7 fF on the global route). The tree builder gives
+# its double-spaced rule to root nets only, so every clock net that clocks
+# no register gets it here.
+set block [ord::get_db_block]
+set trunk_rule [lindex [$block getNonDefaultRules] 0]
+set spaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match {*DF*} $master] || [string match {DLL*} $master])} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    $net setNonDefaultRule $trunk_rule
+    incr spaced
+  }
+}
+utl::info FLW 953 "$spaced clock trunk nets spaced by [$trunk_rule getName]"

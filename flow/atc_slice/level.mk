@@ -1,8 +1,10 @@
 # ATC_SLICE
 $(eval $(call partition,atc_slice))
 
-# Threads are fixed for each level, so that a run repeats exactly.
-atc_slice-%: ORFS_THREADS = 6
+# Threads are fixed for each level, so that a run repeats exactly. The
+# slice's detailed route took two hours at 6 threads (S23), and nothing else
+# of size runs beside it, since the top waits for its views.
+atc_slice-%: ORFS_THREADS = 12
 
 # CI stops after global placement, skips the metric reports and fails on
 # the checks in flow/common/ci_checks.tcl.

@@ -39,4 +39,4 @@ export CLOCK_BALANCE_ON_ROUTE = 1
 # the table's own is set again ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # and again on the flow's own global route
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ATC_COMMON)/post_global_route.tcl
