@@ -16,9 +16,9 @@
       "+test=random +seed=1",
       "+test=ecc",
       "+test=stuck",
-      "+test=release_full",
-      "+test=order",
-      "+test=storm",
+      "+test=release_full,scan_range",
+      "+test=order,replay_hit",
+      "+test=storm,starve",
       "+test=reset",
       "+test=wdis",
       "+test=busy",

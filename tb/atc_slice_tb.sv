@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The slice's own default, for a build that does not set the size
+`ifndef ATC_MISS_ENTRIES
+`define ATC_MISS_ENTRIES 8
+`endif
+
 module atc_slice_tb;
   import atc_pkg::*;
 
@@ -13,6 +18,7 @@ module atc_slice_tb;
   localparam string RWD_MACRO_B = "u_rwd_b";
 
   localparam int MAX_CYCLES   = 400000;
+  localparam int MISS_ENTRIES = `ATC_MISS_ENTRIES;
   localparam int REQ          = 0;
   localparam int RWD          = 1;
 
@@ -1547,20 +1553,191 @@ module atc_slice_tb;
     expect_no_ecc("merge");
   endtask
 
-  // MAIN
-  initial begin
-    int seed = 1;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    void'($urandom(seed));
+  // MISS FAIRNESS
+  // A header sent back for want of an entry is owed the next one, and then waits for
+  // the walks of the other entries, four at a time. The bound is
+  // 2 (entries / 4 + 2) (walk latency + 8) cycles, about 1.5 times the longest wait seen
+  // at 8, 16 and 32 entries. A starved header waits for most of the stream.
+  localparam int STARVE_CYCLES = 2000;
 
-    build_layout(64);
-    apply_reset(32);
-    wait_cycles(4);
+  int     starve_bound;
+  bit     watching_waits = 1'b0;
+  longint longest_wait [2] = '{0, 0};
 
-    case (test_name)
+  always @(posedge core_clk) begin
+    if (watching_waits) begin
+      foreach (in_flight[key]) begin
+        int     channel;
+        longint waited;
+        channel = key / 65536;
+        waited  = cycle - in_flight[key].accepted;
+        if (waited > longest_wait[channel]) longest_wait[channel] = waited;
+        if (waited > starve_bound) begin
+          fail($sformatf("%s tag %h host %h accepted at %0d has waited %0d cycles, over %0d",
+                         channel == REQ ? "Req" : "RwD", key % 65536, in_flight[key].addr,
+                         in_flight[key].accepted, waited, starve_bound));
+        end
+      end
+    end
+  end
+
+  // One channel misses on a new unmapped granule every cycle. The other walks an extent
+  // of 20 regions five granules at a time, so it misses once in each region.
+  task automatic starve_stream(input int hit_channel, input int round);
+    int          miss_channel = 1 - hit_channel;
+    logic [21:0] region = 22'h10_0000 + 22'(20 * round);
+    int          index = add_extent({region, 9'd0}, {region + 22'd19, 9'h1FF}, 1'b1, 1'b1, 1'b0);
+    logic [30:0] unmapped = {22'h20_0000 + 22'(8 * round), 9'd0};
+    longint      taken [2];
+
+    for (int position = 0; position < STARVE_CYCLES; position++) begin
+      offer(miss_channel, address_of(unmapped + 31'(position)));
+      offer(hit_channel, address_of(extents[index].first + 31'(5 * position)));
+    end
+    taken = accepted_total;
+    longest_wait = '{0, 0};
+    watching_waits = 1'b1;
+    wait_cycles(STARVE_CYCLES);
+    source[REQ] = {};
+    source[RWD] = {};
+    wait_idle(4000, "starve");
+    watching_waits = 1'b0;
+    if (verbose) begin
+      $display("starve, walks of %0d cycles, hits on %s: Req took %0d, RwD %0d, longest waits %0d and %0d cycles",
+               walk_latency_min, hit_channel == REQ ? "Req" : "RwD", accepted_total[REQ] - taken[REQ],
+               accepted_total[RWD] - taken[RWD], longest_wait[REQ], longest_wait[RWD]);
+    end
+  endtask
+
+  // The walk latency is fixed within a stream. A starved channel loses every freed entry
+  // by the same few cycles, and random latencies would break that lock.
+  task automatic test_starve();
+    int round = 0;
+    offer_percent = '{100, 100};
+    for (int latency = 8; latency < 24; latency++) begin
+      walk_latency_min = latency;
+      walk_latency_max = latency;
+      starve_bound = 2 * (MISS_ENTRIES / 4 + 2) * (latency + 8);
+      for (int hit_channel = 0; hit_channel < 2; hit_channel++) begin
+        starve_stream(hit_channel, round);
+        round++;
+      end
+    end
+  endtask
+
+  // Four headers of one channel park on an entry, and a header of the other channel to
+  // the same granule follows the entry's fill. Once the fill is written that header has
+  // nothing of its own channel in the entry, so it is looked up, hits and takes four
+  // cycles. One taken less than four cycles after the fill is sent may park or lose the
+  // fill's cycles, and is not timed.
+  task automatic hit_beside_replays(input int channel, input int delay, input int round, output bit timed);
+    int          other = 1 - channel;
+    logic [21:0] region = 22'h2A_0000 + 22'(round);
+    logic [30:0] granule = {region, 9'd40};
+    int          sent = fills_sent;
+    int          waited = 0;
+
+    void'(add_extent({region, 9'd0}, {region, 9'd99}, 1'b1, 1'b1, 1'b0));
+    table_hold = 1'b1;
+    for (int i = 0; i < 4; i++) offer(other, address_of(granule));
+    wait_cycles(16);
+    if (walks.size() != 1 || walks[0].key != granule) fail("hit beside replays: walk not outstanding");
+
+    walks[0].due = cycle;
+    table_hold = 1'b0;
+    while (fills_sent == sent && waited < 20) begin
+      @(tick);
+      waited++;
+    end
+    wait_cycles(delay);
+    latency_worst[channel] = 0;
+    offer(channel, address_of(granule));
+    wait_idle(1000, "hit beside replays");
+
+    timed = last_accept[channel] >= last_fill_cycle + 4;
+    if (timed && latency_worst[channel] != 4) begin
+      fail($sformatf("%s hit taken %0d cycles after the fill, beside %s replays, took %0d cycles instead of 4",
+                     channel == REQ ? "Req" : "RwD", last_accept[channel] - last_fill_cycle,
+                     other == REQ ? "Req" : "RwD", latency_worst[channel]));
+    end
+  endtask
+
+  task automatic test_replay_hit();
+    int timed_count = 0;
+    walk_latency_min = 4;
+    walk_latency_max = 4;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        bit timed;
+        hit_beside_replays(channel, delay, 16 * channel + delay, timed);
+        timed_count += int'(timed);
+      end
+    end
+    if (timed_count < 12) fail($sformatf("hit beside replays: only %0d of 24 hits came late enough to be timed", timed_count));
+  endtask
+
+  // RELEASE SCAN RANGES
+  // Four extents of 100 granules take the four ways of a set that the reset emptied.
+  // For each in turn, the media just below and just above it are released, and every
+  // extent of the set still cached must hit without a walk. Then the extent itself is
+  // released and must answer unmapped. The bases lie on a multiple of 1024 in one round
+  // and 512 above one in the other.
+  task automatic test_scan_range();
+    for (int round = 0; round < 2; round++) begin
+      int          set = 30 + round;
+      int          cached [4];
+      int          below [4];
+      int          above [4];
+      logic [24:0] block = {next_media[24:10] + 15'd1, 10'd0};
+
+      for (int k = 0; k < 4; k++) begin
+        logic [21:0] region = 22'h2C_0000 + 22'(64 * k + set);
+        logic [21:0] spare = 22'h2D_0000 + 22'(8 * k + 4 * round);
+        cached[k] = add_extent({region, 9'd0}, {region, 9'd99}, 1'b1, 1'b1, 1'b0);
+        below[k] = add_extent({spare, 9'd0}, {spare, 9'd3}, 1'b1, 1'b1, 1'b0);
+        above[k] = add_extent({spare + 22'd1, 9'd0}, {spare + 22'd1, 9'd3}, 1'b1, 1'b1, 1'b0);
+        extents[cached[k]].base = block + 25'(1024 * k + 512 * round);
+        extents[below[k]].base = extents[cached[k]].base - 25'd4;
+        extents[above[k]].base = extents[cached[k]].base + 25'd100;
+      end
+      next_media = block + 25'd8192;
+
+      for (int k = 0; k < 4; k++) begin
+        offer(k % 2, address_of(granule_in(cached[k])));
+        wait_idle(1000, "scan range, filling the set");
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        int walks_before;
+        release_extent(below[k], 1'b0);
+        release_extent(above[k], 1'b0);
+        walks_before = walk_count;
+        for (int other = k; other < 4; other++) begin
+          offer(REQ, address_of(granule_in(cached[other])));
+          offer(RWD, address_of(granule_in(cached[other])));
+        end
+        wait_idle(1000, "scan range, neighbours released");
+        if (walk_count != walks_before) begin
+          fail($sformatf("releases beside media %h to %h cleared a way they do not overlap (%0d walks)",
+                         extents[cached[k]].base, extents[cached[k]].base + 25'd99, walk_count - walks_before));
+        end
+
+        release_extent(cached[k], 1'b0);
+        walks_before = walk_count;
+        offer(REQ, address_of(granule_in(cached[k])));
+        offer(RWD, address_of(granule_in(cached[k])));
+        wait_idle(1000, "scan range, extent released");
+        if (walk_count == walks_before) fail("released extent answered without a walk");
+      end
+    end
+    expect_no_ecc("scan range");
+  endtask
+
+  // TWO TESTS IN ONE RUN
+  // The sign-off bench takes twelve runs at most, so a newer test follows an older one in
+  // its run ("storm,starve"), after a reset of its own.
+  task automatic run_test(input string name);
+    case (name)
       "latency":      test_latency();
       "workload":     test_workload();
       "random":       test_random();
@@ -1573,8 +1750,41 @@ module atc_slice_tb;
       "wdis":         test_wdis();
       "busy":         test_busy();
       "merge":        test_merge();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "starve":       test_starve();
+      "replay_hit":   test_replay_hit();
+      "scan_range":   test_scan_range();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // MAIN
+  initial begin
+    int seed = 1;
+    int comma;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+
+    build_layout(64);
+    apply_reset(32);
+    wait_cycles(4);
+
+    comma = -1;
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") comma = i;
+    end
+    if (comma < 0) begin
+      run_test(test_name);
+    end else begin
+      run_test(test_name.substr(0, comma - 1));
+      wait_idle(20000, "end of first test");
+      if (credits_used != 0) fail($sformatf("%0d walks still outstanding after the first test", credits_used));
+      apply_reset(32);
+      wait_cycles(4);
+      run_test(test_name.substr(comma + 1, test_name.len() - 1));
+    end
 
     wait_idle(20000, "end of test");
     if (credits_used != 0) fail($sformatf("%0d walks still outstanding at the end", credits_used));

@@ -1,5 +1,5 @@
 # PARTITION BENCHES
-# make bench-slice   every run of the slice bench, then the workload at MISS_ENTRIES 16 and 32 (the design itself uses 8)
+# make bench-slice   every run of the slice bench, then the workload, order and storm runs at MISS_ENTRIES 16 and 32 (the design itself uses 8)
 # make bench-table   every run of the table bench
 
 .PHONY: bench-slice bench-table bench-part-build
@@ -13,7 +13,7 @@ PART_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 SLICE_RTL   := rtl/atc_pkg.sv rtl/atc_clock_gate.sv rtl/atc_sram_64x256.sv \
   $(sort $(wildcard rtl/atc_slice*.sv)) models/fakeram7_64x256.sv
 SLICE_BENCH := tb/atc_fault_pkg.sv tb/atc_slice_tb.sv
-SLICE_RUNS  := latency workload random ecc stuck release_full order storm reset wdis busy merge
+SLICE_RUNS  := latency workload random ecc stuck release_full,scan_range order,replay_hit storm,starve reset wdis busy merge
 SLICE_SIZES := 16 32
 
 TABLE_RTL   := rtl/atc_pkg.sv rtl/atc_clock_gate.sv rtl/atc_sram_64x256.sv rtl/atc_sram_256x128.sv \
@@ -57,7 +57,7 @@ PART_RUN = run_one() { \
 	  $(PART_DIR)/$$1/obj/bench +verilator+seed+1 +test=$$2 +period_ns=$(PART_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-14s %-13s %6.2f s  %s\n' "$$1" "$$2" "$$seconds" "$${verdict:-no verdict}"; \
+	  printf '%-14s %-24s %6.2f s  %s\n' "$$1" "$$2" "$$seconds" "$${verdict:-no verdict}"; \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	  [ "$$verdict" = "BENCH PASS" ] || { grep -m3 '^ERROR' $$log | sed 's/^/    /'; return 1; }; \
 	}
@@ -67,7 +67,8 @@ bench-slice: $(PART_DIR)/slice_default/obj/bench $(foreach size,$(SLICE_SIZES),$
 	for run in $(SLICE_RUNS); do run_one slice_default $$run || failed=1; done; \
 	for size in $(SLICE_SIZES); do \
 	  run_one slice_$$size workload || failed=1; \
-	  run_one slice_$$size storm || failed=1; \
+	  run_one slice_$$size order,replay_hit || failed=1; \
+	  run_one slice_$$size storm,starve || failed=1; \
 	done; \
 	exit $$failed
 
