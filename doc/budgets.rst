@@ -92,16 +92,16 @@ registers.
 =========  ======  ===========  =============
 Level      Corner  Budget (ps)  Tolerance (ps)
 =========  ======  ===========  =============
-atc_slice  SS      402          24
-atc_slice  TT      297          18
-atc_slice  FF      239          14
+atc_slice  SS      365          22
+atc_slice  TT      272          16
+atc_slice  FF      221          13
 atc_table  SS      540          32
 atc_table  TT      404          24
 atc_table  FF      329          20
 =========  ======  ===========  =============
 
 Each budget is the mean port-register arrival that sign-off measured at
-that corner, on the slice run S18 and the table run T16. The reshaped
+that corner on the partition as built. The reshaped
 table's tree first came out 125 ps longer at SS than T14's (T15, 551 ps),
 because the tree builder put nine more delay buffers ahead of its register
 tree. T16 balances the table's branches again on a global route and lets
@@ -112,9 +112,12 @@ flow's own global route, which cleared port skew and clock slew, and
 sign-off reads its mean port-register arrival at 539.8, 404.0 and 328.9 ps
 at SS, TT and FF. The table's budget follows the table as built, now
 T18 (T19 repeats its tree). The slice's stood on S18 (380 / 285 / 230 ps)
-until S22, whose tree sign-off reads at 402.4, 297.5 and 238.8 ps; flat
+until S22, whose tree sign-off read at 402.4, 297.5 and 238.8 ps; flat
 timing on P20 showed the slices clocked about 50 ps late at SS against the
-top registers that face them, so the slice's budget now follows S22 too. The tolerance is
+top registers that face them, so the slice's budget followed S22 too. S24
+spaces the slice's trunk nets and balances its branches once more on the
+flow's global route, and its tree is shorter: sign-off reads 365.1, 272.4
+and 220.7 ps, and the budget follows S24. The tolerance is
 6% of the budget, so that a tree at its limit at SS stays within it at FF.
 The figures rest on the typical-only SRAM views and are estimates.
 ``make check-clock-budget`` compares each partition's sign-off figures with

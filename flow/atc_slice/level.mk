@@ -6,6 +6,11 @@ $(eval $(call partition,atc_slice))
 # of size runs beside it, since the top waits for its views.
 atc_slice-%: ORFS_THREADS = 12
 
+# S24's detailed route read setup -46.7 ps at SS on its extracted wires, more
+# than threshold-voltage swaps alone recover, so the slice's repair on the
+# routed database ends with the timing ECO (route_eco.tcl).
+ROUTE_ECO_atc_slice = 1
+
 # CI stops after global placement, skips the metric reports and fails on
 # the checks in flow/common/ci_checks.tcl.
 .PHONY: ci-slice

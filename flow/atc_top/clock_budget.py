@@ -5,7 +5,7 @@
 # budget by 6% at every corner, so that a tree at its limit at SS stays
 # within it at FF.
 BUDGET_PS = {
-    "atc_slice": {"slow": 402.0, "typical": 297.0, "fast": 239.0},
+    "atc_slice": {"slow": 365.0, "typical": 272.0, "fast": 221.0},
     "atc_table": {"slow": 540.0, "typical": 404.0, "fast": 329.0},
 }
 TOLERANCE_SHARE = 0.06

@@ -51,14 +51,18 @@ endef
 # run its own stage on the global route first (LEVEL_GRT_STAGE, a make
 # macro name). route_repair.tcl repairs the detailed router's database by
 # swaps that keep every cell and wire, and ORFS fills and finishes from it.
-# ROUTE_REPAIR_CORNERS_<level> lists one-corner sessions after it.
+# ROUTE_REPAIR_CORNERS_<level> lists one-corner sessions after it, and a
+# level that sets ROUTE_ECO_<level> repairs once more by sizing and hold
+# buffers, routed incrementally (route_eco.tcl).
 ROUTE_REPAIR := $(ROOT)/flow/common/route_repair.tcl
+ROUTE_ECO    := $(ROOT)/flow/common/route_eco.tcl
 define routed
 	$(if $(LEVEL_GRT_STAGE_$(1)),$(call $(LEVEL_GRT_STAGE_$(1)),$(1)))
-	$(call own_stage,$(1),5_2_route.odb,5_2_drt.odb,$(ROUTE_REPAIR),$(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_extract ROUTE_REPAIR_STEP=extract) && \
+	$(call own_stage,$(1),5_2_route.odb,5_2_drt.odb,$(ROUTE_REPAIR) $(if $(ROUTE_ECO_$(1)),$(ROUTE_ECO)),$(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_extract ROUTE_REPAIR_STEP=extract) && \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_repair ROUTE_REPAIR_STEP=repair) \
 	  $(foreach corner,$(ROUTE_REPAIR_CORNERS_$(1)),&& $(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_REPAIR) \
-	    RUN_LOG_NAME_STEM=5_2_repair_$(corner) ROUTE_REPAIR_STEP=corner CORNERS=$(corner))))
+	    RUN_LOG_NAME_STEM=5_2_repair_$(corner) ROUTE_REPAIR_STEP=corner CORNERS=$(corner))) \
+	  $(if $(ROUTE_ECO_$(1)),&& $(call orfs,$(1),run RUN_SCRIPT=$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_2_route_eco)))
 	$(call orfs,$(1),finish)
 endef
 
