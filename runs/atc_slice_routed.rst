@@ -562,3 +562,70 @@ S23's views for sign-off. Of the slice's 30 drawn mutants four survive,
 one of them in the new turn logic (``!room`` inverted in ``starved``,
 which only changes which channel is owed); the slice bench has no
 starvation run yet.
+
+S24: the tree on extracted wires, and a timing ECO after routing
+----------------------------------------------------------------
+
+S23's skew was read on its databases at SS before anything was changed.
+Placement estimates put the routed clock arrivals 26 ps rms and up to
+108 ps off the extracted ones, and a global route 27 ps rms and up to
+92 ps. Read without coupling capacitance, the replay registers' clock came
+96 ps earlier, half of it on two trunk nets of ``core_clk``
+(``delaybuf_24`` and ``delaybuf_25``), and the spread of all register
+arrivals fell from 164 to 102 ps. The decide registers' leaf kept a dummy
+load of the tree 19 um from its buffer, which the long-leaf balance had
+moved among the registers. S24 changes the slice's tree in four ways:
+
+- the tree builder adds no dummy loads (``-dont_use_dummy_load``, as on
+  the table);
+- every clock net that clocks no register gets the tree's double-spaced
+  rule ahead of global routing (423 nets);
+- the branches are balanced once more on the flow's own global route,
+  after its repair, and setup and hold are repaired again after that
+  balance (``post_global_route.tcl``, now shared with the table);
+- the repair on the routed database runs its skew pass from 38 ps.
+
+S24 started from S23's placed database (same synthesis, floorplan and
+placement) at 12 threads, on commits 0bc96bd and 8511785. Clock tree
+10 min 43 s (2,590 hold buffers), global route 29 min, detailed route
+1 h 23 min (clean). The global route needed 28 extra iterations and ended
+without overflow (432,861 um). Its repair left setup at -34.4 ps on
+estimates with 226 hold buffers (S23: 1,720). The balance on that route
+took 40 chain stages out of late branches and added 20, and setup then
+read -52.9 ps on estimates, mostly clock-gate enables in the miss entries.
+
+On the routed tree every item of sign-off's clocks check passes
+(``signoff run --only clocks``; its one failing item was S23's pending
+row, which must go), and so they do after the ECO below:
+
+===================  =========================  =========================
+Figure               S23                        S24
+===================  =========================  =========================
+port skew at SS      117.3 ps (445 over)        35.2 ps
+clock slew at TT     196.3 ps (26 pins over)    45.0 ps
+mean arrival         417.2 / not read /         366.0 / 273.2 / 221.5 ps
+(SS / TT / FF)       not read
+hold at FF           -57.2 ps                   +5.1 ps
+setup at SS          -25.3 ps                   -47.7 ps, 103 endpoints
+data slew pins       15 at SS                   1 (_52603_/A2, 397.5 ps)
+===================  =========================  =========================
+
+Setup did not close. The detailed router's database read -46.7 ps at SS
+on extracted wires, and the repair's swaps (858) left -41.1 ps on the
+enable of miss entry 1's control gate, whose path is SLVT from end to end
+and whose gate is clocked 153 ps ahead of the registers that launch it. A
+timing ECO (``route_eco.tcl``: sizing, pin swaps and threshold voltage on
+the extracted wires, legalization of the changed cells only, incremental
+route) took the estimate to -1.6 ps with 33 cells sized up, but its
+detailed route re-routed the whole block (3,254 markers after the first
+pass, clean after eight, 1 h 18 min), and sign-off on the result read
+-47.7 ps on other paths: the worst runs from ``u_fill.phase[0]`` to
+``u_fill.req_partner[78]`` through two high-fanout nets whose far pins
+are 103 and 108 ps away. The swaps tuned on the first route's wires do
+not hold on the second. The slice's budget follows S24's tree (365 / 272
+/ 221 ps at SS / TT / FF; doc/budgets.rst).
+
+Not run on S24: the whole sign-off, the write-disable ECO and the ECO
+slice. The top was laid out on S24's views (run P31,
+runs/atc_top_route.rst). Every timing figure rests on the typical-only
+SRAM views and is an estimate.
