@@ -622,8 +622,19 @@ pass, clean after eight, 1 h 18 min), and sign-off on the result read
 -47.7 ps on other paths: the worst runs from ``u_fill.phase[0]`` to
 ``u_fill.req_partner[78]`` through two high-fanout nets whose far pins
 are 103 and 108 ps away. The swaps tuned on the first route's wires do
-not hold on the second. The slice's budget follows S24's tree (365 / 272
-/ 221 ps at SS / TT / FF; doc/budgets.rst).
+not hold on the second. A scratch run outside the flow extracted the
+ECO's database again and repeated the repair's swaps on it: setup went
+from -47.7 to -44.8 ps (TNS -2,261.1 to -706.5 ps, 124 swaps), and the
+worst endpoint was the same clock-gate enable again. That gate hangs
+directly on a leaf of the ``core_clk`` trunk (``clkbuf_leaf_4``), with
+two buffer levels below it, so it is clocked 153 ps ahead of the register
+that launches its enable and about 115 ps ahead of its own registers,
+which sit 20 ps before the mean. S23 had the same gate and tree, and its
+enable met there, on a trunk that the spaced rule has since made faster.
+Swaps and sizing do not recover that. The next step is a chain stage or
+two ahead of such a gate, whose registers can take the delay within the
+port-skew limit, judged at global route. The slice's budget follows S24's tree
+(365 / 272 / 221 ps at SS / TT / FF; doc/budgets.rst).
 
 Not run on S24: the whole sign-off, the write-disable ECO and the ECO
 slice. The top was laid out on S24's views (run P31,
