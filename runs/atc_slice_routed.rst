@@ -9,7 +9,9 @@ every slack here is an estimate.
 
 .. image:: atc_slice_routed.png
 
-The picture is S19's routed slice.
+The picture is S24's routed slice after its timing ECO (flow/common's
+layout_dump.tcl and layout_image.py, ``make atc_slice-report
+STAGE=6_final``).
 
 Clock tree
 ----------
@@ -432,8 +434,7 @@ routing and crossings pass. S22 was built from the commits of its flow
 already held S21's earlier stages; a run from an empty build folder is the
 release run's to give. The write-disable ECO has not been laid on S22.
 
-The routed picture ``atc_slice_routed.png`` is S22's (flow/common's
-layout_dump.tcl and layout_image.py on its 6_final database).
+S22's routed picture was drawn the same way; the file now holds S24's.
 
 Write-disable ECO on S22
 ------------------------

@@ -8,7 +8,7 @@ Firmware writes the tables and releases media over AXI4-Lite, and a release clea
 
 ![atc_top routed](runs/atc_top_routed.png)
 
-The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/release.rst; drawn from that run's database, the picture is the same file as run P29's, runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S22, whose routing R2 repeats) and runs/atc_table_routed.png (run T18, whose layout T19 keeps and R2 repeats).
+The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/release.rst; drawn from that run's database, the picture is the same file as run P29's, runs/atc_top_route.rst): four slices in two rows, the table in the middle band east of the empty keep-out, the register block west; the top's own cells lie in the strips, channels and corridors. The partitions' routed pictures are runs/atc_slice_routed.png (run S24, on the mended RTL, not signed off) and runs/atc_table_routed.png (run T18, whose layout T19 keeps and R2 repeats).
 
 ## Status
 
