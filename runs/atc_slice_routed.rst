@@ -637,7 +637,24 @@ two ahead of such a gate, whose registers can take the delay within the
 port-skew limit, judged at global route. The slice's budget follows S24's tree
 (365 / 272 / 221 ps at SS / TT / FF; doc/budgets.rst).
 
-Not run on S24: the whole sign-off, the write-disable ECO and the ECO
-slice. The top was laid out on S24's views (run P31,
+S24's whole sign-off run, on commit 2f7bfac's checkout and without
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN atc_slice (not signed off): 26 passed; open: slack,
+   electrical, record; not applicable: frozen, antenna, rebuilt, levels,
+   faults
+   fail setup/func/SS: -0.047676 ns, u_fill.phase[0] to
+        u_fill.req_partner[78]; 103 of 16903 endpoints miss
+   fail slew/func/SS: 1 pins over; worst _52603_/A2 0.3975 ns (at most 0.32)
+
+DRC, LVS, equivalence, IR (0.27%), the bench (15 of 15, with the new
+runs), coverage, gate simulation (24 of 24) and clocks pass. The mutants
+check catches 28 of 30 (93.3%) and 20 of 20 in control; the two survivors
+are the ones that no bench can see (an inverted header-gate clock, and
+the reset value of a slot's channel, which is never read). S24 has
+41,596 placed cells (72.0%) and draws 38.6 mW. The write-disable ECO was
+not laid on S24. The top was laid out on S24's views (run P31,
 runs/atc_top_route.rst). Every timing figure rests on the typical-only
 SRAM views and is an estimate.

@@ -142,9 +142,10 @@ slice  S23   sign-off            98913b1      -25.3     -490.8     -57.2      0 
 top    P30   routed              c9aeb5c      +14.0                +5.0       0         1                458 x 306   on S23 and T20 views, for the hand-off and
                                                                                                                      crossing changes; one M6 short at u_slice1;
                                                                                                                      no whole sign-off
-slice  S24   sign-off (timing)   8511785      -47.7     -2,261.1   +5.1       0         0                209.5 x 82  S23's placement, new tree: no dummy loads,
+slice  S24   sign-off            2f7bfac      -47.7     -2,261.1   +5.1       0         0 / 0    72.0%   209.5 x 82  S23's placement, new tree: no dummy loads,
                                                                                                                      spaced trunk, balance on the global route;
-                                                                                                                     clocks pass; setup open after the timing ECO
+                                                                                                                     timing ECO; SIGNOFF OPEN, 26 pass; open:
+                                                                                                                     slack, electrical, record
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -12,7 +12,7 @@ The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/r
 
 ## Status
 
-The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) and the slice bench's (`storm,starve`, `order,replay_hit`, `release_full,scan_range`) pass on the new RTL at MISS_ENTRIES 8, 16 and 32, and the starvation runs of both benches fail on the old one. On the mended RTL only the table is signed off: its RTL did not change, and laid out again it ends **SIGNOFF PASS** (run T20, 28 checks). The slice's latest layout (run S24) has a new clock tree that passes every item of the sign-off's clocks check (port skew 35.2 ps, clock slew 45.0 ps) and meets hold (+5.1 ps at FF), but misses setup by 47.7 ps at SS (103 endpoints) and has one data pin over the slew limit, so it is not signed off (runs/atc_slice_routed.rst, signoff/pending). The write-disable ECO, flat timing and the other hierarchy checks have not been run on the mended RTL. The next paragraph, the Release 1.0 section and the table's rows that name R2 alone describe Release 1.0, on the RTL before the mend.
+The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) and the slice bench's (`storm,starve`, `order,replay_hit`, `release_full,scan_range`) pass on the new RTL at MISS_ENTRIES 8, 16 and 32, and the starvation runs of both benches fail on the old one. On the mended RTL only the table is signed off: its RTL did not change, and laid out again it ends **SIGNOFF PASS** (run T20, 28 checks). The slice's latest layout (run S24) has a new clock tree that passes every item of the sign-off's clocks check (port skew 35.2 ps, clock slew 45.0 ps) and meets hold (+5.1 ps at FF), but misses setup by 47.7 ps at SS (103 endpoints) and has one data pin over the slew limit: its whole sign-off run ends SIGNOFF OPEN with 26 checks passing, so it is not signed off (runs/atc_slice_routed.rst, signoff/pending). The write-disable ECO, flat timing and the other hierarchy checks have not been run on the mended RTL. The next paragraph, the Release 1.0 section and the table's rows that name R2 alone describe Release 1.0, on the RTL before the mend.
 
 The design is **not signed off** as a whole: the top ends SIGNOFF OPEN on one item, the sign-off command's IR drop, which is a tool item. Release 1.0 is commit 7529644, and its release run (run R2, runs/release.rst) is one `make signoff` from a fresh clone with an empty build folder, 5 h 6 min on 15 cores. In it the slice and the table each end **SIGNOFF PASS** (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record are N/A), and so does the slice with the write-disable ECO (**SIGNOFF PASS**, 28 checks, `frozen` with 0 changes; ECO MOVES PASS, 100.00% of 84,547 placed instances unmoved). The top on their views ends **SIGNOFF OPEN**: 27 checks pass, slack (setup +13.4 ps, hold +5.1 ps), clocks, electrical, DRC, LVS, equivalence, gate simulation and levels among them, and only the IR drop stays open, on the tool item (the check draws each partition's whole current at its pin centres: VDD 5.18%, VSS 3.42%), while the top's own cells read at most 1.55% (on P27 to P29, whose layout R2 repeats) and the project's own `make ir-top` passes (VDD 1.23%, VSS 1.09%; summed with a partition's own, 1.50% and 1.35% against 3%). The ECO top ends the same, SIGNOFF OPEN on that item alone. Flat timing across the hierarchy passes (**FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF, every partition edge within the 90.9 ps skew limit in all four slice placements), and so do the scan flush, the four-state check, the floorplan, channels, SLVT and clock-budget checks. Two project checks fail in that run: the boundary compare, for its traced cause (the partitions' timing views carry no OCV, no pin slew and a single late output arc, so the top's timing on them reads boundary slack about 25 to 30 ps kinder than flat timing at the median; runs/own_checks.rst), and the hand-off, because make signoff ran the collection beside the writing of the top's views (fixed in the commit after the release; `make handoff` on that run's build folder afterwards gave HANDOFF PASS, outside the run). On the ECO hierarchy (the top with four ECO slices) flat timing, the top's own IR drop, the summed IR drop and the ECO hand-off pass. The open items are in signoff/pending.
 
@@ -28,7 +28,7 @@ RTL freeze: the RTL froze at 5edd427. The one change since is the slice's miss-e
 |---|---|---|---|
 | Hit throughput | at least 1818.2 lookups per kcycle a head | 2000.0 on the mended RTL at MISS_ENTRIES 8, 16 and 32; the same before the mend | top bench `test=workload`, `make bench-top` at c59a71c; 7529644, R2 (runs/release.rst) |
 | Hit latency | at most 8 core cycles | 8 at the top, 4 in the slice, before and after the mend | `make bench-top` at c59a71c, S23's bench; 7529644, R2 |
-| Slice cells (plan) | 23,000 | 34,398 synthesized at MISS_ENTRIES 8; 44,716 placed (33,571 and 40,959 before the mend) | 98913b1, S23 (R2 before the mend) |
+| Slice cells (plan) | 23,000 | 34,398 synthesized at MISS_ENTRIES 8; 41,596 placed (33,571 and 40,959 before the mend) | 98913b1, S24 (R2 before the mend) |
 | Table cells (plan) | 19,000 | 22,645 synthesized; 28,053 placed | 7529644, R2 (runs/release.rst) |
 | Top cells (plan) | 12,000 | 11,251 synthesized; 27,312 placed | 7529644, R2 (runs/release.rst) |
 | Slice routed setup and hold | 0 ps at sign-off | mended RTL: **setup -47.7 ps** at SS (103 endpoints), hold +5.1 ps at FF, estimate; before the mend: setup +3.5 ps, hold +7.2 ps | 8511785, S24 (runs/atc_slice_routed.rst); 7529644, R2 |
@@ -44,8 +44,8 @@ RTL freeze: the RTL froze at 5edd427. The one change since is the slice's miss-e
 | Aspect ratio | about 1.5:1 | 1.496:1 (457.92 x 306.18 um) | 7529644, R2 (runs/release.rst) |
 | Spare cells | about 1% of the slice, at both rights checks | 360 (1.03% of 35,036 placed cells), 103 and 101 within 20 um of the two checks (floorplan check) | 7529644, R2 (runs/release.rst) |
 | Scan chains | 4 a partition, 24 at the top | SCAN FLUSH PASS on the slice (4 chains), the table (4) and the top with both inside (24) | 7529644, R2 (runs/release.rst) |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95%, table 100% and 95%, top 96.7% and 80% (one slice survivor is an inverted header-gate clock, which no port shows) | 7529644, R2 (runs/release.rst) |
-| Slice sign-off | SIGNOFF PASS | mended RTL: not run whole on S24 (`--only clocks,slack,electrical`: clocks pass, slack and electrical open); S23 ended **SIGNOFF FAIL** with 25 checks passing (DRC, LVS, equivalence, IR, gate simulation, bench, coverage, mutants at 86.7% and 95% among them); before the mend SIGNOFF PASS (27 checks) | 8511785, S24; 98913b1, S23; 7529644, R2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | mended RTL: slice 93.3% and 100% (S24; the two survivors are an inverted header-gate clock and a slot's reset value that is never read, which no bench can see); before the mend slice 90% and 95%, table 100% and 95%, top 96.7% and 80% | 2f7bfac, S24; 7529644, R2 (runs/release.rst) |
+| Slice sign-off | SIGNOFF PASS | mended RTL: **SIGNOFF OPEN**, 26 checks pass (DRC, LVS, equivalence, IR, clocks, gate simulation, bench, coverage, mutants at 93.3% and 100% among them); open: slack (setup -47.7 ps), electrical (one slew pin) and record (run without `--record`); before the mend SIGNOFF PASS (27 checks) | 2f7bfac, S24 (runs/atc_slice_routed.rst); 7529644, R2 |
 | Table sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, IR, gate simulation among them) | 06abb14, T20; R2 the same with 27 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass (slack, clocks, electrical, DRC, LVS, equivalence, routing, crossings, bench, gate simulation, mutants, levels on R2's slice and table PASS among them); open: IR drop (the tool item) | 7529644, R2 (runs/release.rst) |
 | Write-disable ECO | SIGNOFF PASS, at least 98% unmoved | 100.00% of 84,547 placed instances unmoved (ECO MOVES PASS); slice ECO **SIGNOFF PASS**, 28 checks (frozen with 0 changes, equivalence, bench, gate simulation, mutants, DRC, LVS, IR among them; setup +3.0 ps, hold +7.2 ps); ECO top **SIGNOFF OPEN**, 27 checks pass as the base top's, open IR (the tool item) | 7529644, R2 (runs/release.rst) |
