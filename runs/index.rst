@@ -146,9 +146,9 @@ slice  S24   sign-off            2f7bfac      -47.7     -2,261.1   +5.1       0 
                                                                                                                      spaced trunk, balance on the global route;
                                                                                                                      timing ECO; SIGNOFF OPEN, 26 pass; open:
                                                                                                                      slack, electrical, record
-top    P31   sign-off            2f7bfac      +12.4                +5.0       0         0                458 x 306   on S24's views before its ECO; slack, clocks,
-                                                                                                                     pass; LVS: GDS merged with the old slice;
-                                                                                                                     open: ir (tool)
+top    P31   sign-off            2f7bfac      +12.4                +5.0       0         0                458 x 306   on S24's views before its ECO; SIGNOFF FAIL,
+                                                                                                                     25 pass: drc, lvs, levels, record from a GDS
+                                                                                                                     merged with the old slice; open: ir (tool)
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
