@@ -33,7 +33,7 @@ RTL freeze: the RTL froze at 5edd427. The one change since is the slice's miss-e
 | Top cells (plan) | 12,000 | 11,251 synthesized; 27,312 placed | 7529644, R2 (runs/release.rst) |
 | Slice routed setup and hold | 0 ps at sign-off | mended RTL: **setup -47.7 ps** at SS (103 endpoints), hold +5.1 ps at FF, estimate; before the mend: setup +3.5 ps, hold +7.2 ps | 8511785, S24 (runs/atc_slice_routed.rst); 7529644, R2 |
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps at SS, hold +3.8 ps at FF, estimate | 06abb14, T20 (runs/atc_table_routed.rst); the same in R2 |
-| Top routed setup and hold | 0 ps at sign-off | setup +13.4 ps at SS; hold +5.1 ps at FF, +6.5 ps at TT, +8.8 ps at SS; on the partitions' views, estimate (P29's layout) | 7529644, R2 (runs/release.rst) |
+| Top routed setup and hold | 0 ps at sign-off | mended RTL: setup +12.4 ps at SS, hold +5.0 ps at FF on S24's and T20's views (P31, runs/atc_top_route.rst); before the mend: setup +13.4 ps at SS; hold +5.1 ps at FF, +6.5 ps at TT, +8.8 ps at SS (P29's layout); on the partitions' views, estimate | 2f7bfac, P31; 7529644, R2 (runs/release.rst) |
 | Flat timing, whole hierarchy | 0 ps | **FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF (func and shift); port registers across every partition edge within 89.8 ps (SS 58.0 to 89.8 ps, FF 47.8 to 65.3 ps), estimate; on the ECO hierarchy FLAT TIMING PASS (edges within 90.2 ps) | 7529644, R2 (runs/release.rst) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL**: median +29.4 ps setup, +24.6 ps hold at SS (views minus flat), 2,142 and 2,544 of 2,793 pins over 10 ps; cause: the views carry no OCV, no pin slew and one late output arc | 7529644, R2 (runs/release.rst); cause in runs/own_checks.rst |
 | Partition insertion delay | within 6% of the budget | mended RTL: slice 366.0 / 273.2 / 221.5 ps (S24) against its new budget of 365 / 272 / 221 at SS / TT / FF, read by `scripts/check_clock_budget.py` on S24's clocks run; before the mend slice 402.4 / 297.5 / 238.8 ps against 402 / 297 / 239; table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (CLOCK BUDGET PASS) | 8511785, S24; 7529644, R2 (runs/release.rst) |
