@@ -149,6 +149,9 @@ slice  S24   sign-off            2f7bfac      -47.7     -2,261.1   +5.1       0 
 top    P31   sign-off            2f7bfac      +12.4                +5.0       0         0                458 x 306   on S24's views before its ECO; SIGNOFF FAIL,
                                                                                                                      25 pass: drc, lvs, levels, record from a GDS
                                                                                                                      merged with the old slice; open: ir (tool)
+top    P31   sign-off            d2832e1      +12.4                +5.0       0         0 / 0            458 x 306   GDS merged again with S24's final slice:
+                                                                                                                     SIGNOFF OPEN, 28 pass; open: ir (tool),
+                                                                                                                     levels (S24 is OPEN)
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
