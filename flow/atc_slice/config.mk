@@ -46,6 +46,19 @@ export LEVEL_CLOCK_TCL = $(LEVEL_DIR)/clock_skew.tcl
 # counts the long leaves, which that balance measures.
 export CLOCK_BALANCE_ON_ROUTE = 1
 export POST_GLOBAL_ROUTE_TCL = $(ATC_COMMON)/post_global_route.tcl
+# The miss entries' control gates stand above two levels of their
+# registers' buffers, so their enables are checked about 115 ps before the
+# registers' edge, and S24's worst endpoint after the routed repair was
+# such an enable (-41.1 ps at SS), launched by a register that sat 16 ps
+# after the mean with 196 ps to spare on its input. After the repair on the
+# global route, each gate whose enable or register input misses 20 ps at SS
+# gets chain stages ahead of it while none of its registers ends more than
+# 15 ps after the mean, and each clock leaf whose registers' launches miss
+# 20 ps takes its clock from a level higher up while they stay within 30 ps
+# before the mean (gate_skew.tcl); the port-register skew limit is 45.45 ps.
+export GATE_SKEW_SLACK = 20
+export GATE_SKEW_LATE = 15
+export GATE_SKEW_EARLY = 30
 # The balance moves the clocks of the slice's near-critical paths (the SRAM
 # reads into the decide registers and the replay out of them), so setup is
 # repaired again after it, as well as hold.

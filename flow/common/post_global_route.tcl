@@ -55,15 +55,31 @@ if {![info exists ::sram_clock_sinks]} {
 set ::clock_balance_routed 1
 source $::env(ATC_COMMON)/clock_balance.tcl
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-if {[env_var_equals POST_GRT_REPAIR setup_hold]} {
-  repair_timing_helper
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+proc post_balance_repair {} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {[env_var_equals POST_GRT_REPAIR setup_hold]} {
+    repair_timing_helper
+  } else {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+post_balance_repair
+
+# On the repaired logic, clock gates whose enables fall short get chain
+# stages ahead of them, and clock leaves whose registers' launches fall
+# short take their clock from a level higher up, as far as their other
+# paths and the port-register skew allow (gate_skew.tcl, for a level that
+# sets GATE_SKEW_SLACK, the slice); timing is then repaired again.
+if {[info exists ::env(GATE_SKEW_SLACK)]} {
+  estimate_parasitics -global_routing
+  source $::env(ATC_COMMON)/gate_skew.tcl
+  if {$::gate_skew_edits} {
+    post_balance_repair
+  }
+}
 check_placement -verbose
 source $::env(ATC_COMMON)/supply_connect.tcl
 

@@ -34,6 +34,17 @@ puts $report [format "before  setup %.1f ps (%d endpoints), hold %.1f ps" [sta::
   [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]] \
   [sta::worst_slack -min]]
 
+# Its detailed route re-routes the whole block (S24: 1 h 18 min, after
+# which sign-off read -47.7 ps on other paths, against the routed repair's
+# -41.1 ps), so a database whose setup and hold already meet on the flow's
+# extraction is left as it is.
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  puts $report "after   setup and hold meet: no ECO"
+  close $report
+  utl::info FLW 954 "route ECO: setup and hold meet, database left as it is"
+  return
+}
+
 # SNAPSHOT
 proc footprint {master} {
   return [regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] ""]
