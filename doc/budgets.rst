@@ -10,7 +10,7 @@ its walk edge faces the table, as in the north row. No port is combinational
 through the top, so each port path is cut once at the pin, and the 909 ps
 cycle is split between the top and the partition.
 
-We give the top side 300 ps of every port path in both directions. The
+The top side gets 300 ps of every port path in both directions. The
 partition then has 909 - 300 - 30 (setup uncertainty) = 579 ps from its pin
 to its own register, or from its register to the pin. The SDC counts the
 delay from the mean clock arrival at the partition's registers, through
@@ -83,7 +83,7 @@ registers are clocked a partition insertion delay after that pin. The top
 clocks each partition pin early by that delay, so that the registers on both
 sides of every partition edge see the clock together.
 
-We give each partition an insertion-delay budget: the mean clock arrival at
+Each partition gets an insertion-delay budget: the mean clock arrival at
 its port registers, measured from its clock pin, at each corner. The
 partition's tree must land within the tolerance of the budget, and the top's
 tree must deliver every partition pin the budget ahead of the top's own

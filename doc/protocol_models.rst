@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-We check the release, fill, walk-drain, coalescing and replay protocol with two
+The release, fill, walk-drain, coalescing and replay protocol is checked with two
 Murphi models before the slice and table RTL is trusted. Both are explicit-state
 models run by rumur. Each is kept at the smallest size at which requests
 collide, and idle fields are undefined so that equal states compare equal.
@@ -92,9 +92,9 @@ Run                               States      Time (s)   Result
 ================================  ==========  =========  ====================
 
 The pipeline model offers two headers per channel and has a three-deep input
-queue. We first ran it with three headers per channel and a four-deep queue.
+queue. It was first run with three headers per channel and a four-deep queue.
 Its safety search then took 13.1 million states and 393 s with no error, but the
-liveness pass did not finish, so we cut the size and replaced liveness by the
+liveness pass did not finish, so the size was cut and liveness replaced by the
 drain check. At two headers per channel the model cannot reach the case of
 finding F2 below, which needs a third header on one channel. That case is
 covered by the wide run below.

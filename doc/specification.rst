@@ -29,7 +29,7 @@ Slice ``s`` serves head ``s`` and is placed as ``u_slice<s>``, and the table as
 table and 12,000 for the top's own logic, 54,000 unique cells in all.
 
 The number of miss entries (``MISS_ENTRIES``, allowed 8 to 32) moves the slice
-size most and has no effect on hit throughput. We set it to 8 after trial
+size most and has no effect on hit throughput. It is set to 8 after trial
 synthesis of the slice in the flow, which gave these cell counts against the
 23,000 estimate:
 

@@ -25,7 +25,7 @@ the tree and hung on it afterwards. Each run below started from S11's
 
 S12 hung each SRAM on the leaf of its nearest ungated flop. Setup repair
 started at -135.9 ps and was still at -62.4 ps after 1,310 iterations, when
-we stopped it. S13 hung each SRAM on the leaf of the nearest flop that
+it was stopped. S13 hung each SRAM on the leaf of the nearest flop that
 captures its read data. That leaf was up to 100 um of wire away from the
 SRAM's clock pin, which is on the macro's west edge, and the SRAM came out
 last in the tree::

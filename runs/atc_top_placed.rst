@@ -1,7 +1,7 @@
 atc_top placement with the partition views
 ==========================================
 
-We took ``atc_top`` through synthesis, floorplan, power grid, scan swap and
+``atc_top`` was taken through synthesis, floorplan, power grid, scan swap and
 stitch, global and detailed placement at 909 ps, with the abstract views
 that the partition flows wrote from their placed databases in place of the
 stand-ins of ``atc_top_trial.rst``. The top's own 3,616 flops are SDFH scan
@@ -188,7 +188,7 @@ Congestion
 
 ``make atc_top-congestion`` (``congestion.tcl``, 30 extra iterations) was
 started on run 3 and on run 6 and stopped before it ended, on run 3 after
-45 minutes at iteration 24. We then routed run 6 globally with the same
+45 minutes at iteration 24. Run 6 was then routed globally with the same
 settings but 5 extra iterations, which took 1 min 44 s::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow

@@ -319,7 +319,7 @@ clock edge at a partition pin against the partition's routed tree).
 Cause of the boundary gap
 -------------------------
 
-We traced the P25 gap on four pins near their class medians, at SS and FF
+The P25 gap was traced on four pins near their class medians, at SS and FF
 in func, with and without derates, in sessions set up as
 ``boundary_views.tcl`` and ``flat_timing.tcl`` set theirs up (slacks within
 0.1 ps of P25's tables). Each partition's models were written again from

@@ -63,7 +63,7 @@ of the placed database.
 How it was measured
 -------------------
 
-We wrote a scratch OpenROAD script (not in the repository) that does what
+A scratch OpenROAD script (not in the repository) does what
 sign-off describes for a partition: the layer resistances of sign-off's
 T9 run, each instance's power from T9's ``power/instances.tsv`` plus 3 mW
 per ``fakeram7_64x256`` and 5 mW per ``fakeram_256x128`` (78.2 mW), and the
@@ -123,7 +123,7 @@ M5                      453,208     433,575     -4.3%
 
 The new grid's route converged with no overflow (442,183 um, M5 at 22.6%
 usage). The control's route was terminated from outside during its extra
-iterations, while it still had overflow, and we did not run it again. The
+iterations, while it still had overflow, and was not run again. The
 table's own earlier placement with the old grid routed to an overflow of 2
 with the same script.
 
@@ -137,7 +137,7 @@ placement at -47.8 ps (TNS -754.9 ps) against -1.6 ps for the control, on
 the ``scan_en`` buffer tree (``input382`` to ``g_fixed[0].data[89]`` SE).
 Routability-driven placement saw slightly more congestion (1.260 against
 1.235) and inflated cells by 11.4% against 10.3%. With one placement each
-we cannot tell how much of the difference is the grid.
+it cannot be told how much of the difference is the grid.
 
 Not run
 -------
