@@ -51,12 +51,15 @@ export POST_GLOBAL_ROUTE_TCL = $(ATC_COMMON)/post_global_route.tcl
 # registers' edge, and S24's worst endpoint after the routed repair was
 # such an enable (-41.1 ps at SS), launched by a register that sat 16 ps
 # after the mean with 196 ps to spare on its input. After the repair on the
-# global route, each gate whose enable or register input misses 20 ps at SS
-# gets chain stages ahead of it while none of its registers ends more than
-# 15 ps after the mean, and each clock leaf whose registers' launches miss
-# 20 ps takes its clock from a level higher up while they stay within 30 ps
-# before the mean (gate_skew.tcl); the port-register skew limit is 45.45 ps.
-export GATE_SKEW_SLACK = 20
+# global route, each gate whose enable misses 5 ps at SS gets chain stages
+# ahead of it, or loses the buffer that it drives alone, while none of its
+# registers ends more than 15 ps after the mean, and each clock leaf whose
+# registers' launches miss 5 ps takes its clock from a level higher up
+# while they stay within 30 ps before the mean (gate_skew.tcl); the
+# port-register skew limit is 45.45 ps. Triggered at 20 ps, the edits took
+# in eight header gates that met, and the repair after them added 417 hold
+# buffers on placement estimates.
+export GATE_SKEW_SLACK = 5
 export GATE_SKEW_LATE = 15
 export GATE_SKEW_EARLY = 30
 # The balance moves the clocks of the slice's near-critical paths (the SRAM

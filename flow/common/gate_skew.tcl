@@ -31,6 +31,10 @@ set gate_slack $::env(GATE_SKEW_SLACK)  ;# ps of enable slack sought, SS
 set gate_late $::env(GATE_SKEW_LATE)    ;# ps after the mean, at most
 
 set clock_mean [branch_mean [register_clock_pins]]
+# A stage ahead of a gate drives the gate's clock pin; on this flow's
+# global route of S24 such stages took 33 ps each where the balance's
+# chains took 24, so the gates' choices count at least 32.
+set gate_stage [expr {max($stage_delay, 32.0)}]
 
 proc pin_setup_slack {pin} {
   set slack [get_property $pin slack_max]
@@ -94,7 +98,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   foreach removal [expr {$root eq "" ? {0} : {0 1}}] {
     set shift [expr {$removal * $root_delay}]
     for {set count 0} {$count <= 3} {incr count} {
-      set delay [expr {$count * $stage_delay}]
+      set delay [expr {$count * $gate_stage}]
       if {$latest - $shift + $delay > $clock_mean + $gate_late} {
         continue
       }
