@@ -658,3 +658,71 @@ the reset value of a slot's channel, which is never read). S24 has
 not laid on S24. The top was laid out on S24's views (run P31,
 runs/atc_top_route.rst). Every timing figure rests on the typical-only
 SRAM views and is an estimate.
+
+S25: clock-gate enable and launch skew on the global route (trials)
+-------------------------------------------------------------------
+
+S24's worst endpoint after its routed repair was the enable of miss entry
+1's control gate (``u_miss.g_entry[1].u_control_gate.u_icg/ENA``). Read on
+S24's final database with sign-off's SS parasitics, the gate's clock
+arrived at 288.7 ps, the buffer that it drives alone at 310.2 ps, its two
+leaf buffers at 337.1 ps and its 24 registers at 370 to 372 ps, against a
+mean of 390.9 ps over all registers; the ICG's setup time was 51.5 ps. The
+enable is launched by ``u_rwd.decide_near_other``, whose clock arrived at
+407.1 ps (16 ps after the mean) and whose own input had +196.4 ps. Of the
+103 failing endpoints, 91 ran from ``u_fill.phase[0]`` to the
+``u_fill.req_partner`` bits through a net whose far pins lay 64 ps of wire
+away; on the database before the ECO (extracted again from its repair's
+database) only 19 endpoints failed: three control-gate enables (-41.1,
+-16.1, -12.4 ps), ``u_fill.queue_read[0]`` to ``fill_clear_ways`` (-16.9
+ps) and ten ``req_partner`` bits (-10.3 ps at worst).
+
+``gate_skew.tcl`` (flow/common, commits 2a239f0 and 714c9da) edits the
+tree after the repair on the flow's global route: a gate whose enable falls
+short gets chain stages ahead of it and may lose the buffer that it drives
+alone, and a clock leaf whose registers' launches fall short takes its
+buffer's clock from a level higher up. Every try below started from S24's
+``4_cts.odb`` at 12 threads and was judged at the end of the global-route
+stage, before detailed routing:
+
+========================  ==================================================
+Try                       Outcome
+========================  ==================================================
+stages only, before the   no edit: entry 1's enable (-37.5 ps) was bound by
+repair                    its registers' launches (-5.9 ps) before repair
+registers moved one by    58 registers moved; the eight ``u_rwd`` decide
+one, after the repair     registers, each through its own stage on one net,
+                          loaded it and ended 36 ps after the mean (launch
+                          -30.0 to -53.2 ps); stopped
+whole leaves moved        the incremental global route ended with
+                          congestion (GRT-0116); the decide leaf's net above
+                          is driven from 92 um away
+gates: stages and the     13 gates at a 20 ps trigger, registers up to 30 ps
+buffer below              after the mean (a stage ahead of a gate took 33 ps
+                          against the balance's 23.9); the repair after the
+                          edits stopped with EST-0104 on the global route's
+                          parasitics
+the same, 32 ps a stage,  repair on placement estimates added 417 hold
+repair on estimates       buffers; the incremental route ended with
+                          congestion (GRT-0116)
+5 ps trigger, the design  seven gates (entry 1's enable -30.0 to -9.1 ps);
+routed again before the   the new route ended with an overflow of 11 after
+repair                    30 extra iterations (GRT-0116)
+the same, congestion      this start read entry 1's enable at -52.9 ps
+allowed                   after the first repair, against -30.0 ps in the
+                          three starts before (the stage did not repeat: its
+                          own repair ended at -39.1 ps against -38.4 ps), six
+                          gates and three leaves edited, overflow 1, and the
+                          repair after the edits stopped again with EST-0104
+                          on a fresh global route; the stage ended at
+                          -154.6 ps setup and -34.2 ps hold on the global
+                          route's estimates (-17.5 and -6.6 ps on placement
+                          estimates); detailed routing was stopped at its
+                          start
+========================  ==================================================
+
+EST-0104 followed edits made on the database (connections changed, cells
+and nets destroyed) after the global route's parasitics had been in use; a
+scratch session of the same edits on placement estimates repaired without
+it. The slice's configuration no longer turns the script on. The next
+try makes the gate edit at the clock tree step instead (S26).

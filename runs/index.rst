@@ -152,6 +152,11 @@ top    P31   sign-off            2f7bfac      +12.4                +5.0       0 
 top    P31   sign-off            d2832e1      +12.4                +5.0       0         0 / 0            458 x 306   GDS merged again with S24's final slice:
                                                                                                                      SIGNOFF OPEN, 28 pass; open: ir (tool),
                                                                                                                      levels (S24 is OPEN)
+slice  S25   global route        714c9da      -154.6               -34.2      1                           209.5 x 82  from S24's clock tree database; enable and
+                                                                                                                     launch skew after the repair (seven tries,
+                                                                                                                     runs/atc_slice_routed.rst); the repair
+                                                                                                                     after the edits stopped (EST-0104);
+                                                                                                                     detailed routing stopped at its start
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

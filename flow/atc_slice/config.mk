@@ -46,22 +46,21 @@ export LEVEL_CLOCK_TCL = $(LEVEL_DIR)/clock_skew.tcl
 # counts the long leaves, which that balance measures.
 export CLOCK_BALANCE_ON_ROUTE = 1
 export POST_GLOBAL_ROUTE_TCL = $(ATC_COMMON)/post_global_route.tcl
-# The miss entries' control gates stand above two levels of their
-# registers' buffers, so their enables are checked about 115 ps before the
-# registers' edge, and S24's worst endpoint after the routed repair was
-# such an enable (-41.1 ps at SS), launched by a register that sat 16 ps
-# after the mean with 196 ps to spare on its input. After the repair on the
-# global route, each gate whose enable misses 5 ps at SS gets chain stages
-# ahead of it, or loses the buffer that it drives alone, while none of its
-# registers ends more than 15 ps after the mean, and each clock leaf whose
-# registers' launches miss 5 ps takes its clock from a level higher up
-# while they stay within 30 ps before the mean (gate_skew.tcl); the
-# port-register skew limit is 45.45 ps. Triggered at 20 ps, the edits took
-# in eight header gates that met, and the repair after them added 417 hold
-# buffers on placement estimates.
-export GATE_SKEW_SLACK = 5
-export GATE_SKEW_LATE = 15
-export GATE_SKEW_EARLY = 30
+# The miss entries' control gates drive one buffer above two leaf buffers,
+# so their enables are checked about 115 ps before the registers' edge, and
+# S24's worst endpoint after the routed repair was such an enable (-41.1 ps
+# at SS). After the tree, each gate whose one buffer drives at most two leaf
+# buffers drives them itself, and the branch balance adds chain stages
+# ahead of it (post_cts.tcl). On S23's placement 27 gates changed, and the
+# clock tree step's repair ended at +0.2 ps of setup on placement estimates
+# (S26).
+export GATE_FLATTEN_LEAVES = 2
+# The enable and launch skew after the repair on the global route
+# (gate_skew.tcl, GATE_SKEW_SLACK) is not set: on S24's clock tree database
+# its edits left the global route's parasitics inconsistent for the repair
+# after them (EST-0104), and routed again from scratch the slice ended the
+# stage with -154.6 ps of setup and -34.2 ps of hold on the global route's
+# estimates (runs/atc_slice_routed.rst, S25 trials).
 # The balance moves the clocks of the slice's near-critical paths (the SRAM
 # reads into the decide registers and the replay out of them), so setup is
 # repaired again after it, as well as hold.

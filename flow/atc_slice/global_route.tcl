@@ -3,9 +3,13 @@
 # of them end-of-line keep-outs and 1,625 shorts on M2, where every pin is
 # reached from M1, while the global route used 36.6% of the resources.
 # M2 and M3 keep more room for pin access; the upper layers take the rest.
+# With the clock gates driving their leaf buffers (S26), the incremental
+# route after the global-route step's repair_design (1,024 buffers) ended
+# one track over in four horizontal GCells in the slice's middle (GRT-0116),
+# so M4 to M6 give up 15% instead of 20%.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # SLEW MARGIN
 # Global-route estimates read the worst slew of high-fanout nets 10 to 85%

@@ -6,6 +6,66 @@ foreach pair $::sram_clock_sinks {
   utl::info FLW 943 "[$sram getName] clocked from [$net getName]"
 }
 
+# GATE DEPTH
+# A clock gate that drives one buffer above its branch's leaf buffers has
+# its enable checked a buffer earlier than it needs: on S24 miss entry 1's
+# control gate drove one buffer above two leaves, its clock came about
+# 115 ps before its registers', and its enable was the worst endpoint
+# after the routed repair (-41.1 ps at SS). A level that sets
+# GATE_FLATTEN_LEAVES lets each gate whose one buffer drives no more than
+# that many leaf buffers drive them itself; its registers then come that
+# buffer earlier, and the branch balance below adds the chain stages ahead
+# of the gate that bring them back, which moves the enable's check as late.
+# The edits are made on the database before any timing of this step; made
+# after routing estimates they left the parasitics inconsistent for repair
+# (EST-0104).
+if {[env_var_exists_and_non_empty GATE_FLATTEN_LEAVES]} {
+  set flattened 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set below_net [[$root findITerm Y] getNet]
+    set below {}
+    foreach iterm [$below_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend below $iterm
+      }
+    }
+    set leaves 1
+    foreach iterm $below {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaves 0
+      }
+    }
+    if {!$leaves || [llength $below] > $::env(GATE_FLATTEN_LEAVES)} {
+      continue
+    }
+    foreach iterm $below {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $below_net
+    incr flattened
+  }
+  utl::info FLW 938 "$flattened clock gates drive their leaf buffers directly"
+}
+
 # BRANCH BALANCE
 # The partitions delay their early gated branches. The top has one large
 # gated branch, the register block, which is late, so its gate is moved up
