@@ -726,3 +726,28 @@ and nets destroyed) after the global route's parasitics had been in use; a
 scratch session of the same edits on placement estimates repaired without
 it. The slice's configuration no longer turns the script on. The next
 try makes the gate edit at the clock tree step instead (S26).
+
+S26: clock gates drive their leaf buffers
+-----------------------------------------
+
+S26 starts from S23's placed database (the same as S24's) at 12 threads,
+on commit a2f2368. After the clock tree, every clock gate whose one buffer
+drives at most two leaf buffers drives them itself (``post_cts.tcl``,
+``GATE_FLATTEN_LEAVES = 2``): 27 gates, the miss entries' control gates
+among them. The branch balance after the tree then added 282 chain
+buffers, and the step's repair ended at +0.2 ps of setup on placement
+estimates with 2,567 hold buffers (10 min); on that database the control
+gates' clocks arrive at 350 to 365 ps at SS (placement estimates), their
+enables with +4.0 to +27.6 ps, and the worst endpoint is
+``u_req.decide_read`` at -1.1 ps.
+
+The global-route step's incremental route after its repair_design (1,024
+buffers) first ended one track over in four horizontal GCells in the
+slice's middle (GRT-0116); with M4 to M6 adjusted by 0.15 instead of 0.20
+the step routed without overflow (420,490 um after 15 extra iterations;
+S24: 432,861 um after 28), its repair ended at -25.4 ps with 352 hold
+buffers, the balance on the route took 10 chain stages out and added 15,
+and the repair after it left -10.2 ps of setup (the enable of
+``u_miss.g_entry[6].g_header[0]``'s gate) and +14.7 ps of hold on the
+global route's estimates (21 min 48 s). Detailed routing started at
+15:49 UTC; its results are not yet on record here.

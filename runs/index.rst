@@ -157,6 +157,9 @@ slice  S25   global route        714c9da      -154.6               -34.2      1 
                                                                                                                      runs/atc_slice_routed.rst); the repair
                                                                                                                      after the edits stopped (EST-0104);
                                                                                                                      detailed routing stopped at its start
+slice  S26   global route        a2f2368      -10.2                +14.7      0                           209.5 x 82  S23's placement; gates drive their leaf
+                                                                                                                     buffers (27), M4 to M6 adjusted by 0.15;
+                                                                                                                     detailed routing under way
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as
