@@ -749,5 +749,27 @@ S24: 432,861 um after 28), its repair ended at -25.4 ps with 352 hold
 buffers, the balance on the route took 10 chain stages out and added 15,
 and the repair after it left -10.2 ps of setup (the enable of
 ``u_miss.g_entry[6].g_header[0]``'s gate) and +14.7 ps of hold on the
-global route's estimates (21 min 48 s). Detailed routing started at
-15:49 UTC; its results are not yet on record here.
+global route's estimates (21 min 48 s).
+
+Detailed routing took 1 h 31 min (19,921 markers after the first pass,
+none after the seventh). On the flow's extraction of that database setup
+read -59.8 ps at SS (TNS -7,059.2 ps) and hold +6.7 ps, 50 ps worse than the
+global route's estimate. The failing endpoints moved away from the clock
+gates: of those on the extracted wires, 237 run from ``u_fill.first_set``
+to the ``req_partner`` and ``rwd_partner`` bits, 92 from
+``u_fill.queue_read`` to the SRAMs' write data, 25 from ``u_req_b``'s read
+data to the decide registers, and three reach control-gate enables; the
+worst runs from ``u_fill.queue_read[0]`` to ``u_fill.fill_clear_ways[3]``.
+Their launching registers arrived 16 to 21 ps after the mean of all
+registers and the ``u_fill.u_decide_gate`` registers that capture them 3 to
+29 ps before it (every flop within -41.3 and +27.3 ps; the two SRAMs that
+hang on the tree ahead of the flops at -79.6 and -70.0 ps), so about 50 ps
+of the miss is skew between those branches that the global route's
+estimates did not show. The repair on the routed database (730 swaps, its
+skew pass 3 clock stages, largest distance 39.3 to 31.3 ps) left -43.3 ps
+(TNS -1,342.7 ps) and +5.3 ps of hold. The timing ECO that follows in the
+flow re-routes the whole block (S24: 1 h 18 min) and was stopped at its
+start; S26 has no fill, GDS, views or sign-off run. Its clock gates no
+longer bind, but setup at SS misses by about as much as S24's before its
+ECO (-41.1 ps). Every figure here rests on the typical-only SRAM views and
+is an estimate.

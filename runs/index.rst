@@ -158,8 +158,10 @@ slice  S25   global route        714c9da      -154.6               -34.2      1 
                                                                                                                      after the edits stopped (EST-0104);
                                                                                                                      detailed routing stopped at its start
 slice  S26   global route        a2f2368      -10.2                +14.7      0                           209.5 x 82  S23's placement; gates drive their leaf
-                                                                                                                     buffers (27), M4 to M6 adjusted by 0.15;
-                                                                                                                     detailed routing under way
+                                                                                                                     buffers (27), M4 to M6 adjusted by 0.15
+slice  S26   routed repair       a2f2368      -43.3     -1,342.7   +5.3       0         0                209.5 x 82  extracted: -59.8 before the swaps; fill
+                                                                                                                     unit's launch and capture branches 50 ps
+                                                                                                                     apart; ECO, fill and sign-off not run
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

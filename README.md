@@ -12,7 +12,7 @@ The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/r
 
 ## Status
 
-The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) and the slice bench's (`storm,starve`, `order,replay_hit`, `release_full,scan_range`) pass on the new RTL at MISS_ENTRIES 8, 16 and 32, and the starvation runs of both benches fail on the old one. On the mended RTL only the table is signed off: its RTL did not change, and laid out again it ends **SIGNOFF PASS** (run T20, 28 checks). The slice's latest layout (run S24) has a new clock tree that passes every item of the sign-off's clocks check (port skew 35.2 ps, clock slew 45.0 ps) and meets hold (+5.1 ps at FF), but misses setup by 47.7 ps at SS (103 endpoints) and has one data pin over the slew limit: its whole sign-off run ends SIGNOFF OPEN with 26 checks passing, so it is not signed off (runs/atc_slice_routed.rst, signoff/pending). Two later slice layouts aim at S24's worst endpoints, the enables of the miss entries' control gates: S25's skew edits after the global route ended that stage at -154.6 ps of setup on estimates and its detailed route was not run; S26, whose clock gates drive their leaf buffers (commit a2f2368), ended its global-route stage at -10.2 ps of setup and +14.7 ps of hold on estimates, and its detailed route had not ended at this commit (runs/atc_slice_routed.rst). The top was laid out on S24's views (run P31, runs/atc_top_route.rst): its sign-off passes slack (setup +12.4 ps, hold +5.0 ps), clocks, electrical, crossings, equivalence and gate simulation, its IR item stays on the tool row, and its first run failed DRC, LVS, levels and record because its GDS held the slice as it was before S24's timing ECO. Merged again, it ends **SIGNOFF OPEN** with 28 checks passing (DRC and LVS among them), open on the IR tool item and on levels, since S24 is not signed off. The write-disable ECO, flat timing and the other hierarchy checks have not been run on the mended RTL. The next paragraph, the Release 1.0 section and the table's rows that name R2 alone describe Release 1.0, on the RTL before the mend.
+The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) and the slice bench's (`storm,starve`, `order,replay_hit`, `release_full,scan_range`) pass on the new RTL at MISS_ENTRIES 8, 16 and 32, and the starvation runs of both benches fail on the old one. On the mended RTL only the table is signed off: its RTL did not change, and laid out again it ends **SIGNOFF PASS** (run T20, 28 checks). The slice's latest layout (run S24) has a new clock tree that passes every item of the sign-off's clocks check (port skew 35.2 ps, clock slew 45.0 ps) and meets hold (+5.1 ps at FF), but misses setup by 47.7 ps at SS (103 endpoints) and has one data pin over the slew limit: its whole sign-off run ends SIGNOFF OPEN with 26 checks passing, so it is not signed off (runs/atc_slice_routed.rst, signoff/pending). Two later slice layouts aim at S24's worst endpoints, the enables of the miss entries' control gates: S25's skew edits after the global route ended that stage at -154.6 ps of setup on estimates and its detailed route was not run; S26, whose clock gates drive their leaf buffers (commit a2f2368), ended its global-route stage at -10.2 ps of setup and +14.7 ps of hold on estimates, but routed and repaired it misses setup by 43.3 ps at SS on the flow's extraction, now on the fill unit's paths, and it was not taken to GDS or sign-off (runs/atc_slice_routed.rst). The top was laid out on S24's views (run P31, runs/atc_top_route.rst): its sign-off passes slack (setup +12.4 ps, hold +5.0 ps), clocks, electrical, crossings, equivalence and gate simulation, its IR item stays on the tool row, and its first run failed DRC, LVS, levels and record because its GDS held the slice as it was before S24's timing ECO. Merged again, it ends **SIGNOFF OPEN** with 28 checks passing (DRC and LVS among them), open on the IR tool item and on levels, since S24 is not signed off. The write-disable ECO, flat timing and the other hierarchy checks have not been run on the mended RTL. The next paragraph, the Release 1.0 section and the table's rows that name R2 alone describe Release 1.0, on the RTL before the mend.
 
 The design is **not signed off** as a whole: the top ends SIGNOFF OPEN on one item, the sign-off command's IR drop, which is a tool item. Release 1.0 is commit 7529644, and its release run (run R2, runs/release.rst) is one `make signoff` from a fresh clone with an empty build folder, 5 h 6 min on 15 cores. In it the slice and the table each end **SIGNOFF PASS** (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record are N/A), and so does the slice with the write-disable ECO (**SIGNOFF PASS**, 28 checks, `frozen` with 0 changes; ECO MOVES PASS, 100.00% of 84,547 placed instances unmoved). The top on their views ends **SIGNOFF OPEN**: 27 checks pass, slack (setup +13.4 ps, hold +5.1 ps), clocks, electrical, DRC, LVS, equivalence, gate simulation and levels among them, and only the IR drop stays open, on the tool item (the check draws each partition's whole current at its pin centres: VDD 5.18%, VSS 3.42%), while the top's own cells read at most 1.55% (on P27 to P29, whose layout R2 repeats) and the project's own `make ir-top` passes (VDD 1.23%, VSS 1.09%; summed with a partition's own, 1.50% and 1.35% against 3%). The ECO top ends the same, SIGNOFF OPEN on that item alone. Flat timing across the hierarchy passes (**FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF, every partition edge within the 90.9 ps skew limit in all four slice placements), and so do the scan flush, the four-state check, the floorplan, channels, SLVT and clock-budget checks. Two project checks fail in that run: the boundary compare, for its traced cause (the partitions' timing views carry no OCV, no pin slew and a single late output arc, so the top's timing on them reads boundary slack about 25 to 30 ps kinder than flat timing at the median; runs/own_checks.rst), and the hand-off, because make signoff ran the collection beside the writing of the top's views (fixed in the commit after the release; `make handoff` on that run's build folder afterwards gave HANDOFF PASS, outside the run). On the ECO hierarchy (the top with four ECO slices) flat timing, the top's own IR drop, the summed IR drop and the ECO hand-off pass. The open items are in signoff/pending.
 
