@@ -755,7 +755,7 @@ Detailed routing took 1 h 31 min (19,921 markers after the first pass,
 none after the seventh). On the flow's extraction of that database setup
 read -59.8 ps at SS (TNS -7,059.2 ps) and hold +6.7 ps, 50 ps worse than the
 global route's estimate. The failing endpoints moved away from the clock
-gates: of those on the extracted wires, 237 run from ``u_fill.first_set``
+gates: of the 400 worst on the extracted wires, 237 run from ``u_fill.first_set``
 to the ``req_partner`` and ``rwd_partner`` bits, 92 from
 ``u_fill.queue_read`` to the SRAMs' write data, 25 from ``u_req_b``'s read
 data to the decide registers, and three reach control-gate enables; the
