@@ -764,8 +764,12 @@ Their launching registers arrived 16 to 21 ps after the mean of all
 registers and the ``u_fill.u_decide_gate`` registers that capture them 3 to
 29 ps before it (every flop within -41.3 and +27.3 ps; the two SRAMs that
 hang on the tree ahead of the flops at -79.6 and -70.0 ps), so about 50 ps
-of the miss is skew between those branches that the global route's
-estimates did not show. The repair on the routed database (730 swaps, its
+of the miss is skew between those branches. On the global route's
+estimates (the stage's database routed again in a scratch session) the
+same registers already stood 25 ps apart (``queue_read`` +7 ps,
+``fill_clear_ways`` -18 ps), and between the global route and the
+extraction every flop moved 8.1 ps rms, at most 20 ps, against the mean
+(S23: 27 ps rms); the two branches moved 12 to 14 ps each, apart. The repair on the routed database (730 swaps, its
 skew pass 3 clock stages, largest distance 39.3 to 31.3 ps) left -43.3 ps
 (TNS -1,342.7 ps) and +5.3 ps of hold. The timing ECO that follows in the
 flow re-routes the whole block (S24: 1 h 18 min) and was stopped at its
