@@ -42,7 +42,8 @@ if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   puts $report "after   setup and hold meet: no ECO"
   close $report
   utl::info FLW 954 "route ECO: setup and hold meet, database left as it is"
-  return
+  # the run script is read command by command, so return stops nothing here
+  exit
 }
 
 # SNAPSHOT

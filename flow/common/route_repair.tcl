@@ -25,6 +25,8 @@
 #          to the next slower master where their setup slack allows.
 #   clock  on each endpoint still under the hold margin, clock cells above
 #          the launching register slower, above the capturing one faster;
+#          then on each endpoint still under the setup margin, the other
+#          way round, within the port-register skew;
 #   slew   the driver of each pin over its slew limit, faster.
 #   A swap stands only if its endpoint gains and no other figure gets
 #   worse: the worst setup and hold slacks stay at least at the lower of
@@ -542,11 +544,100 @@ proc skew_excess {clocks threshold} {
   return [list $distance $largest $excess]
 }
 
+set skew_threshold [env_or ROUTE_REPAIR_SKEW_PS ""]
+set skew_clocks [env_or ROUTE_REPAIR_SKEW_CLOCKS core_clk]
+
+# CLOCK STAGES FOR SETUP
+# S26's routed repair left -43.3 ps at SS after 727 data swaps, on paths
+# from ungated registers of the fill unit into the registers behind its
+# decide gate: the launching clock arrived at 418.6 ps through the register
+# trunk, the capturing one at 322.5 ps through the gate's own branch, on
+# the same extracted wires. For each endpoint still under the setup margin,
+# the clock cells above the capturing register and not above the launching
+# one may swap slower, and those above the launching register and not above
+# the capturing one faster, each under the same rule as every other swap.
+# Where ROUTE_REPAIR_SKEW_PS is set, a swap also stands only if no register
+# of the skew pass's clocks ends further from its mean than the larger of
+# that threshold and the largest distance before this pass, so that the
+# port-register skew that the next pass and sign-off check stays in bounds.
+proc setup_clock_sides {endpoint start} {
+  set capture [register_clock_iterm $endpoint]
+  set launch [expr {$start eq "" ? "" : [register_clock_iterm $start]}]
+  set capture_chain [expr {$capture eq "" ? {} : [clock_chain $capture]}]
+  set launch_chain [expr {$launch eq "" ? {} : [clock_chain $launch]}]
+  set sides {}
+  foreach stage $capture_chain {
+    if {[lsearch -exact $launch_chain $stage] < 0} {
+      lappend sides [list $stage 1]
+    }
+  }
+  foreach stage $launch_chain {
+    if {[lsearch -exact $capture_chain $stage] < 0} {
+      lappend sides [list $stage -1]
+    }
+  }
+  return $sides
+}
+
+set setup_clock_swaps 0
+set setup_clock_refused 0
+if {$skew_threshold ne ""} {
+  lassign [skew_excess $skew_clocks $skew_threshold] distance setup_skew_before excess
+  set setup_skew_limit [expr {max($skew_threshold, $setup_skew_before)}]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set setup_ends {}
+  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+                 -slack_max $setup_margin] {
+    set start [get_property $end startpoint]
+    lappend setup_ends [list [get_full_name [get_property $end endpoint]] \
+      [expr {[get_property $start direction] eq "input" ? "" : [get_full_name $start]}]]
+  }
+  set swaps 0
+  foreach item $setup_ends {
+    lassign $item endpoint start
+    foreach side [setup_clock_sides $endpoint $start] {
+      lassign $side stage step
+      if {[get_property [pin_or_port $endpoint] slack_max] >= $setup_margin} {
+        break
+      }
+      set key "setup clock $step [$stage getName]"
+      if {[dict exists $tried $key]} {
+        continue
+      }
+      dict set tried $key 1
+      set master [$stage getMaster]
+      if {![clock_swap $stage $step $endpoint slack_max $setup_margin $setup_margin $hold_margin]} {
+        continue
+      }
+      if {$skew_threshold ne ""} {
+        lassign [skew_excess $skew_clocks $skew_threshold] new_distance new_largest new_excess
+        if {$new_largest > $setup_skew_limit} {
+          set held [$stage isDoNotTouch]
+          $stage setDoNotTouch 0
+          $stage swapMaster $master
+          $stage setDoNotTouch $held
+          incr setup_clock_refused
+          continue
+        }
+      }
+      incr swaps
+    }
+  }
+  utl::info FLW 905 "route repair: setup clock pass $pass, [llength $setup_ends] setup endpoints under $setup_margin ps, $swaps clock stages swapped"
+  incr setup_clock_swaps $swaps
+  if {!$swaps} {
+    break
+  }
+}
+if {$skew_threshold ne ""} {
+  utl::info FLW 906 "route repair: setup clock pass, $setup_clock_refused swaps taken back for port-register skew over [format %.1f $setup_skew_limit] ps"
+}
+dict incr totals max $setup_clock_swaps
+
 set skew_swaps 0
 set skew_refused [dict create]
-set skew_threshold [env_or ROUTE_REPAIR_SKEW_PS ""]
 if {$skew_threshold ne ""} {
-  set skew_clocks [env_or ROUTE_REPAIR_SKEW_CLOCKS core_clk]
   lassign [skew_excess $skew_clocks $skew_threshold] distance largest excess
   set skew_before $largest
   set far {}
@@ -736,6 +827,7 @@ puts $stream [format "before  setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f
   $setup_before $tns_before $hold_before $hold_tns_before]
 puts $stream [format "after   setup %.1f ps, TNS %.1f ps; hold %.1f ps, TNS %.1f ps; %d swaps, %d for setup, %d for hold (%d clock stages), %d for slew" \
   $setup_after $tns_after $hold_after $hold_tns_after $swapped [dict get $totals max] [dict get $totals min] $clock_swaps $slew_swaps]
+puts $stream [format "clock   %d clock stages swapped for setup" $setup_clock_swaps]
 puts $stream [format "skew    %d clock stages swapped toward the mean arrival" $skew_swaps]
 puts $stream [format "slew    %d pins over their limit before the slew pass, %d after" $slew_before [llength [slew_violators]]]
 close $stream
