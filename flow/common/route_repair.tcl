@@ -635,6 +635,25 @@ if {$skew_threshold ne ""} {
 }
 dict incr totals max $setup_clock_swaps
 
+# The clock swaps change which paths bind, and data swaps that an earlier
+# pass refused (each cell is tried once) may stand now: the data setup
+# passes run once more, each cell tried afresh. On S26's route the first
+# passes and the clock pass left -1.5 ps at SS on one endpoint, its path
+# still mostly RVT.
+if {$setup_clock_swaps} {
+  foreach key [dict keys $tried "max *"] {
+    dict unset tried $key
+  }
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    lassign [swap_pass max $setup_margin $setup_margin $hold_margin tried] ends swaps
+    utl::info FLW 907 "route repair: max pass $pass after the clock swaps, $ends endpoints under $setup_margin ps, $swaps swaps"
+    dict incr totals max $swaps
+    if {!$swaps} {
+      break
+    }
+  }
+}
+
 set skew_swaps 0
 set skew_refused [dict create]
 if {$skew_threshold ne ""} {
