@@ -9,7 +9,7 @@ every slack here is an estimate.
 
 .. image:: atc_slice_routed.png
 
-The picture is S24's routed slice after its timing ECO (flow/common's
+The picture is S27's final slice (flow/common's
 layout_dump.tcl and layout_image.py, ``make atc_slice-report
 STAGE=6_final``).
 
@@ -777,3 +777,92 @@ start; S26 has no fill, GDS, views or sign-off run. Its clock gates no
 longer bind, but setup at SS misses by about as much as S24's before its
 ECO (-41.1 ps). Every figure here rests on the typical-only SRAM views and
 is an estimate.
+
+S27: clock stages swapped for setup on the routed database
+----------------------------------------------------------
+
+S26's routed repair left -43.3 ps at SS on paths whose clocks came from two
+branches: the worst, ``u_fill.queue_read[0]`` to
+``u_fill.fill_clear_ways[3]``, launched at 418.6 ps through the register
+trunk and captured at 322.5 ps through the fill unit's decide gate
+(``u_fill.u_decide_gate``), on the flow's extraction. A scratch session on
+S26's repaired database swapped that gate's leaf buffer, its level buffer
+and the gate itself to slower masters (same footprints, every wire kept):
+setup went to -10.3 ps, and with one chain stage ahead of the gate to
+-4.9 ps with one endpoint left. The repair on the routed database
+(``route_repair.tcl``) now has that pass (commit 684b0e5): for each endpoint
+still under the setup margin, the clock cells above the capturing register
+and not above the launching one may swap slower, and those above the
+launching register and not above the capturing one faster, each under the
+rule of every other swap, and only if no register ends further from its
+clock's mean than the larger of ``ROUTE_REPAIR_SKEW_PS`` (38 ps) and the
+largest distance before the pass. The data passes then run once more
+(commit 8e42f93), since the clock swaps change which paths bind: without
+them the repair ended at -1.5 ps on one endpoint whose path was still
+mostly RVT.
+
+S27 is S26's detailed route (its ``5_2_drt.odb``) taken through that repair
+by ``make atc_slice-route`` at 12 threads on commit 8e42f93, then fill, GDS
+and views:
+
+=====================================  =====================================
+Step                                   Result (SS, the flow's extraction)
+=====================================  =====================================
+before the repair                      setup -59.8 ps (TNS -7,059.2), hold +6.7
+data passes                            727 swaps (598, 93, 20, 12, 2, 2)
+clock pass for setup                   31 clock stages (18, 13, 0); 7 taken
+                                       back for port-register skew over 39.3 ps
+data passes again                      16 swaps
+after                                  setup +4.0 ps (TNS 0), hold +5.8 ps
+skew pass                              no swap; largest distance 36.4 ps
+route ECO                              not run: setup and hold meet (FLW-0954)
+=====================================  =====================================
+
+The stage took 21 minutes; S24's timing ECO, which re-routed the whole
+block, took 1 h 18 min and lost 6.6 ps to the new wires.
+
+Two slips on the way, both in this session's build folder. The stage's
+stamp was missing (S26's run had been stopped inside its ECO), so make
+took S26's repaired database for the router's own and kept it as
+``5_2_drt.odb``; the repair then ran on repaired wires and met (+7.5 ps),
+and the ECO's skip path stopped the stage with an error ("invoked return
+outside of a proc", fixed in 684b0e5). The router's database was put back
+from a copy and the stage ran again from it; S27's figures are from that
+run. A stage stopped between its repair and its ECO leaves the same trap
+for the next make.
+
+S27's whole sign-off run, ``signoff run --record signoff/atc_slice.toml -j 2``
+on commit 8e42f93's checkout with S24's pending rows taken out (30 minutes,
+beside the write-disable ECO's layout):
+
+.. code-block:: text
+
+   SIGNOFF PASS atc_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+===================  =========================  =========================
+Figure               S24                        S27
+===================  =========================  =========================
+setup at SS          -47.7 ps, 103 endpoints    +4.0 ps
+hold at FF           +5.1 ps                    +5.8 ps
+port skew at SS      35.2 ps                    36.4 ps
+clock slew           45.0 ps                    37.6 ps
+mean arrival         366.0 / 273.2 / 221.5 ps   382.7 / 280.3 / 222.7 ps
+(SS / TT / FF)
+data slew pins       1                          0
+IR drop              0.27%                      0.27%
+power                38.6 mW                    38.5 mW
+cells                41,596 placed, 72.0%       41,405 placed, 71.8%
+wire                 not read                   351,588 um
+===================  =========================  =========================
+
+The first start of this run, with S24's rows still in signoff/pending,
+had passed slack and electrical and failed them only on those rows
+("nothing fails under the pending row"); it was stopped, the rows were
+removed and the run started again. DRC, LVS, equivalence, clocks, the
+bench (15 of 15), coverage, gate simulation and mutants (93.3% and 100%)
+pass. The mean arrival at SS is 4.8% over the slice's budget of 365 ps
+(TT 3.0%, FF 0.8%), inside the 6% that the budget allows, as worked out
+from the run's figures; the project's clock-budget check has not been run
+on S27. Every figure rests on the typical-only SRAM views and is an
+estimate.

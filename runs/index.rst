@@ -162,6 +162,10 @@ slice  S26   global route        a2f2368      -10.2                +14.7      0 
 slice  S26   routed repair       a2f2368      -43.3     -1,342.7   +5.3       0         0                209.5 x 82  extracted: -59.8 before the swaps; fill
                                                                                                                      unit's launch and capture branches 50 ps
                                                                                                                      apart; ECO, fill and sign-off not run
+slice  S27   routed repair       8e42f93      +4.0      0          +5.8       0         0                209.5 x 82  S26's detailed route; clock stages swapped
+                                                                                                                     for setup (31), data passes again; ECO
+                                                                                                                     not needed
+slice  S27   sign-off            8e42f93      +4.0                 +5.8       0         0 / 0    71.8%   209.5 x 82  SIGNOFF PASS, 28 pass; port skew 36.4 ps
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

@@ -2,18 +2,18 @@ name,figure,value
 atc_slice,bench_hit_latency_cycles,4
 atc_slice,bench_lookups_per_kcycle,2000
 atc_slice,bench_refill_lookups_per_kcycle,2000
-atc_slice,cell_area_um2,5573.38
+atc_slice,cell_area_um2,5624.21
 atc_slice,core_area_um2,16572.2
 atc_slice,die_area_um2,17197.4
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,1
-atc_slice,hold_slack_ns,0.007238
+atc_slice,hold_slack_ns,0.005831
 atc_slice,period_ns,0.909
-atc_slice,power_mw,38.6904
-atc_slice,setup_slack_ns,0.003463
-atc_slice,synth_cells,33571
-atc_slice,timed_endpoints,28667
-atc_slice,wire_length_um,342965
+atc_slice,power_mw,38.4744
+atc_slice,setup_slack_ns,0.003997
+atc_slice,synth_cells,34398
+atc_slice,timed_endpoints,28842
+atc_slice,wire_length_um,351588
 atc_slice_eco,bench_hit_latency_cycles,4
 atc_slice_eco,bench_lookups_per_kcycle,2000
 atc_slice_eco,bench_refill_lookups_per_kcycle,2000
