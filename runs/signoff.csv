@@ -44,19 +44,19 @@ atc_table,timed_endpoints,33317
 atc_table,wire_length_um,388060
 atc_top,bench_hit_latency_cycles,8
 atc_top,bench_lookups_per_kcycle,2000
-atc_top,cell_area_um2,3555.71
+atc_top,cell_area_um2,3519.38
 atc_top,core_area_um2,138560
 atc_top,die_area_um2,140206
 atc_top,excepted_endpoints,56
 atc_top,exceptions,10
-atc_top,hold_slack_ns,0.005145
+atc_top,hold_slack_ns,0.005024
 atc_top,max_delays_ns,0.909
 atc_top,period_ns,0.909
-atc_top,power_mw,245.38
-atc_top,setup_slack_ns,0.013355
+atc_top,power_mw,244.289
+atc_top,setup_slack_ns,0.012391
 atc_top,synth_cells,11251
 atc_top,timed_endpoints,18647
-atc_top,wire_length_um,363722
+atc_top,wire_length_um,362369
 atc_top_eco,bench_hit_latency_cycles,8
 atc_top_eco,bench_lookups_per_kcycle,2000
 atc_top_eco,cell_area_um2,3555.71
