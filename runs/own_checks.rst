@@ -501,3 +501,49 @@ LEVEL=atc_top`` passes (24 chains), SLVT 4.1% of 27,312 standard cells,
 channels 11.83 to 11.92 um, ``make check-floorplan`` and ``make
 check-clock-budget`` pass, and ``make atc_top-views handoff handoff-eco``
 gives HANDOFF PASS and HANDOFF ECO PASS.
+
+Project checks on P32 and S27
+-----------------------------
+
+``make signoff-own`` (the recipe of make signoff's step, with its sign-off
+prerequisites taken as made) on the sign-off folders of P32, S27 and T20,
+on commit 8e42f93's scripts, 22 minutes:
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+four-state                 XCHECK PASS; its planted fault rejected
+scan flush                 PASS: slice 4 chains, table 4, top 24
+SLVT share                 slice 13.9% of 41,405, table 19.2% of 28,053,
+                           top 4.3% of 26,918 standard cells (limit 35%)
+floorplan, slice           PASS: utilization 54.9% on the placed database
+                           (target 54% +/- 3), 360 spares (1.01% of 35,787),
+                           101 and 101 within 20 um of the rights checks
+floorplan, channels, top   PASS: rows 11.856 um, corridors and strips to
+                           11.928 um (limit 12 um)
+clock budget               PASS: slice 382.7 / 280.3 / 222.7 ps against 365 /
+                           272 / 221 +/- 6% (SS +17.7 ps of 22), table 540.3 /
+                           404.3 / 329.0 against 540 / 404 / 329
+flat timing                FLAT TIMING PASS: setup +5.7 ps at SS
+                           (u_fill.fill_key[10] to req_partner[81] in a
+                           slice), hold +20.1 ps at SS and +5.0 ps at FF;
+                           partition edges within 73.8 ps at SS and 67.8 ps
+                           at FF (limit 90.9 ps)
+boundary compare           BOUNDARY COMPARE FAIL: SS func median +3.6 ps setup
+                           and +29.8 ps hold (views minus flat), 1,950 and
+                           2,483 of 2,793 pins over 10 ps, from -125.9 ps
+                           (u_slice1/hd_rwd_addr[0]) to +119.5 ps; its
+                           planted cases behave
+IR, top                    IR TOP PASS: VDD 1.23%, VSS 1.08%; its faults
+                           rejected
+IR, summed                 IR TOTAL PASS: VDD 1.50%, VSS 1.34% (limit 3%)
+hand-off                   HANDOFF PASS, after make atc_top-views in a make of
+                           its own
+=========================  ===================================================
+
+The boundary compare fails for the cause above (views with no OCV, no pin
+slew and one late output arc); its median setup difference fell from
++29.4 ps (R2) to +3.6 ps while its spread widened, and the pins at the
+ends of that spread (the slices' ``hd_rwd_addr[0]`` and ``dn_data`` bits)
+were not traced on this run. Every timing figure rests on the
+typical-only SRAM views and is an estimate.
