@@ -866,3 +866,34 @@ pass. The mean arrival at SS is 4.8% over the slice's budget of 365 ps
 from the run's figures; the project's clock-budget check has not been run
 on S27. Every figure rests on the typical-only SRAM views and is an
 estimate.
+
+Write-disable ECO on S27
+------------------------
+
+Run E7: ``make signoff-eco-layout`` (``eco-synth``, then ``make eco-layout
+eco-moves``, ``flow/atc_slice/eco.tcl`` at 6 threads) on S27's routed
+database, beside S27's and P32's sign-off runs. The ECO rewired
+``_53669_/A2`` to the new ``_05140_`` through the spares
+``spare_core_13_1`` (INVx2) and ``spare_core_13_3`` (NAND2x1). Its first
+attempt stopped after a whole detailed route on pins without access
+points (FLW-0978), which the script lists for the next attempt; the
+second attempt's router took 1,890, 1,860, 1,866, 90, 41, 41 and then no
+markers (1 h 52 min; S22's ECO: 536 to none in seven passes, 52 minutes).
+Why S27's ECO starts with 3.5 times as many markers was not traced. The
+layout took 3 h 32 min in all. ``make eco-moves`` counts 100.00% of
+85,208 placed instances unmoved (0 moved, removed, resized or added; ECO
+MOVES PASS), after its planted case is rejected at 96.73%.
+
+``signoff run --record signoff/atc_slice_eco.toml -j 4`` (the step of
+``make signoff-eco-slice``), 17 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS atc_slice_eco: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+Frozen (against S27), equivalence with the patched RTL, the patched bench
+(15 of 15), gate simulation, mutants (93.3% and 100%), DRC, LVS, IR
+(0.27%), clocks and slack (setup +3.8 ps at SS, hold +5.8 ps at FF, port
+skew 36.0 ps) pass. Every figure rests on the typical-only SRAM views and
+is an estimate.

@@ -168,6 +168,8 @@ slice  S27   routed repair       8e42f93      +4.0      0          +5.8       0 
 slice  S27   sign-off            8e42f93      +4.0                 +5.8       0         0 / 0    71.8%   209.5 x 82  SIGNOFF PASS, 28 pass; port skew 36.4 ps
 top    P32   sign-off            8e42f93      +12.4                +5.0       0         0 / 0            458 x 306   P31's layout, GDS merged with S27's slice;
                                                                                                                      SIGNOFF OPEN, 28 pass; open: ir (tool)
+slice  E7    sign-off            8e42f93      +3.8                 +5.8       0         0 / 0    71.8%   209.5 x 82  write-disable ECO on S27; 100.00% unmoved;
+                                                                                                                     SIGNOFF PASS, 29 pass
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

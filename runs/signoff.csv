@@ -17,18 +17,18 @@ atc_slice,wire_length_um,351588
 atc_slice_eco,bench_hit_latency_cycles,4
 atc_slice_eco,bench_lookups_per_kcycle,2000
 atc_slice_eco,bench_refill_lookups_per_kcycle,2000
-atc_slice_eco,cell_area_um2,5573.38
+atc_slice_eco,cell_area_um2,5624.21
 atc_slice_eco,core_area_um2,16572.2
 atc_slice_eco,die_area_um2,17197.4
 atc_slice_eco,excepted_endpoints,0
 atc_slice_eco,exceptions,1
-atc_slice_eco,hold_slack_ns,0.007239
+atc_slice_eco,hold_slack_ns,0.005834
 atc_slice_eco,period_ns,0.909
-atc_slice_eco,power_mw,38.6931
-atc_slice_eco,setup_slack_ns,0.00297
-atc_slice_eco,synth_cells,33681
-atc_slice_eco,timed_endpoints,28667
-atc_slice_eco,wire_length_um,343044
+atc_slice_eco,power_mw,38.48
+atc_slice_eco,setup_slack_ns,0.003774
+atc_slice_eco,synth_cells,33914
+atc_slice_eco,timed_endpoints,28842
+atc_slice_eco,wire_length_um,351736
 atc_table,bench_table_walks_per_kcycle,1000
 atc_table,cell_area_um2,4567.11
 atc_table,core_area_um2,24464.8
