@@ -170,6 +170,8 @@ top    P32   sign-off            8e42f93      +12.4                +5.0       0 
                                                                                                                      SIGNOFF OPEN, 28 pass; open: ir (tool)
 slice  E7    sign-off            8e42f93      +3.8                 +5.8       0         0 / 0    71.8%   209.5 x 82  write-disable ECO on S27; 100.00% unmoved;
                                                                                                                      SIGNOFF PASS, 29 pass
+top    E7T   sign-off            8e42f93      +12.4                +5.0       0         0 / 0            458 x 306   P32's layout with E7's slice GDS; SIGNOFF
+                                                                                                                     OPEN, 28 pass; open: ir (tool)
 =====  ====  ==================  ===========  ========  =========  =========  ========  =======  ======  ==========  ==============================================
 
 Commit "uncommitted" means a run on files that were not yet committed as

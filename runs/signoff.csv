@@ -59,16 +59,16 @@ atc_top,timed_endpoints,18647
 atc_top,wire_length_um,362369
 atc_top_eco,bench_hit_latency_cycles,8
 atc_top_eco,bench_lookups_per_kcycle,2000
-atc_top_eco,cell_area_um2,3555.71
+atc_top_eco,cell_area_um2,3519.38
 atc_top_eco,core_area_um2,138560
 atc_top_eco,die_area_um2,140206
 atc_top_eco,excepted_endpoints,56
 atc_top_eco,exceptions,10
-atc_top_eco,hold_slack_ns,0.005145
+atc_top_eco,hold_slack_ns,0.005024
 atc_top_eco,max_delays_ns,0.909
 atc_top_eco,period_ns,0.909
-atc_top_eco,power_mw,245.405
-atc_top_eco,setup_slack_ns,0.013355
+atc_top_eco,power_mw,244.321
+atc_top_eco,setup_slack_ns,0.012391
 atc_top_eco,synth_cells,11251
 atc_top_eco,timed_endpoints,18647
-atc_top_eco,wire_length_um,363722
+atc_top_eco,wire_length_um,362369
