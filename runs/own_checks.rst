@@ -547,3 +547,9 @@ slew and one late output arc); its median setup difference fell from
 ends of that spread (the slices' ``hd_rwd_addr[0]`` and ``dn_data`` bits)
 were not traced on this run. Every timing figure rests on the
 typical-only SRAM views and is an estimate.
+
+On the ECO hierarchy (E7T with E7 and T20), ``make signoff-eco-own`` with
+its prerequisites taken as made, 11 minutes: FLAT TIMING PASS (setup
++5.5 ps at SS, hold +20.1 ps at SS and +5.0 ps at FF, every partition edge
+within 74.7 ps at SS), IR TOP PASS (VDD 1.23%, VSS 1.08%), IR TOTAL PASS
+(1.50%, 1.34%) and HANDOFF ECO PASS.

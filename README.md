@@ -12,7 +12,7 @@ The top routed in the release run of Release 1.0 (run R2, commit 7529644, runs/r
 
 ## Status
 
-The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) and the slice bench's (`storm,starve`, `order,replay_hit`, `release_full,scan_range`) pass on the new RTL at MISS_ENTRIES 8, 16 and 32, and the starvation runs of both benches fail on the old one. On the mended RTL the table and the slice are signed off. The table's RTL did not change, and laid out again it ends **SIGNOFF PASS** (run T20, 28 checks). The slice ends **SIGNOFF PASS** (run S27, 28 checks: setup +4.0 ps at SS, hold +5.8 ps at FF, port skew 36.4 ps; runs/atc_slice_routed.rst). S27 is S26's detailed route, whose clock gates drive their leaf buffers (commit a2f2368), through the routed repair of commit 8e42f93, which swaps clock cells for setup as well as data cells, within the port-register skew; the layouts before it missed setup (S24 by 47.7 ps at sign-off, S26 by 43.3 ps after the repair without that pass, S25 stopped at its global route). The top keeps the layout that was made on S24's views (run P31, runs/atc_top_route.rst); merged again with S27's GDS and signed off on S27's and T20's views (run P32), it ends **SIGNOFF OPEN** with 28 checks passing: slack (setup +12.4 ps at SS, hold +5.0 ps at FF), clocks, electrical, crossings, DRC, LVS, equivalence, gate simulation and levels (both partitions SIGNOFF PASS) among them, and only the IR drop open, on the tool item (VDD 5.18%, VSS 3.40%). On that hierarchy the project's checks pass (**FLAT TIMING PASS**: setup +5.7 ps, hold +5.0 ps at FF, every partition edge within 73.8 ps; clock budget, scan flush, four-state, floorplan, channels, SLVT, IR TOP and IR TOTAL, and HANDOFF PASS), except the boundary compare, which fails for its recorded cause (runs/own_checks.rst). The write-disable ECO on S27 (run E7) ends **SIGNOFF PASS** (29 checks, 100.00% of placed instances unmoved; runs/atc_slice_routed.rst); the top that holds it (run E7T, P32's layout) ends **SIGNOFF OPEN** as P32 does, 28 checks passing and only the IR tool item open; the ECO hierarchy's own checks have not been recorded on it. The next paragraph, the Release 1.0 section and the table's rows that name R2 alone describe Release 1.0, on the RTL before the mend.
+The RTL changed after Release 1.0: the slice's miss-entry unit was mended in commit 98913b1 (the Interface document's rule that no header leaves with the answer of a walk older than itself, and a turn rule under which a channel sent back for want of an entry is owed the next one). The top bench's new runs (`order,stale` and `storm,starve`) and the slice bench's (`storm,starve`, `order,replay_hit`, `release_full,scan_range`) pass on the new RTL at MISS_ENTRIES 8, 16 and 32, and the starvation runs of both benches fail on the old one. On the mended RTL the table and the slice are signed off. The table's RTL did not change, and laid out again it ends **SIGNOFF PASS** (run T20, 28 checks). The slice ends **SIGNOFF PASS** (run S27, 28 checks: setup +4.0 ps at SS, hold +5.8 ps at FF, port skew 36.4 ps; runs/atc_slice_routed.rst). S27 is S26's detailed route, whose clock gates drive their leaf buffers (commit a2f2368), through the routed repair of commit 8e42f93, which swaps clock cells for setup as well as data cells, within the port-register skew; the layouts before it missed setup (S24 by 47.7 ps at sign-off, S26 by 43.3 ps after the repair without that pass, S25 stopped at its global route). The top keeps the layout that was made on S24's views (run P31, runs/atc_top_route.rst); merged again with S27's GDS and signed off on S27's and T20's views (run P32), it ends **SIGNOFF OPEN** with 28 checks passing: slack (setup +12.4 ps at SS, hold +5.0 ps at FF), clocks, electrical, crossings, DRC, LVS, equivalence, gate simulation and levels (both partitions SIGNOFF PASS) among them, and only the IR drop open, on the tool item (VDD 5.18%, VSS 3.40%). On that hierarchy the project's checks pass (**FLAT TIMING PASS**: setup +5.7 ps, hold +5.0 ps at FF, every partition edge within 73.8 ps; clock budget, scan flush, four-state, floorplan, channels, SLVT, IR TOP and IR TOTAL, and HANDOFF PASS), except the boundary compare, which fails for its recorded cause (runs/own_checks.rst). The write-disable ECO on S27 (run E7) ends **SIGNOFF PASS** (29 checks, 100.00% of placed instances unmoved; runs/atc_slice_routed.rst); the top that holds it (run E7T, P32's layout) ends **SIGNOFF OPEN** as P32 does, 28 checks passing and only the IR tool item open; on the ECO hierarchy flat timing (setup +5.5 ps, hold +5.0 ps at FF, edges within 74.7 ps), IR TOP, IR TOTAL and the ECO hand-off pass (runs/own_checks.rst). The next paragraph, the Release 1.0 section and the table's rows that name R2 alone describe Release 1.0, on the RTL before the mend.
 
 The design is **not signed off** as a whole: the top ends SIGNOFF OPEN on one item, the sign-off command's IR drop, which is a tool item. Release 1.0 is commit 7529644, and its release run (run R2, runs/release.rst) is one `make signoff` from a fresh clone with an empty build folder, 5 h 6 min on 15 cores. In it the slice and the table each end **SIGNOFF PASS** (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record are N/A), and so does the slice with the write-disable ECO (**SIGNOFF PASS**, 28 checks, `frozen` with 0 changes; ECO MOVES PASS, 100.00% of 84,547 placed instances unmoved). The top on their views ends **SIGNOFF OPEN**: 27 checks pass, slack (setup +13.4 ps, hold +5.1 ps), clocks, electrical, DRC, LVS, equivalence, gate simulation and levels among them, and only the IR drop stays open, on the tool item (the check draws each partition's whole current at its pin centres: VDD 5.18%, VSS 3.42%), while the top's own cells read at most 1.55% (on P27 to P29, whose layout R2 repeats) and the project's own `make ir-top` passes (VDD 1.23%, VSS 1.09%; summed with a partition's own, 1.50% and 1.35% against 3%). The ECO top ends the same, SIGNOFF OPEN on that item alone. Flat timing across the hierarchy passes (**FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF, every partition edge within the 90.9 ps skew limit in all four slice placements), and so do the scan flush, the four-state check, the floorplan, channels, SLVT and clock-budget checks. Two project checks fail in that run: the boundary compare, for its traced cause (the partitions' timing views carry no OCV, no pin slew and a single late output arc, so the top's timing on them reads boundary slack about 25 to 30 ps kinder than flat timing at the median; runs/own_checks.rst), and the hand-off, because make signoff ran the collection beside the writing of the top's views (fixed in the commit after the release; `make handoff` on that run's build folder afterwards gave HANDOFF PASS, outside the run). On the ECO hierarchy (the top with four ECO slices) flat timing, the top's own IR drop, the summed IR drop and the ECO hand-off pass. The open items are in signoff/pending.
 
@@ -34,7 +34,7 @@ RTL freeze: the RTL froze at 5edd427. The one change since is the slice's miss-e
 | Slice routed setup and hold | 0 ps at sign-off | mended RTL: setup +4.0 ps at SS, hold +5.8 ps at FF, estimate; before the mend: setup +3.5 ps, hold +7.2 ps | 8e42f93, S27 (runs/atc_slice_routed.rst); 7529644, R2 |
 | Table routed setup and hold | 0 ps at sign-off | setup +10.0 ps at SS, hold +3.8 ps at FF, estimate | 06abb14, T20 (runs/atc_table_routed.rst); the same in R2 |
 | Top routed setup and hold | 0 ps at sign-off | mended RTL: setup +12.4 ps at SS, hold +5.0 ps at FF on S27's and T20's views (P32, P31's layout; runs/atc_top_route.rst); before the mend: setup +13.4 ps at SS; hold +5.1 ps at FF, +6.5 ps at TT, +8.8 ps at SS (P29's layout); on the partitions' views, estimate | 8e42f93, P32; 7529644, R2 (runs/release.rst) |
-| Flat timing, whole hierarchy | 0 ps | mended RTL: **FLAT TIMING PASS**, setup +5.7 ps at SS, hold +20.1 ps at SS and +5.0 ps at FF, every partition edge within 73.8 ps (P32 with S27 and T20, runs/own_checks.rst); before the mend **FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF (func and shift); port registers across every partition edge within 89.8 ps (SS 58.0 to 89.8 ps, FF 47.8 to 65.3 ps), estimate; on the ECO hierarchy FLAT TIMING PASS (edges within 90.2 ps) | 8e42f93, P32; 7529644, R2 (runs/release.rst) |
+| Flat timing, whole hierarchy | 0 ps | mended RTL: **FLAT TIMING PASS**, setup +5.7 ps at SS, hold +20.1 ps at SS and +5.0 ps at FF, every partition edge within 73.8 ps (P32 with S27 and T20, runs/own_checks.rst), and FLAT TIMING PASS on the ECO hierarchy (E7T, edges within 74.7 ps); before the mend **FLAT TIMING PASS**: setup +6.9 ps, hold +8.9 ps at SS and +5.1 ps at FF (func and shift); port registers across every partition edge within 89.8 ps (SS 58.0 to 89.8 ps, FF 47.8 to 65.3 ps), estimate; on the ECO hierarchy FLAT TIMING PASS (edges within 90.2 ps) | 8e42f93, P32; 7529644, R2 (runs/release.rst) |
 | Views against flat timing | within 10 ps a boundary pin | **BOUNDARY COMPARE FAIL**: mended RTL median +3.6 ps setup, +29.8 ps hold at SS (views minus flat), 1,950 and 2,483 of 2,793 pins over 10 ps (P32); before the mend median +29.4 ps and +24.6 ps, 2,142 and 2,544 pins (R2); cause: the views carry no OCV, no pin slew and one late output arc | 8e42f93, P32; 7529644, R2 (runs/release.rst); cause in runs/own_checks.rst |
 | Partition insertion delay | within 6% of the budget | mended RTL: slice 382.7 / 280.3 / 222.7 ps (S27) against its budget of 365 / 272 / 221 at SS / TT / FF (set from S24's 366.0 / 273.2 / 221.5 ps), table as below, CLOCK BUDGET PASS (`make check-clock-budget` on S27 and T20); before the mend slice 402.4 / 297.5 / 238.8 ps against 402 / 297 / 239; table 540.3 / 404.3 / 329.0 ps against 540 / 404 / 329 (CLOCK BUDGET PASS) | 8e42f93, S27; 8511785, S24; 7529644, R2 (runs/release.rst) |
 | IR drop | 1% a partition, 2% the top, 3% summed | slice 0.27%, table 0.27%; top at sign-off **5.18% (VDD)** and **3.42% (VSS)**, both at partition pin centres where the check draws each partition's whole current (the tool item), the top's own cells at most 1.55% (P27 to P29); the project's own check IR TOP PASS (VDD 1.23%, VSS 1.09%), summed 1.50% and 1.35% (IR TOTAL PASS), the same on the ECO hierarchy; mended RTL: top 5.18% and 3.40% at sign-off (the tool item), IR TOP PASS (1.23%, 1.08%), IR TOTAL PASS (1.50%, 1.34%) | 7529644, R2 (runs/release.rst); 8e42f93, P32 |
